@@ -70,7 +70,8 @@ PCIe controller settings
 ------------------------
 
 - The block's BAR is 64 KB. The controller forwards only requests that hit it,
-  and no poisoned, locked or prefixed requests.
+  and no locked requests. Poisoned, prefixed and malformed requests are dropped
+  or answered with UR by the block itself.
 - Max_Payload_Size and Max_Read_Request_Size must be 256 bytes or less. A larger
   read gets UR and a larger write is dropped.
 - The controller advertises at most 8 non-posted header credits for the block

@@ -407,6 +407,9 @@ figure at bit 31 of the DW.
    * - TC
      - DW0[22:20]
      - copied into the completion
+   * - EP
+     - DW0[14]
+     - poisoned request, treated as malformed
    * - Attr[2], Attr[1:0]
      - DW0[18], DW0[13:12]
      - copied into the completion
@@ -430,7 +433,8 @@ figure at bit 31 of the DW.
      - configuration DW index {DW2[11:8], DW2[7:2]}
 
 All other header fields are ignored, and the completion carries 0 in them.
-The PCIe controller must not forward poisoned, locked or prefixed requests.
+The PCIe controller must not forward locked requests, which would get a Cpl
+rather than a CplLk.
 
 Payload is address aligned. The byte at address A sits at
 tl_rq_data[8*(A%32)+7 : 8*(A%32)], and a memory write sends one beat for every
@@ -532,8 +536,8 @@ accepted before it.
 A CfgRd0 is answered by a CplD of Length 1 with the register in
 tl_cpl_data[31:0], Byte Count 4 and Lower Address 0. A CfgWr0 writes the enabled
 bytes of tl_rq_data[31:0] and is answered by a Cpl with status SC, Byte Count 4
-and Lower Address 0. The block does not check the Length or the target ID of
-configuration requests.
+and Lower Address 0. The block does not check the target ID of configuration
+requests.
 
 A UR completion is a Cpl of Length 0 with status UR. For an MRd it carries the
 Byte Count and Lower Address that a CplD of the request would carry (a Byte
@@ -603,19 +607,33 @@ Unsupported and malformed requests
      - dropped, ERR_DROP counts it
    * - MWr not wholly inside the CMB window and not a doorbell
      - dropped, ERR_DROP counts it
-   * - Msg or MsgD
+   * - MWr or MRd that crosses a 4 KB address boundary
+     - MWr dropped, MRd Cpl UR, counted
+   * - MWr or MRd with byte enables against the PCIe rules (Length 1 with a
+       non-zero Last DW BE, or Length over 1 with a zero First or Last DW BE)
+     - MWr dropped, MRd Cpl UR, counted
+   * - request with EP set
+     - MWr dropped, non-posted Cpl UR, counted
+   * - Msg, MsgD, a completion, or a TLP with a prefix (Fmt[2] set)
      - dropped, ERR_DROP counts it
    * - MRd of more than 64 DW (Length 0 included)
      - Cpl UR, ERR_UR counts it
    * - MRd not wholly inside the CMB window
      - Cpl UR, ERR_UR counts it
+   * - CfgRd0 or CfgWr0 with a Length other than 1 or a non-zero Last DW BE
+     - Cpl UR, ERR_UR counts it
    * - any other non-posted request
      - Cpl UR, ERR_UR counts it
    * - non-posted request accepted while 8 are outstanding
      - dropped without completion, ERR_DROP counts it
+   * - beat without tl_rq_sop outside a TLP, tl_rq_sop inside a write, or
+       tl_rq_eop on another beat than the write's last line
+     - the rest of that TLP is dropped, ERR_DROP counts it. Beats of the write
+       before the fault may commit (free)
 
-A dropped or unsupported request still takes all its beats up to tl_rq_eop and
-changes no memory.
+A dropped request counts in ERR_DROP and a UR completion in ERR_UR. A dropped or
+unsupported request still takes all its beats up to tl_rq_eop and changes no
+memory.
 
 Non-posted credits
 ~~~~~~~~~~~~~~~~~~
