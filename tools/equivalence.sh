@@ -1,0 +1,78 @@
+#!/bin/sh
+set -eu
+netlist=$1
+stages=$2
+work=$3
+parameters=$4
+shift 4
+
+# INPUTS
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the resolved work folder with every input copied one folder below.
+mkdir -p "$work"
+work=$(realpath "$work")
+rm -rf "$work/in"
+mkdir -p "$work/in"
+cp "$netlist" "$work/in/net.v"
+cp -r "$stages" "$work/in/stages"
+
+lib_flags=""
+lib_list=""
+for lib in $SLOW_LIBS; do
+  lib_flags="$lib_flags --lib $lib"
+  lib_list="$lib_list${lib_list:+, }'$lib'"
+done
+parameter_flags=""
+if [ -n "$parameters" ]; then
+  set -f
+  pair=""
+  for word in $parameters; do
+    if [ -z "$pair" ]; then
+      pair=$word
+    else
+      parameter_flags="$parameter_flags -G $pair=$word"
+      pair=""
+    fi
+  done
+  set +f
+fi
+
+# REFERENCE
+gatesyn ref --top durban_cmb $lib_flags $parameter_flags \
+  -o "$work/in/ref.v" --findings "$work/in/findings.txt" "$@" > "$work/ref.log" 2>&1 || {
+  tail -20 "$work/ref.log"
+  exit 4
+}
+
+# JOB
+# Scan flops are compared in functional mode, with scan_en held low.
+constants=""
+if grep -q "SDFH" "$work/in/net.v"; then
+  constants="constants: {scan_en: 0}"
+fi
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: 'durban_cmb'
+verilog_design2_top: 'durban_cmb'
+liberty_files: [$lib_list]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['pclk5', 'pclk4', 'fclk', 'tclk']
+control_rule: off
+$constants
+hints: ['in/stages']
+budget_wall_s: $EQUIVALENCE_BUDGET_S
+threads: $THREADS
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+JOB
+
+# PROOF
+cd "$work"
+status=0
+eqcheck --config job.yaml > run.log 2>&1 || status=$?
+grep "Verdict" run.log || tail -5 run.log
+exit $status
