@@ -1,0 +1,73 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := synth
+
+include tools/tools.mk
+-include model/model.mk
+
+# DESIGN
+TOP := durban_cmb
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+PARAMETERS ?=
+
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+PNR_DIR := $(BUILD)/pnr
+EQUIVALENCE_DIR := $(BUILD)/equivalence
+
+# SYNTHESIS
+.PHONY: synth
+synth: $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/$(TOP).v: $(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk design.json
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) $(SYNTH_DIR) constraints/gen5.sdc "$(PARAMETERS)" $(RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	cat $(SYNTH_DIR)/units.rpt
+
+# EQUIVALENCE
+# The last netlist of the flow is proved against the RTL.
+EQUIVALENCE_NETLIST ?= $(firstword $(wildcard $(PNR_DIR)/3_place.v) $(SYNTH_DIR)/$(TOP).v)
+
+.PHONY: equivalence
+equivalence: $(SYNTH_DIR)/$(TOP).v
+	$(EQUIVALENCE) $(EQUIVALENCE_NETLIST) $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR) "$(PARAMETERS)" $(RTL)
+
+# LAYOUT
+LAYOUT_ENV := LAYOUT_NETLIST=$(SYNTH_DIR)/$(TOP).v LAYOUT_RESULTS=$(PNR_DIR) LAYOUT_CONSTRAINTS=constraints
+
+.PHONY: floorplan place
+floorplan: $(PNR_DIR)/2_floorplan.odb
+place: $(PNR_DIR)/3_place.odb
+
+$(PNR_DIR)/2_floorplan.odb: $(SYNTH_DIR)/$(TOP).v $(wildcard flow/*.tcl) $(CONSTRAINTS)
+	mkdir -p $(PNR_DIR)
+	$(LAYOUT_ENV) $(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(PNR_DIR)/2_floorplan.log
+
+$(PNR_DIR)/3_place.odb: $(PNR_DIR)/2_floorplan.odb
+	$(LAYOUT_ENV) $(LAYOUT) flow/place.tcl 2>&1 | tee $(PNR_DIR)/3_place.log
+
+# TESTBENCH
+.PHONY: bench
+bench:
+	sh tb/run.sh
+
+# SIGN-OFF
+.PHONY: early signoff
+early: $(PNR_DIR)/3_place.odb
+	signoff run signoff/$(TOP).toml --early $(PNR_DIR)/3_place.def
+
+signoff:
+	signoff run signoff/$(TOP).toml
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	signoff run signoff/$(TOP).toml --only lock,design,bench
+	$(MAKE) place
+	$(MAKE) equivalence
+	$(MAKE) early
+
+.PHONY: clean
+clean:
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQUIVALENCE_DIR)
