@@ -1,0 +1,94 @@
+# PATHS
+set platform_dir [expr {[info exists ::env(FLOW_HOME)] ? "$::env(FLOW_HOME)/platforms/asap7" : "/opt/orfs/flow/platforms/asap7"}]
+set results_dir [expr {[info exists ::env(LAYOUT_RESULTS)] ? $::env(LAYOUT_RESULTS) : "build/pnr"}]
+set netlist_file [expr {[info exists ::env(LAYOUT_NETLIST)] ? $::env(LAYOUT_NETLIST) : "build/synth/durban_cmb.v"}]
+set constraints_dir [expr {[info exists ::env(LAYOUT_CONSTRAINTS)] ? $::env(LAYOUT_CONSTRAINTS) : "constraints"}]
+set design_name durban_cmb
+file mkdir $results_dir
+
+set_thread_count 4
+
+# LIBRARY
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set data_macro fakeram7_256x256
+set valid_macro fakeram7_256x32
+set macro_lefs [list $platform_dir/lef/$data_macro.lef $platform_dir/lef/$valid_macro.lef]
+
+# Slow corner only (SS, 0.63 V, 100 C). The cell libraries go first because
+# the first library read sets the units (ps, fF).
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+  }
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend slow_libs $platform_dir/lib/NLDM/$data_macro.lib $platform_dir/lib/NLDM/$valid_macro.lib
+
+proc read_libraries {} {
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+proc read_physical {} {
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::macro_lefs] {
+    read_lef $lef
+  }
+}
+
+proc set_wire_values {} {
+  source $::platform_dir/setRC.tcl
+  # Thick layers of the supply mesh carry no resistance in the platform
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  # Clock nets are routed on M5 and M6
+  set_wire_rc -clock -layer M5
+}
+
+# FLOORPLAN
+set site_name asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set target_utilization 0.53
+set aspect_ratio 1.6                ;# core width over height
+set core_margin 2.16                ;# die to core, a multiple of the row and M4 pitch
+set macro_area_um2 12576.5
+
+set data_macro_width 33.25
+set data_macro_height 84.0
+set valid_macro_width 8.36
+set valid_macro_height 42.0
+set macro_halo 1.08                 ;# rows kept off each macro edge
+set data_channel 15.12              ;# bank logic west of a data macro
+set valid_channel 10.8              ;# byte-valid logic west of a stacked pair
+set tap_distance 25
+
+# Dont-use cells as in the platform, plus the flop that has no scan twin
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+
+# PLACEMENT
+set place_density 0.60
+set max_fanout 32
+
+# PINS AND ROUTING
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5}
+set signal_layers M2-M7              ;# within M1 to M7, M1 left to the cells
+set clock_layers M4-M7
+
+set layer_adjustment 0.25
+
+# CLOCK TREE
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_skew_target 0.060          ;# ns, of the 80 ps limit, leaving room for routing
+
+# TIMING
+# The constraints carry the 5% OCV derates and the uncertainties.
+set modes {gen5 gen4}
