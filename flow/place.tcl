@@ -1,0 +1,32 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_libraries
+read_db $results_dir/2_floorplan.odb
+read_sdc $constraints_dir/gen5.sdc
+set_wire_values
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# ELECTRICAL REPAIR
+# scan_en reaches every flop. The fanout limit gives it a buffer tree, and
+# -case_ports does so also where a mode holds the port constant.
+estimate_parasitics -placement
+set_max_fanout $max_fanout [current_design]
+repair_design -case_ports
+
+# DETAILED PLACEMENT
+detailed_placement
+improve_placement
+check_placement -verbose
+
+write_db $results_dir/3_place.odb
+write_def $results_dir/3_place.def
+write_verilog $results_dir/3_place.v
+
+# CONGESTION
+# A global route of the placed design, kept out of the saved database
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+global_route -allow_congestion -verbose -congestion_report_file $results_dir/3_place_congestion.rpt

@@ -1,0 +1,25 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set stage $::env(LAYOUT_STAGE)
+set mode $::env(LAYOUT_MODE)
+set report_file $results_dir/${stage}_$mode.rpt
+
+read_libraries
+read_db $results_dir/$stage.odb
+set ::clock_tree_built [string match *cts* $stage]
+read_sdc $constraints_dir/$mode.sdc
+set_wire_values
+estimate_parasitics -placement
+
+# SLACK
+set report [open $report_file w]
+puts $report "Mode $mode, stage $stage, slow corner, derates and uncertainties of the constraints"
+close $report
+report_worst_slack -max -digits 1 >> $report_file
+report_tns -max -digits 1 >> $report_file
+report_worst_slack -min -digits 1 >> $report_file
+puts [exec cat $report_file]
+
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $report_file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+report_clock_properties >> $report_file
