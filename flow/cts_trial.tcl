@@ -1,0 +1,25 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_libraries
+read_db $results_dir/3_place.odb
+set ::clock_tree_built 1
+read_sdc $constraints_dir/gen5.sdc
+set_wire_values
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# TREE
+# SLVT buffers throughout, because the insertion budget is tight. The roots
+# are the hclk OR3 output and the fclk gate, where the generated clocks sit.
+set_cts_config -root_buf $clock_root_buffer -buf_list $clock_buffers
+clock_tree_synthesis -max_skew [expr {$clock_skew_target * 1e-9 / [sta::unit_scale time]}]
+estimate_parasitics -placement
+detailed_placement
+check_placement -verbose
+
+write_db $results_dir/4_cts_trial.odb
+write_def $results_dir/4_cts_trial.def
+
+# INSERTION AND SKEW
+report_clock_skew > $results_dir/4_cts_trial_skew.rpt
+report_clock_latency > $results_dir/4_cts_trial_latency.rpt
