@@ -30,6 +30,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_cells
 set_flatten_separator /
+set_keep_hierarchy -all -across
 
 # READ
 set defines {}
@@ -41,7 +42,7 @@ read_sdc -read_dir /opt/signoff $sdc
 synthesize -effort medium -stages $out_dir/stages -removed $out_dir/removed.tsv
 
 # NETLIST
-write_netlist -flat $out_dir/$top.v
+write_netlist -flat -paths $out_dir/$top.v
 
 # REPORTS
 report_results > $out_dir/results.rpt

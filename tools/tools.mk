@@ -28,8 +28,5 @@ export EQUIVALENCE_BUDGET_S THREADS
 .PHONY: eqcheck
 eqcheck: equivalence
 
-# LAYOUT
-LAYOUT := laypnr -no_init -threads $(THREADS) -exit
-
 # SIMULATION
 SIMULATE := poppy sim
