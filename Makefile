@@ -3,6 +3,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := synth
 
 include tools/tools.mk
+include tools/pnr.mk
 -include model/model.mk
 
 # DESIGN
@@ -32,20 +33,6 @@ EQUIVALENCE_NETLIST ?= $(firstword $(wildcard $(PNR_DIR)/3_place.v) $(SYNTH_DIR)
 .PHONY: equivalence
 equivalence: $(SYNTH_DIR)/$(TOP).v
 	$(EQUIVALENCE) $(EQUIVALENCE_NETLIST) $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR) "$(PARAMETERS)" $(RTL)
-
-# LAYOUT
-LAYOUT_ENV := LAYOUT_NETLIST=$(SYNTH_DIR)/$(TOP).v LAYOUT_RESULTS=$(PNR_DIR) LAYOUT_CONSTRAINTS=constraints
-
-.PHONY: floorplan place
-floorplan: $(PNR_DIR)/2_floorplan.odb
-place: $(PNR_DIR)/3_place.odb
-
-$(PNR_DIR)/2_floorplan.odb: $(SYNTH_DIR)/$(TOP).v $(wildcard flow/*.tcl) $(CONSTRAINTS)
-	mkdir -p $(PNR_DIR)
-	$(LAYOUT_ENV) $(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(PNR_DIR)/2_floorplan.log
-
-$(PNR_DIR)/3_place.odb: $(PNR_DIR)/2_floorplan.odb
-	$(LAYOUT_ENV) $(LAYOUT) flow/place.tcl 2>&1 | tee $(PNR_DIR)/3_place.log
 
 # TESTBENCH
 .PHONY: bench
