@@ -20,6 +20,18 @@ report_tns -max -digits 1 >> $report_file
 report_worst_slack -min -digits 1 >> $report_file
 puts [exec cat $report_file]
 
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $report_file
+# PATHS
+# Failing endpoints first, then the worst path of every group
+report_checks -path_delay max -slack_max 0 -group_path_count 40 -format end -digits 1 >> $report_file
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1 >> $report_file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
 report_clock_properties >> $report_file
+
+# CLOCK TREE
+if {$::clock_tree_built} {
+  report_clock_latency -digits 1 >> $report_file
+  report_clock_skew -digits 1 >> $report_file
+  foreach pin [get_pins -hierarchical */u_macro/clk] {
+    report_checks -from $pin -path_delay max -format full_clock_expanded -digits 1 >> $report_file
+  }
+}
