@@ -31,7 +31,9 @@ $(PNR_DIR)/3_place.odb: $(PNR_DIR)/2_floorplan.odb flow/place.tcl flow/report_ti
 
 $(PNR_DIR)/4_cts_trial.odb: $(PNR_DIR)/3_place.odb flow/cts_trial.tcl
 	$(PNR_ENV) $(PNR_TOOL) -log $(PNR_DIR)/4_cts_trial.log flow/cts_trial.tcl
-	LAYOUT_STAGE=4_cts_trial LAYOUT_MODE=gen5 $(PNR_ENV) $(PNR_TOOL) -log $(PNR_DIR)/4_cts_trial_gen5.log flow/report_timing.tcl
+	for mode in $(PNR_MODES); do \
+	  LAYOUT_STAGE=4_cts_trial LAYOUT_MODE=$$mode $(PNR_ENV) $(PNR_TOOL) -log $(PNR_DIR)/4_cts_trial_$$mode.log flow/report_timing.tcl; \
+	done
 
 floorplan_check: $(PNR_DIR)/3_place.odb
 	python3 checks/floorplan_check.py --stage floorplan $(PNR_DIR)/2_floorplan.def
