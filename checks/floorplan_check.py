@@ -302,15 +302,19 @@ def check_scan(check, design, chains):
                 if instance != "PIN" or pin in ("scan_en",) or pin.startswith("scan_in"):
                     driver[net] = (instance, pin)
 
+    # Repair may build the tree from buffers or pairs of inverters
     def root(net):
+        inversions = 0
         for _ in range(64):
             if net not in driver:
                 return None
             instance, pin = driver[net]
             if instance == "PIN":
-                return pin
+                return pin if inversions % 2 == 0 else "~" + pin
             master = components.get(instance, ("", None))[0]
-            if not re.match(r"(BUF|HB)", master):
+            if re.match(r"(INV|CKINV)", master):
+                inversions += 1
+            elif not re.match(r"(BUF|HB)", master):
                 return None
             net = net_of_pin.get((instance, "A"))
         return None
