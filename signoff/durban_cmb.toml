@@ -1,0 +1,31 @@
+include = "signoff/durban_cmb.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/durban_cmb.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
+
+# MODES
+[[mode]]
+name = "gen5"
+sdc = ["constraints/gen5.sdc"]
+
+[[mode]]
+name = "gen4"
+sdc = ["constraints/gen4.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+# Behavioural models whose writes replace the word, as the macro does
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/fakeram7_256x32.sv"]
