@@ -5,10 +5,12 @@
     "rtl/cmb_reset_sync.sv",
     "rtl/cmb_clock_gate.sv",
     "rtl/cmb_clock_mux.sv",
+    "rtl/cmb_fclk_mux.sv",
     "rtl/cmb_async_fifo.sv",
     "rtl/cmb_sram_256x256.sv",
     "rtl/cmb_sram_256x32.sv",
     "rtl/cmb_bank.sv",
+    "rtl/cmb_tracker_slice.sv",
     "rtl/cmb_merge.sv",
     "rtl/cmb_flush.sv",
     "rtl/cmb_ingress.sv",
@@ -19,19 +21,50 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "pclk5", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "pclk4", "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "fclk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "tclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "pclk5",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk4",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "fclk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "tclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "por_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "por_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hrst_n", "active": "low", "sync": false},
-    {"port": "frst_n", "active": "low", "sync": false}
+    {
+      "port": "hrst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "frst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "durban_cmb_tb",
-    "files": ["tb/cmb_ref_model.sv", "tb/durban_cmb_tb.sv"],
+    "files": [
+      "tb/cmb_ref_model.sv",
+      "tb/durban_cmb_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -53,14 +86,28 @@
   },
   "spec": "doc/interface.rst",
   "model": "tb/cmb_ref_model.sv",
-  "macros": ["fakeram7_256x256", "fakeram7_256x32"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/gen5.sdc"]},
-  "goal": {"figure": "bench_full_beat_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": [
-    "PCI Express Base Specification, Transaction Layer Specification",
-    "NVM Express Base Specification, Controller Memory Buffer and Persistent Memory Region",
-    "AMBA AXI Protocol Specification",
-    "Cui and Gong, A high-speed storage system of NVMe based on FPGA, Microelectronics and Computer, 2019"
-  ]}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/gen5.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_full_beat_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "PCI Express Base Specification, Transaction Layer Specification",
+      "NVM Express Base Specification, Controller Memory Buffer and Persistent Memory Region",
+      "AMBA AXI Protocol Specification",
+      "Cui and Gong, A high-speed storage system of NVMe based on FPGA, Microelectronics and Computer, 2019"
+    ]
+  }
 }
