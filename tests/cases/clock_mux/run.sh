@@ -7,7 +7,7 @@ out=$root/build/clock_mux
 mux=${1:-$root/rtl/cmb_clock_mux.sv}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 
-# SIMULATE is the simulator command of tools/, given a file list and a top module.
+# SIMULATE is the simulator command of tools/, which takes -f and --top.
 if [ -z "$SIMULATE" ]; then
   echo "CLOCK MUX FAIL: SIMULATE is not set" >&2
   exit 1
@@ -35,6 +35,6 @@ $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 $out/slvt_cells.v
 LIST
 
-$SIMULATE "$out/files.f" clock_mux_tb > "$out/clock_mux.log" 2>&1 || true
+$SIMULATE -f "$out/files.f" --top clock_mux_tb > "$out/clock_mux.log" 2>&1 || true
 grep -E "^(switch|FIGURE|ERROR|test mode|CLOCK MUX)" "$out/clock_mux.log" || true
 grep -q "CLOCK MUX PASS" "$out/clock_mux.log"
