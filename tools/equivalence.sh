@@ -37,19 +37,43 @@ if [ -n "$parameters" ]; then
   set +f
 fi
 
+# SCAN
+# Scan flops are compared in functional mode, with scan_en held low. The scan
+# outputs leave both designs, and the copy ties each scan input that is not yet
+# stitched to 0, which functional mode never reads.
+scan_flags=""
+constants=""
+if grep -q "SDFH" "$work/in/net.v"; then
+  scan_flags="--remove-port scan_out"
+  constants="constants: {scan_en: 0}"
+  python3 - "$work/in/net.v" <<'SCAN'
+import re
+import sys
+
+path = sys.argv[1]
+text = open(path).read()
+text = re.sub(r"\boutput\s+\[15:0\]\s+scan_out\s*;", "wire [15:0] scan_out;", text)
+text = re.sub(r"(\bscan_out\s*,\s*)|(,\s*scan_out\b(?=\s*[,)]))", "", text, count=1)
+
+def tie(match):
+    cell = match.group(0)
+    if ".SI(" in cell:
+        return cell
+    return cell.replace("(", "(.SI(1'b0),\n    ", 1)
+
+text = re.sub(r"\bSDFH\w+\s+\S+\s*\([^;]*;", tie, text)
+open(path, "w").write(text)
+SCAN
+fi
+
 # REFERENCE
-gatesyn ref --top durban_cmb $lib_flags $parameter_flags \
+gatesyn ref --top durban_cmb $lib_flags $parameter_flags $scan_flags \
   -o "$work/in/ref.v" --findings "$work/in/findings.txt" "$@" > "$work/ref.log" 2>&1 || {
   tail -20 "$work/ref.log"
   exit 4
 }
 
 # JOB
-# Scan flops are compared in functional mode, with scan_en held low.
-constants=""
-if grep -q "SDFH" "$work/in/net.v"; then
-  constants="constants: {scan_en: 0}"
-fi
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
