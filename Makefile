@@ -2,10 +2,6 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DEFAULT_GOAL := synth
 
-include tools/tools.mk
-include tools/pnr.mk
--include model/model.mk
-
 # DESIGN
 TOP := durban_cmb
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -16,6 +12,11 @@ BUILD := build
 SYNTH_DIR := $(BUILD)/synth
 PNR_DIR := $(BUILD)/pnr
 EQUIVALENCE_DIR := $(BUILD)/equivalence
+
+# TOOLS AND LAYOUT RULES
+include tools/tools.mk
+include tools/pnr.mk
+-include model/model.mk
 
 # SYNTHESIS
 .PHONY: synth
