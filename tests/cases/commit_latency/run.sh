@@ -13,24 +13,24 @@ fi
 mkdir -p "$out"
 
 # SOURCES
-# RTL in the order of design.json. A file given as an argument replaces the
-# RTL file of the same name.
+# RTL in the order of design.json, then the macro models. A file given as an
+# argument replaces the source of the same name.
 sources=$(cd "$root" && python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-: > "$out/rtl.f"
-for file in $sources; do
+: > "$out/sources.f"
+for file in $sources tb/fakeram7_256x256.sv tb/fakeram7_256x32.sv; do
   path=$root/$file
   for replacement in "$@"; do
     if [ "$(basename "$replacement")" = "$(basename "$file")" ]; then
       path=$(cd "$(dirname "$replacement")" && pwd)/$(basename "$replacement")
     fi
   done
-  echo "$path" >> "$out/rtl.f"
+  echo "$path" >> "$out/sources.f"
 done
 
 # CELL MODELS
 # The kit has models of its RVT cells only. Cells of other thresholds that the
 # RTL instantiates have the same function, so renamed copies are made here.
-(cd "$root" && cat $sources) | grep -o '[A-Za-z0-9]*_ASAP7_75t_[A-Z]*' | sort -u > "$out/cells.txt"
+cat $(cat "$out/sources.f") | grep -o '[A-Za-z0-9]*_ASAP7_75t_[A-Z]*' | sort -u > "$out/cells.txt"
 {
   echo '`timescale 1ns/10ps'
   while read -r cell; do
@@ -50,9 +50,7 @@ done < "$out/cells.txt"
 
 {
   echo "$here/commit_latency_tb.sv"
-  cat "$out/rtl.f"
-  echo "$root/tb/fakeram7_256x256.sv"
-  echo "$root/tb/fakeram7_256x32.sv"
+  cat "$out/sources.f"
   echo "-v $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
   echo "-v $cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
   echo "-v $out/flavour_cells.v"
