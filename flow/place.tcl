@@ -10,12 +10,29 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
+# SCAN CHAINS
+# Stitched by location on the first placement, each chain within one clock tree
+source [file join [file dirname [info script]] scan_stitch.tcl]
+stitch_scan_chains [ord::get_db_block] $scan_chains $hclk_root_cell $fclk_root_cell $results_dir/scan_chains.txt
+write_db $results_dir/3_1_global.odb
+write_def $results_dir/3_1_global.def
+
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own at its pin.
+buffer_ports
+
 # ELECTRICAL REPAIR
 # scan_en reaches every flop. The fanout limit gives it a buffer tree, and
 # -case_ports does so also where a mode holds the port constant.
 estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
 repair_design -case_ports
+
+# SETUP REPAIR
+# gen5 binds setup, so its constraints drive the repair at the slow corner.
+repair_timing -setup -repair_tns 100
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
 
 # DETAILED PLACEMENT
 detailed_placement

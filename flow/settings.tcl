@@ -29,9 +29,30 @@ foreach vt {RVT LVT SLVT} {
 }
 lappend slow_libs $platform_dir/lib/NLDM/$data_macro.lib $platform_dir/lib/NLDM/$valid_macro.lib
 
+# Fast corner (FF) for hold. The SRAM views have one corner,
+# so both corners read the same macro Liberty.
+set fast_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend fast_libs [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib.gz]] 0]
+  }
+  lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+lappend fast_libs $platform_dir/lib/NLDM/$data_macro.lib $platform_dir/lib/NLDM/$valid_macro.lib
+
 proc read_libraries {} {
   foreach lib $::slow_libs {
     read_liberty $lib
+  }
+}
+
+proc read_corner_libraries {} {
+  define_corners slow fast
+  foreach lib $::slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::fast_libs {
+    read_liberty -corner fast $lib
   }
 }
 
@@ -76,11 +97,16 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 set place_density 0.60
 set max_fanout 32
 
+# SCAN
+set scan_chains 16
+set hclk_root_cell u_clock_mux/u_or_hclk  ;# OR3 that joins pclk5, pclk4 and tclk
+set fclk_root_cell u_fclk_mux/u_or_fclk   ;# OR2 that joins fclk and tclk
+
 # PINS AND ROUTING
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5}
 set signal_layers M2-M7              ;# within M1 to M7, M1 left to the cells
-set clock_layers M4-M7
+set clock_layers M5-M6
 
 set layer_adjustment 0.25
 
@@ -88,6 +114,15 @@ set layer_adjustment 0.25
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_skew_target 0.060          ;# ns, of the 80 ps limit, leaving room for routing
+set clock_ndr clock_double_width     ;# twice the width and spacing on the clock layers
+set macro_clock_pin clk
+
+# TIMING REPAIR
+set hold_margin 5                    ;# ps over the 10 ps hold uncertainty
+
+# ROUTING
+set route_threads 8
+set filler_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # TIMING
 # The constraints carry the 5% OCV derates and the uncertainties.
