@@ -285,7 +285,7 @@ def check_layers(check, design, settings):
     check.expect(not high_wires, "no signal wire above M7 (%d routed nets)" % len(design["wire_layers"]))
 
 
-def check_scan(check, design, chains):
+def check_scan(check, design, chains, chain_list):
     components = design["components"]
     plain = [n for n, (m, _) in components.items() if re.match(r"DFF[HL]Q", m)]
     check.expect(not plain, "no plain flop left unswapped%s" % (": " + ", ".join(plain[:5]) if plain else ""))
@@ -327,25 +327,133 @@ def check_scan(check, design, chains):
         stitched = sum(1 for n in scan_flops if (n, "SI") in net_of_pin)
         print("      chains not held yet: %d of %d scan inputs connected" % (stitched, len(scan_flops)))
         return
-    lengths = []
+    check_chains(check, design, chains, chain_list, set(scan_flops))
+
+
+def read_chain_list(path):
+    chains = {}
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "chain":
+                current = int(words[1])
+                chains[current] = {"in": words[2], "out": words[3], "tree": words[4], "length": int(words[5]), "flops": []}
+            elif current is not None:
+                chains[current]["flops"].append(words[0])
+    return chains
+
+
+def is_repeater(master):
+    return re.match(r"(BUF|HB|INV|CKINV)", master) is not None
+
+
+def check_chains(check, design, chains, chain_list, scan_flops):
+    """Trace every chain from scan_in through flops and repeaters to scan_out,
+    and hold it to the list, one clock tree, balance and its ends."""
+    components = design["components"]
+    master = {name: components[name][0] for name in components}
+    net_of_pin = {}
     loads = {}
     for net, connections in design["nets"].items():
-        loads[net] = [(i, p) for i, p in connections if p == "SI"]
+        for instance, pin in connections:
+            net_of_pin[(instance, pin)] = net
+        loads[net] = connections
+
+    def reached(net, seen=None):
+        """Scan inputs and ports that a net reaches through repeaters."""
+        seen = seen if seen is not None else set()
+        found = []
+        if net is None or net in seen:
+            return found
+        seen.add(net)
+        for instance, pin in loads.get(net, []):
+            if instance == "PIN":
+                found.append(("PIN", pin))
+            elif pin == "SI":
+                found.append((instance, pin))
+            elif pin == "A" and is_repeater(master.get(instance, "")):
+                found += reached(net_of_pin.get((instance, "Y")), seen)
+        return found
+
+    def clock_tree(flop):
+        net = net_of_pin.get((flop, "CLK"))
+        for _ in range(64):
+            drivers = [(i, p) for i, p in loads.get(net, []) if i != "PIN" and p == "Y"]
+            if len(drivers) != 1:
+                return None
+            instance = drivers[0][0]
+            if instance.endswith("u_or_hclk"):
+                return "hclk"
+            if instance.endswith("u_or_fclk"):
+                return "fclk"
+            if not is_repeater(master.get(instance, "")):
+                return None
+            net = net_of_pin.get((instance, "A"))
+        return None
+
+    listed = read_chain_list(chain_list) if chain_list else None
+    if chain_list:
+        check.expect(sorted(listed) == list(range(chains)), "chain list %s names chains 0 to %d" % (chain_list, chains - 1))
+    traced = {}
     for index in range(chains):
-        net = net_of_pin.get(("PIN", "scan_in[%d]" % index))
-        length = 0
-        seen = set()
-        while net is not None and loads.get(net):
-            instance = loads[net][0][0]
-            if instance in seen:
+        flops = []
+        step = reached(net_of_pin.get(("PIN", "scan_in[%d]" % index)))
+        ended = None
+        while True:
+            inputs = [i for i, p in step if i != "PIN"]
+            ports = [p for i, p in step if i == "PIN"]
+            if len(inputs) != 1 or inputs[0] in flops:
+                ended = ports
                 break
-            seen.add(instance)
-            length += 1
-            net = net_of_pin.get((instance, "QN"))
-        lengths.append(length)
-    check.expect(sum(lengths) == len(scan_flops), "%d chains hold all %d scan flops (%d)" % (chains, len(scan_flops), sum(lengths)))
-    if lengths and min(lengths) > 0:
-        check.expect(max(lengths) <= 1.05 * min(lengths), "chains balanced within 5%% (%d to %d)" % (min(lengths), max(lengths)))
+            flops.append(inputs[0])
+            step = reached(net_of_pin.get((inputs[0], "QN")))
+        traced[index] = flops
+        check.expect("scan_out[%d]" % index in ended and not any(p.startswith("scan_out") and p != "scan_out[%d]" % index for p in ended),
+                     "chain %d runs from scan_in[%d] through %d flops to %s" % (index, index, len(flops), ", ".join(ended) or "nothing"))
+        if listed and index in listed:
+            check.expect(flops == listed[index]["flops"], "chain %d follows the listed order of %d flops" % (index, len(listed[index]["flops"])))
+
+    in_chains = [flop for flops in traced.values() for flop in flops]
+    check.expect(len(in_chains) == len(set(in_chains)) and set(in_chains) == scan_flops,
+                 "%d chains hold each of the %d scan flops once (%d)" % (chains, len(scan_flops), len(in_chains)))
+    kept_out = [f for f in in_chains if re.match(r"u_(clock_mux|fclk_mux|reset_\w+)/", f)]
+    check.expect(not kept_out, "no clock mux or reset synchronizer flop in a chain%s" % (": " + ", ".join(kept_out[:3]) if kept_out else ""))
+    first_stage_ends = [i for i, flops in traced.items() if flops and re.search(r"(^|/)stage1(\[|\$|$)", flops[-1])]
+    check.expect(not first_stage_ends, "no chain ends on a synchronizer's first stage%s" %
+                 (": chains " + ", ".join(map(str, first_stage_ends)) if first_stage_ends else ""))
+
+    # One clock tree a chain, and chains shared between the trees by their flops
+    trees = {}
+    for index, flops in traced.items():
+        kinds = {clock_tree(f) for f in flops}
+        check.expect(len(kinds) == 1 and None not in kinds, "chain %d stays on one clock tree (%s)" %
+                     (index, ", ".join(sorted(str(k) for k in kinds))))
+        trees.setdefault(sorted(str(k) for k in kinds)[0], []).append(len(flops))
+    if not check.expect(set(trees) == {"hclk", "fclk"}, "chains on both the hclk and the fclk tree"):
+        return
+    total = sum(sum(lengths) for lengths in trees.values())
+    for tree, lengths in sorted(trees.items()):
+        check.expect(max(lengths) <= 1.05 * min(lengths), "%s: %d chains balanced within 5%% (%d to %d)" %
+                     (tree, len(lengths), min(lengths), max(lengths)))
+        share = chains * sum(lengths) / total
+        check.expect(abs(len(lengths) - share) <= 0.5 + 1e-9, "%s: %d chains for %.2f chains' share of the flops" % (tree, len(lengths), share))
+    # Chains of two trees can be no closer than their flop counts allow
+    counts = {tree: sum(lengths) for tree, lengths in trees.items()}
+
+    def spread(hclk_chains):
+        fclk_chains = chains - hclk_chains
+        longest = max(-(-counts["hclk"] // hclk_chains), -(-counts["fclk"] // fclk_chains))
+        shortest = min(counts["hclk"] // hclk_chains, counts["fclk"] // fclk_chains)
+        return longest / shortest
+
+    best = min(spread(k) for k in range(1, chains))
+    lengths = [n for tree in trees.values() for n in tree]
+    check.expect(max(lengths) / min(lengths) <= best + 1e-9,
+                 "all chains %d to %d flops, %.1f%% apart, the closest that one tree a chain allows (%.1f%%)" %
+                 (min(lengths), max(lengths), 100.0 * (max(lengths) / min(lengths) - 1), 100.0 * (best - 1)))
 
 
 def main():
@@ -354,6 +462,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--stage", choices=["floorplan", "place"], required=True)
     parser.add_argument("--chains", type=int, default=0, help="scan chains to trace once stitched")
+    parser.add_argument("--chain-list", default=None, help="chain list that the stitching wrote")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     args = parser.parse_args()
 
@@ -381,7 +490,7 @@ def main():
     print("LAYERS")
     check_layers(check, design, settings)
     print("SCAN")
-    check_scan(check, design, args.chains)
+    check_scan(check, design, args.chains, args.chain_list)
 
     print("%d failed" % check.failures)
     return 1 if check.failures else 0
