@@ -4,14 +4,23 @@ CHECKS_DIR := $(BUILD)/checks
 SYNTH_DIR ?= $(BUILD)/synth
 PNR_DIR ?= $(BUILD)/pnr
 
-.PHONY: checks check-commit-latency check-four-state check-cells
-checks: check-commit-latency check-four-state check-cells
+.PHONY: checks check-commit-latency check-four-state check-scan-shift check-cells
+checks: check-commit-latency check-four-state check-scan-shift check-cells
 
 check-commit-latency:
 	SIMULATE="$(SIMULATE)" OUT=$(CHECKS_DIR)/commit_latency sh tests/cases/commit_latency/run.sh
 
 check-four-state:
 	SIMULATE="$(SIMULATE)" OUT=$(CHECKS_DIR)/four_state sh tests/cases/four_state/run.sh
+
+# SCAN SHIFT
+# The latest layout of the flow, as DEF when there is one, and its chain list.
+SCAN_LAYOUT ?= $(firstword $(wildcard $(PNR_DIR)/final.def $(PNR_DIR)/6_final.def $(PNR_DIR)/5_route.def \
+  $(PNR_DIR)/4_cts.def $(PNR_DIR)/3_place.def $(PNR_DIR)/final.v $(PNR_DIR)/6_final.v $(PNR_DIR)/3_place.v))
+SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
+
+check-scan-shift:
+	SIMULATE="$(SIMULATE)" OUT=$(CHECKS_DIR)/scan_shift sh tests/cases/scan_shift/run.sh "$(SCAN_LAYOUT)" "$(SCAN_CHAINS)"
 
 # CELL COUNT, SLVT SHARE AND UTILIZATION
 # The layout is the latest DEF of the flow unless CELLS_DEF names one.
