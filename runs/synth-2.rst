@@ -4,7 +4,8 @@ Synthesis at tracker depth 16
 The first synthesis came out at 96,704 cells with the tracker at 32 entries,
 and each entry costs about 1,040 cells. The depth was therefore set to 16, the
 end of the accepted range nearest the planned 50,000 cells. We synthesized the
-RTL of commit d69dc82 again at 1.0 ns with the same script and constraints.
+RTL of commit d69dc82 (with a one-line change of the flush engine from the
+working tree) again at 1.0 ns with the same script and constraints.
 
 From ``build/synth/units.rpt``::
 
@@ -26,8 +27,7 @@ area (um2)      28,299.7     25,690.9
 u_merge cells   44,844       27,152
 SLVT share      0.3%         0.3%
 LVT share       1.5%         2.9%
-WNS before      -126 ps      -118 ps
-repair
+WNS, no repair  -126 ps      -118 ps
 ==============  ===========  ==========
 
 The block stays 63% over the planned cell count, mostly in the tracker, the
