@@ -17,6 +17,7 @@ EQUIVALENCE_DIR := $(BUILD)/equivalence
 include tools/tools.mk
 include tools/pnr.mk
 -include model/model.mk
+include tests/cases/checks.mk
 
 # SYNTHESIS
 .PHONY: synth
@@ -48,13 +49,25 @@ early: $(PNR_DIR)/3_place.odb
 signoff:
 	signoff run signoff/$(TOP).toml
 
+# CLOCK MUX BENCH
+.PHONY: check-clock-mux
+check-clock-mux:
+	SIMULATE="$(SIMULATE)" sh tests/cases/clock_mux/run.sh
+
 # CONTINUOUS INTEGRATION
-.PHONY: ci
+# Each step runs even when an earlier one failed; the last line counts them.
+CI_SIGNOFF := $(BUILD)/signoff/ci
+CI_STEPS := ci-function place equivalence ci-early check-commit-latency check-four-state check-clock-mux check-cells
+
+.PHONY: ci ci-function ci-early
 ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench
-	$(MAKE) place
-	$(MAKE) equivalence
-	$(MAKE) early
+	bash checks/ci_steps.sh $(CI_STEPS)
+
+ci-function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(CI_SIGNOFF)/function
+
+ci-early: $(PNR_DIR)/3_place.odb
+	signoff run signoff/$(TOP).toml --early $(PNR_DIR)/3_place.def --out $(CI_SIGNOFF)/early
 
 .PHONY: clean
 clean:
