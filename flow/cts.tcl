@@ -35,31 +35,40 @@ clock_tree_synthesis -clk_nets [list [$hclk_net getName] [$fclk_net getName]] \
   -max_skew [expr {$clock_skew_target * 1e-9 / [sta::unit_scale time]}] -apply_ndr none
 assign_ndr -ndr $clock_ndr -all_clocks
 
-# Each macro hangs on the hclk leaf net whose driver stands nearest its clock pin
-set leaf_nets {}
+# Each macro gets a buffer of its own beside its clock pin, fed from the net
+# that drives the leaf buffer nearest the pin, so it stands at the same depth
+# as the registers. On a leaf net itself the macro's load and wire made it
+# the latest sink of the tree.
+set leaf_drivers {}
 foreach inst [clock_tree_flops $block $hclk_net] {
   set net [[$inst findITerm CLK] getNet]
-  dict set leaf_nets [$net getName] $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set leaf_drivers [[$iterm getInst] getName] [$iterm getInst]
+    }
+  }
 }
 foreach {inst old_net} $macro_clocks {
   set pin [$inst findITerm $macro_clock_pin]
   lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 0
-  dict for {name net} $leaf_nets {
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal]} {
-        lassign [$driver getAvgXY] found x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-          set best $net
-          set best_distance $distance
-        }
-      }
+  dict for {name driver} $leaf_drivers {
+    set box [$driver getBBox]
+    set distance [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
     }
   }
-  $pin connect $best
-  puts [format "%s clock on %s, %.1f um from its driver" [$inst getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  set parent [[$best findITerm A] getNet]
+  $pin connect $parent
+  set macro_name [string map {\\ {} / _} [$inst getName]]
+  set load [get_pins -hierarchical "[string map {\\ {}} [$inst getName]]/$macro_clock_pin"]
+  insert_buffer -buffer_cell $macro_clock_buffer -load_pins $load \
+    -location [list [expr {$pin_x / double($dbu) - 2.0}] [expr {$pin_y / double($dbu)}]] \
+    -buffer_name ${macro_name}_clkbuf -net_name ${macro_name}_clk
+  puts [format "%s clock buffered from %s" [$inst getName] [$parent getName]]
 }
 estimate_parasitics -placement
 detailed_placement

@@ -101,6 +101,21 @@ foreach name [array names macro] {
     [expr {[lindex [$inst getLocation] 1] / double($dbu)}] [$inst getOrient]]
 }
 
+# PIN EDGE BLOCKAGES
+# Every net of a macro enters at its west edge, and routes to the byte-valid
+# column of bank 3 turn round its top. Soft blockages keep the placer's cells
+# out of a band in front of the pins and above each column, so those routes
+# find tracks. Repair buffers may still stand there.
+foreach name [array names macro] {
+  set box [[$block findInst $macro($name)] getBBox]
+  foreach area [list \
+    [list [expr {[$box xMin] - round($pin_edge_band * $dbu)}] [$box yMin] [$box xMin] [$box yMax]] \
+    [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + round($macro_top_band * $dbu)}]]] {
+    set blockage [odb::dbBlockage_create $block {*}$area]
+    $blockage setSoft
+  }
+}
+
 # TAPS
 set tap_master [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getName]
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

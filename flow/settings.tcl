@@ -46,6 +46,12 @@ proc read_libraries {} {
   }
 }
 
+proc read_fast_libraries {} {
+  foreach lib $::fast_libs {
+    read_liberty $lib
+  }
+}
+
 proc read_corner_libraries {} {
   define_corners slow fast
   foreach lib $::slow_libs {
@@ -89,6 +95,8 @@ set macro_halo 1.08                 ;# rows kept off each macro edge
 set data_channel 15.12              ;# bank logic west of a data macro
 set valid_channel 10.8              ;# byte-valid logic west of a stacked pair
 set tap_distance 25
+set pin_edge_band 2.16              ;# um in front of each macro's pins kept free
+set macro_top_band 4.32             ;# um above each macro kept free
 
 # Dont-use cells as in the platform, plus the flop that has no scan twin
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
@@ -108,7 +116,7 @@ set pin_layers_vertical {M5}
 set signal_layers M2-M7              ;# within M1 to M7, M1 left to the cells
 set clock_layers M5-M6
 
-set layer_adjustment 0.25
+set layer_adjustment 0.10              ;# the gcell model keeps its own reserve
 
 # CLOCK TREE
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
@@ -116,6 +124,7 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_skew_target 0.060          ;# ns, of the 80 ps limit, leaving room for routing
 set clock_ndr clock_double_width     ;# twice the width and spacing on the clock layers
 set macro_clock_pin clk
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 
 # TIMING REPAIR
 set hold_margin 5                    ;# ps over the 10 ps hold uncertainty
