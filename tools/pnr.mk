@@ -1,40 +1,84 @@
 # LAYOUT
-# Floorplan, placement and a trial clock tree with laypnr, pictures with
-# OpenROAD, which reads the DEF because it can't read laypnr's database.
+# Every stage runs in laypnr and leaves a database and a DEF in PNR_DIR.
+# Pictures come from OpenROAD, which reads the DEF because it can't read
+# laypnr's database, and the GDS from KLayout.
 TOP ?= durban_cmb
 THREADS ?= 4
+ROUTE_THREADS ?= 8
 SYNTH_DIR ?= build/synth
 PNR_DIR ?= build/pnr
+PYTHON_EXE ?= /opt/eda/bin/python
 
 PNR_TOOL := laypnr -no_init -threads $(THREADS) -exit
+ROUTE_TOOL := laypnr -no_init -threads $(ROUTE_THREADS) -exit
 PICTURE_TOOL := QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit
 PNR_ENV := LAYOUT_NETLIST=$(SYNTH_DIR)/$(TOP).v LAYOUT_RESULTS=$(PNR_DIR) LAYOUT_CONSTRAINTS=constraints
 PNR_MODES := gen5 gen4
+PNR_SETTINGS := flow/settings.tcl
 
-.PHONY: floorplan place cts_trial floorplan_check
+# Timing reports of one stage in each mode at both corners, one session
+# each, side by side: $(call report_modes,STAGE,MODES)
+REPORT_TOOL := laypnr -no_init -threads 1 -exit
+report_modes = pids=""; \
+	for mode in $(2); do for corner in slow fast; do \
+	  LAYOUT_STAGE=$(1) LAYOUT_MODE=$$mode LAYOUT_CORNER=$$corner $(PNR_ENV) \
+	    $(REPORT_TOOL) -log $(PNR_DIR)/$(1)_$${mode}_$$corner.log flow/report_timing.tcl > /dev/null & \
+	  pids="$$pids $$!"; \
+	done; done; \
+	for pid in $$pids; do wait $$pid; done
+
+.PHONY: floorplan place cts_trial cts global_route route gds layout floorplan_check clock_tree_check
 floorplan: $(PNR_DIR)/2_floorplan.odb
 place: $(PNR_DIR)/3_place.odb floorplan_check
 cts_trial: $(PNR_DIR)/4_cts_trial.odb
+cts: $(PNR_DIR)/4_cts.odb clock_tree_check
+global_route: $(PNR_DIR)/5_1_grt.odb
+route: $(PNR_DIR)/final.odb
+gds: $(PNR_DIR)/final.gds $(PNR_DIR)/final.png
+layout: gds
 
-$(PNR_DIR)/2_floorplan.odb: $(SYNTH_DIR)/$(TOP).v flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
+$(PNR_DIR)/2_floorplan.odb: $(SYNTH_DIR)/$(TOP).v $(PNR_SETTINGS) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
 	mkdir -p $(PNR_DIR)
 	$(PNR_ENV) $(PNR_TOOL) -log $(PNR_DIR)/2_floorplan.log flow/floorplan.tcl
 
-$(PNR_DIR)/3_place.odb: $(PNR_DIR)/2_floorplan.odb flow/place.tcl flow/report_timing.tcl $(wildcard constraints/*.sdc)
+$(PNR_DIR)/3_place.odb: $(PNR_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl $(wildcard constraints/*.sdc)
 	$(PNR_ENV) $(PNR_TOOL) -log $(PNR_DIR)/3_place.log flow/place.tcl
-	for mode in $(PNR_MODES); do \
-	  LAYOUT_STAGE=3_place LAYOUT_MODE=$$mode $(PNR_ENV) $(PNR_TOOL) -log $(PNR_DIR)/3_place_$$mode.log flow/report_timing.tcl; \
-	done
+	$(call report_modes,3_place,$(PNR_MODES))
 	LAYOUT_PICTURE_DEF=$(PNR_DIR)/3_place.def LAYOUT_PICTURE=$(PNR_DIR)/3_place.png $(PNR_ENV) \
 	  $(PICTURE_TOOL) flow/picture.tcl > $(PNR_DIR)/3_place_picture.log 2>&1
 	python3 flow/congestion_map.py $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place_congestion.rpt $(PNR_DIR)/3_place_congestion.png
 
 $(PNR_DIR)/4_cts_trial.odb: $(PNR_DIR)/3_place.odb flow/cts_trial.tcl
 	$(PNR_ENV) $(PNR_TOOL) -log $(PNR_DIR)/4_cts_trial.log flow/cts_trial.tcl
-	for mode in $(PNR_MODES); do \
-	  LAYOUT_STAGE=4_cts_trial LAYOUT_MODE=$$mode $(PNR_ENV) $(PNR_TOOL) -log $(PNR_DIR)/4_cts_trial_$$mode.log flow/report_timing.tcl; \
-	done
+	$(call report_modes,4_cts_trial,$(PNR_MODES))
+
+# Tree and gen5 repair, then hold in shift and gen4 on the same tree
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.odb flow/cts.tcl flow/repair_hold.tcl
+	$(PNR_ENV) $(PNR_TOOL) -log $(PNR_DIR)/4_1_cts.log flow/cts.tcl
+	LAYOUT_MODE=shift LAYOUT_FROM=4_1_cts LAYOUT_TO=4_2_cts_shift $(PNR_ENV) $(PNR_TOOL) \
+	  -log $(PNR_DIR)/4_2_cts_shift.log flow/repair_hold.tcl
+	LAYOUT_MODE=gen4 LAYOUT_FROM=4_2_cts_shift LAYOUT_TO=4_cts $(PNR_ENV) $(PNR_TOOL) \
+	  -log $(PNR_DIR)/4_cts.log flow/repair_hold.tcl
+	$(call report_modes,4_cts,$(PNR_MODES) shift)
+
+$(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/4_cts.odb flow/global_route.tcl
+	$(PNR_ENV) $(PNR_TOOL) -log $(PNR_DIR)/5_1_grt.log flow/global_route.tcl
+	$(call report_modes,5_1_grt,$(PNR_MODES) shift)
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/5_1_grt.odb flow/detail_route.tcl
+	$(PNR_ENV) $(ROUTE_TOOL) -log $(PNR_DIR)/5_2_route.log flow/detail_route.tcl
+	$(call report_modes,final,$(PNR_MODES) shift)
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/gds_merge.py
+	$(PYTHON_EXE) flow/gds_merge.py $(PNR_DIR)/final.def $@ > $(PNR_DIR)/final_gds.log 2>&1
+
+$(PNR_DIR)/final.png: $(PNR_DIR)/final.odb flow/picture.tcl
+	LAYOUT_PICTURE_DEF=$(PNR_DIR)/final.def LAYOUT_PICTURE=$@ $(PNR_ENV) \
+	  $(PICTURE_TOOL) flow/picture.tcl > $(PNR_DIR)/final_picture.log 2>&1
 
 floorplan_check: $(PNR_DIR)/3_place.odb
 	python3 checks/floorplan_check.py --stage floorplan $(PNR_DIR)/2_floorplan.def
-	python3 checks/floorplan_check.py --stage place $(PNR_DIR)/3_place.def
+	python3 checks/floorplan_check.py --stage place --chains 16 --chain-list $(PNR_DIR)/scan_chains.txt $(PNR_DIR)/3_place.def
+
+clock_tree_check: $(PNR_DIR)/4_cts.odb
+	python3 checks/clock_tree_check.py --work $(PNR_DIR)/clock_tree_check $(PNR_DIR)/4_cts.def
