@@ -11,22 +11,10 @@ set_dont_use $dont_use_cells
 # Signals on M2 to M7 and clocks on M5 and M6. A route with overflow stops
 # the flow here, before detailed routing.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
-set congestion_file $results_dir/5_1_grt_congestion.rpt
-file delete -force $congestion_file
-global_route -verbose -congestion_iterations 100 -congestion_report_file $congestion_file
-proc overflow_edges {file} {
-  if {![file exists $file]} {
-    return 0
-  }
-  set handle [open $file]
-  set count [regexp -all {violation type} [read $handle]]
-  close $handle
-  return $count
-}
-if {[overflow_edges $congestion_file]} {
-  error "global route leaves [overflow_edges $congestion_file] gcell edges over capacity"
-}
+set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
+clear_overflow
+global_route -verbose -congestion_iterations 100 -congestion_report_file $results_dir/5_1_grt_congestion.rpt
+check_overflow
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
@@ -39,11 +27,15 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
-file delete -force $congestion_file
+clear_overflow
 global_route -end_incremental
-if {[overflow_edges $congestion_file]} {
-  error "repairs leave [overflow_edges $congestion_file] gcell edges over capacity"
+
+# An incremental update that leaves overflow is routed again in full.
+if {[overflow_edges]} {
+  clear_overflow
+  global_route -congestion_iterations 100
 }
+check_overflow
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
@@ -51,4 +43,3 @@ report_worst_slack -min -digits 1
 
 write_db $results_dir/5_1_grt.odb
 write_def $results_dir/5_1_grt.def
-write_guides $results_dir/5_1_grt.guide

@@ -24,6 +24,7 @@ if {$stage eq "final"} {
 } elseif {[string match 5_* $stage]} {
   set parasitics "global routes"
   set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
   global_route -allow_congestion
   estimate_parasitics -global_routing
 } else {

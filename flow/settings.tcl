@@ -117,6 +117,7 @@ set signal_layers M2-M7              ;# within M1 to M7, M1 left to the cells
 set clock_layers M5-M6
 
 set layer_adjustment 0.10              ;# the gcell model keeps its own reserve
+set route_layer_adjustment 0.05        ;# after repair, for the buffers at the macro pins
 
 # CLOCK TREE
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
@@ -131,7 +132,31 @@ set hold_margin 5                    ;# ps over the 10 ps hold uncertainty
 
 # ROUTING
 set route_threads 8
-set filler_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# Gcell edges over capacity, as markers of the last global route. A route
+# without overflow stores none and leaves the old ones, so they are cleared
+# before each route.
+proc clear_overflow {} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+}
+
+proc overflow_edges {} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category eq "NULL"} {
+    return 0
+  }
+  return [$category getMarkerCount]
+}
+
+proc check_overflow {} {
+  set count [overflow_edges]
+  if {$count} {
+    error "global route leaves $count gcell edges over capacity"
+  }
+}
 
 # TIMING
 # The constraints carry the 5% OCV derates and the uncertainties.
