@@ -86,9 +86,15 @@ foreach {kind banks} {data 0 valid {0 1} data 1 data 2 valid {2 3} data 3} {
   set channel [expr {$kind eq "data" ? $data_channel : $valid_channel}]
   set x [expr {$core_lx + round(($x + $channel - $core_lx) / $macro_pitch) * $macro_pitch}]
   set y $core_ly
+  set orientation R0
   foreach bank $banks {
-    place_macro -macro_name $macro($kind,$bank) -location [list $x $y] -orientation R0
+    place_macro -macro_name $macro($kind,$bank) -location [list $x $y] -orientation $orientation
     set y [expr {$y + $valid_macro_height}]
+
+    # The upper macro of a stacked pair is mirrored about its x axis. Its
+    # lowest pin (rd_out[0]) lies 48 nm from its bottom edge, and against the
+    # lower macro the router could reach it only by a short.
+    set orientation MX
   }
   set width [expr {$kind eq "data" ? $data_macro_width : $valid_macro_width}]
   set x [expr {$x + $width}]
