@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import struct
 import zlib
@@ -53,8 +54,9 @@ def main():
         fill((x, y, x + sizes[master][0], y + sizes[master][1]), (60, 110, 60))
 
     # OVERFLOW
+    # The router writes no report when no gcell edge is over capacity
     count = 0
-    report = open(args.report).read()
+    report = open(args.report).read() if os.path.exists(args.report) else ""
     for block in report.split("violation type:")[1:]:
         excess = re.search(r"congestion:(\d+)", block)
         corners = re.search(r"bbox = \(\s*(\S+),\s*(\S+)\) - \(\s*(\S+),\s*(\S+)\)", block)

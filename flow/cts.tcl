@@ -31,8 +31,7 @@ set fclk_net [root_net $block $fclk_root_cell]
 set ndr_layers [string map {- :} $clock_layers]
 create_ndr -name $clock_ndr -width [list $ndr_layers *2] -spacing [list $ndr_layers *2]
 set_cts_config -root_buf $clock_root_buffer -buf_list $clock_buffers
-clock_tree_synthesis -clk_nets [list [$hclk_net getName] [$fclk_net getName]] \
-  -max_skew [expr {$clock_skew_target * 1e-9 / [sta::unit_scale time]}] -apply_ndr none
+clock_tree_synthesis -clk_nets [list [$hclk_net getName] [$fclk_net getName]] -apply_ndr none {*}[cts_options]
 assign_ndr -ndr $clock_ndr -all_clocks
 
 # Each macro gets a buffer of its own beside its clock pin, fed from the net

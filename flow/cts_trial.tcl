@@ -12,7 +12,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # SLVT buffers throughout, because the insertion budget is tight. The roots
 # are the hclk OR3 output and the fclk gate, where the generated clocks sit.
 set_cts_config -root_buf $clock_root_buffer -buf_list $clock_buffers
-clock_tree_synthesis -max_skew [expr {$clock_skew_target * 1e-9 / [sta::unit_scale time]}]
+clock_tree_synthesis {*}[cts_options]
 estimate_parasitics -placement
 detailed_placement
 check_placement -verbose

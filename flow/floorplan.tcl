@@ -89,6 +89,20 @@ foreach {kind banks} {data 0 valid {0 1} data 1 data 2 valid {2 3} data 3} {
   set orientation R0
   foreach bank $banks {
     place_macro -macro_name $macro($kind,$bank) -location [list $x $y] -orientation $orientation
+
+    # A mirrored macro snaps from its top edge so that its pins stay on the
+    # M4 tracks, 24 nm above the macro below. It is lifted by whole track
+    # pitches until the two obstructions keep the spacing of wide M4.
+    set inst [$block findInst $macro($kind,$bank)]
+    set gap [expr {[[$inst getBBox] yMin] - round($y * $dbu)}]
+    if {$gap > 0} {
+      $inst setPlacementStatus PLACED
+      while {$gap < round($macro_stack_spacing * $dbu)} {
+        lassign [$inst getLocation] location_x location_y
+        $inst setLocation $location_x [expr {$location_y + round($macro_pin_pitch * $dbu)}]
+        set gap [expr {[[$inst getBBox] yMin] - round($y * $dbu)}]
+      }
+    }
     set y [expr {$y + $valid_macro_height}]
 
     # The upper macro of a stacked pair is mirrored about its x axis. Its

@@ -14,6 +14,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
 clear_overflow
 global_route -verbose -congestion_iterations 100 -congestion_report_file $results_dir/5_1_grt_congestion.rpt
+route_again_without_timing
 check_overflow
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
@@ -21,9 +22,11 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 
 # REPAIR ON ROUTES
+# Setup repair keeps the hold buffers of the other modes, which it can't see
+# from gen5: taking those off pf_flush_req broke hold in shift.
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
@@ -35,6 +38,7 @@ if {[overflow_edges]} {
   clear_overflow
   global_route -congestion_iterations 100
 }
+route_again_without_timing
 check_overflow
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1

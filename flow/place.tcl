@@ -8,7 +8,12 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $place_density
+# The layout stands near its ceiling of 100,000 cells. Timed placement keeps
+# none of its own buffering (11,000 buffers that repair did not need), and
+# the tool's options let setup repair give slack beyond the target back as
+# area.
+place_options
+global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 -density $place_density
 
 # SCAN CHAINS
 # Stitched by location on the first placement, each chain within one clock tree

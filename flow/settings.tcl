@@ -92,6 +92,8 @@ set data_macro_height 84.0
 set valid_macro_width 8.36
 set valid_macro_height 42.0
 set macro_halo 1.08                 ;# rows kept off each macro edge
+set macro_stack_spacing 0.072       ;# M4 spacing of wide metal, between a stacked pair
+set macro_pin_pitch 0.048           ;# M4 track pitch of the macro pins
 set data_channel 15.12              ;# bank logic west of a data macro
 set valid_channel 10.8              ;# byte-valid logic west of a stacked pair
 set tap_distance 25
@@ -132,6 +134,14 @@ set hold_margin 5                    ;# ps over the 10 ps hold uncertainty
 
 # ROUTING
 set route_threads 8
+set filler_cells {}
+set routed_filler_cells {}                ;# plain fillers only, once wires stand
+foreach vt {R L SL} {
+  foreach filler {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${filler}_ASAP7_75t_$vt
+  }
+  lappend routed_filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 
 # Gcell edges over capacity, as markers of the last global route. A route
 # without overflow stores none and leaves the old ones, so they are cleared
@@ -151,6 +161,18 @@ proc overflow_edges {} {
   return [$category getMarkerCount]
 }
 
+# A timed route that leaves overflow is routed once more without timing and
+# without the layers' reserve, so that no critical net insists on the
+# shortest way past a macro's pin edge, where a gcell keeps only part of its
+# tracks.
+proc route_again_without_timing {} {
+  if {[overflow_edges]} {
+    clear_overflow
+    set_global_routing_layer_adjustment $::signal_layers 0
+    global_route -congestion_iterations 100 -critical_nets_percentage 0
+  }
+}
+
 proc check_overflow {} {
   set count [overflow_edges]
   if {$count} {
@@ -161,3 +183,18 @@ proc check_overflow {} {
 # TIMING
 # The constraints carry the 5% OCV derates and the uncertainties.
 set modes {gen5 gen4}
+
+# TOOL HOOKS
+# Options and commands that only the layout tool knows come from its hook
+# file in tools/. Without it, placement and the tree take no extra options,
+# and no routed repair is made.
+proc place_options {} {}
+proc cts_options {} {
+  return {}
+}
+proc routed_repair {} {
+  error "routed repair needs the layout tool's hook file"
+}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
