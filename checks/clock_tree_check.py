@@ -9,6 +9,7 @@ import tempfile
 # The mode's rate clock is defined on its port and propagated through the
 # mux, with no generated clock: OpenSTA counts a generated clock's network
 # latency from its master's port and then adds the source latency again.
+# The clock ports are driven as the constraints drive every input.
 SESSION = """
 source flow/settings.tcl
 read_physical
@@ -16,6 +17,7 @@ read_libraries
 read_def {def_file}
 create_clock -name hclk -period {period} [get_ports {port}]
 create_clock -name fclk -period 1250 [get_ports fclk]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {{pclk5 pclk4 fclk}}]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical *{deselected}] -filter "name == ENA"]
 set_timing_derate -early 0.95

@@ -9,7 +9,7 @@ ROTATED = {"E", "W", "FE", "FW"}
 PINS_WEST_EDGE = {"N", "FS"}
 DATA_MACRO_MIN_CHANNEL = 10.0
 MACRO_ROW_TOLERANCE = 0.001
-STACK_GAP = 0.054                           # um between a stacked pair, one site at most
+STACK_GAP = 0.1                             # um between a stacked pair, the M4 spacing of wide metal and a track
 
 PIN_SIDES = {
     "west": ["tl_*", "pclk5", "pclk4", "rate_gen5", "hrst_n"],
@@ -198,7 +198,7 @@ def check_macros(check, design, sizes, core, settings):
     check.expect(all(data[i][2] <= data[i + 1][0] for i in range(3)), "data macros in bank order west to east")
     for low, high, west, east in ((0, 1, 0, 1), (2, 3, 2, 3)):
         lower, upper = boxes[("valid", low)], boxes[("valid", high)]
-        # The mirrored upper macro snaps to the grid from its top edge, a few nm off the lower one
+        # The mirrored upper macro stands off the lower one by the spacing of wide M4
         check.expect(abs(lower[0] - upper[0]) < MACRO_ROW_TOLERANCE and abs(lower[1] - south) < MACRO_ROW_TOLERANCE
                      and 0 <= upper[1] - lower[3] < STACK_GAP,
                      "byte-valid macros of banks %d and %d stacked in one column on the south edge" % (low, high))
