@@ -12,7 +12,8 @@ PYTHON_EXE ?= /opt/eda/bin/python
 PNR_TOOL := laypnr -no_init -threads $(THREADS) -exit
 ROUTE_TOOL := laypnr -no_init -threads $(ROUTE_THREADS) -exit
 PICTURE_TOOL := QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit
-PNR_ENV := LAYOUT_NETLIST=$(SYNTH_DIR)/$(TOP).v LAYOUT_RESULTS=$(PNR_DIR) LAYOUT_CONSTRAINTS=constraints
+PNR_ENV := LAYOUT_NETLIST=$(SYNTH_DIR)/$(TOP).v LAYOUT_RESULTS=$(PNR_DIR) LAYOUT_CONSTRAINTS=constraints \
+  LAYOUT_HOOKS=tools/layout_hooks.tcl
 PNR_MODES := gen5 gen4
 PNR_SETTINGS := flow/settings.tcl
 
@@ -41,7 +42,7 @@ $(PNR_DIR)/2_floorplan.odb: $(SYNTH_DIR)/$(TOP).v $(PNR_SETTINGS) flow/floorplan
 	mkdir -p $(PNR_DIR)
 	$(PNR_ENV) $(PNR_TOOL) -log $(PNR_DIR)/2_floorplan.log flow/floorplan.tcl
 
-$(PNR_DIR)/3_place.odb: $(PNR_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl $(wildcard constraints/*.sdc)
+$(PNR_DIR)/3_place.odb: $(PNR_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl tools/layout_hooks.tcl $(wildcard constraints/*.sdc)
 	$(PNR_ENV) $(PNR_TOOL) -log $(PNR_DIR)/3_place.log flow/place.tcl
 	$(call report_modes,3_place,$(PNR_MODES))
 	LAYOUT_PICTURE_DEF=$(PNR_DIR)/3_place.def LAYOUT_PICTURE=$(PNR_DIR)/3_place.png $(PNR_ENV) \
@@ -53,7 +54,7 @@ $(PNR_DIR)/4_cts_trial.odb: $(PNR_DIR)/3_place.odb flow/cts_trial.tcl
 	$(call report_modes,4_cts_trial,$(PNR_MODES))
 
 # Tree and gen5 repair, then hold in shift and gen4 on the same tree
-$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.odb flow/cts.tcl flow/repair_hold.tcl
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.odb flow/cts.tcl flow/repair_hold.tcl tools/layout_hooks.tcl
 	$(PNR_ENV) $(PNR_TOOL) -log $(PNR_DIR)/4_1_cts.log flow/cts.tcl
 	LAYOUT_MODE=shift LAYOUT_FROM=4_1_cts LAYOUT_TO=4_2_cts_shift $(PNR_ENV) $(PNR_TOOL) \
 	  -log $(PNR_DIR)/4_2_cts_shift.log flow/repair_hold.tcl
@@ -65,8 +66,14 @@ $(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/4_cts.odb flow/global_route.tcl
 	$(PNR_ENV) $(PNR_TOOL) -log $(PNR_DIR)/5_1_grt.log flow/global_route.tcl
 	$(call report_modes,5_1_grt,$(PNR_MODES) shift)
 
-$(PNR_DIR)/final.odb: $(PNR_DIR)/5_1_grt.odb flow/detail_route.tcl
+# Detailed route, then hold on extracted wires at the fast corner in gen5
+# and in shift
+$(PNR_DIR)/final.odb: $(PNR_DIR)/5_1_grt.odb flow/detail_route.tcl flow/route_hold.tcl tools/layout_hooks.tcl
 	$(PNR_ENV) $(ROUTE_TOOL) -log $(PNR_DIR)/5_2_route.log flow/detail_route.tcl
+	LAYOUT_MODE=gen5 LAYOUT_CORNER=fast LAYOUT_FROM=5_2_route LAYOUT_TO=5_3_hold $(PNR_ENV) $(ROUTE_TOOL) \
+	  -log $(PNR_DIR)/5_3_hold.log flow/route_hold.tcl
+	LAYOUT_MODE=shift LAYOUT_CORNER=fast LAYOUT_FROM=5_3_hold LAYOUT_TO=final $(PNR_ENV) $(ROUTE_TOOL) \
+	  -log $(PNR_DIR)/final.log flow/route_hold.tcl
 	$(call report_modes,final,$(PNR_MODES) shift)
 
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/gds_merge.py
