@@ -8,12 +8,16 @@ transaction layer on the west edge. The command processor reads them over an AXI
 subordinate and learns of new entries from a doorbell stream on the east edge.
 On power fail the block writes every dirty byte to the back end through an AXI4
 write manager, also on the east edge. We build it as one flat block in ASAP7 with
-about 50,000 cells and 8 SRAM macros, at 1.0 GHz in Gen5, and one layout serves
-the gen5, gen4 and shift modes.
+8 SRAM macros, at 1.0 GHz in Gen5, and one layout serves the gen5, gen4 and shift
+modes. The plan asked for about 50,000 cells. As built the block synthesizes to
+81,335 cells (run synth-2) and the routed layout holds 96,812 (run route-1).
 
-What is seen at the ports and registers, with every ordering outcome, is in
-doc/interface.rst. This note gives how the block is built and why its sizes are
-what they are.
+What is seen at the ports and registers, with every ordering outcome, is given in
+Durban-CMB interface. This note gives how the block is built and why its sizes
+are what they are. Figures name the run that produced them. Runs named synth-1,
+synth-2, place-1, cts-1 and route-1 are the recorded runs of the layout flow, and
+bench and check figures come from the make targets named with them, run on
+commit 0b68a05, whose RTL is that of e9f11a1.
 
 Data flow and units
 -------------------
@@ -23,76 +27,134 @@ its window and cuts it into line-sized beats with a byte mask per beat. Posted
 writes and doorbells go to the merge-and-order unit. Reads wait in the
 non-posted queue until every earlier posted write has entered the tracker, and
 then go to the merge for the hazard check. Configuration requests go to the
-register file. The merge holds each posted write in its in-flight tracker until
-it commits to its bank. Read data returns west through the completion formatter
-and east through the AXI subordinate's read channel. Each east channel crosses
-between fclk and hclk through an asynchronous FIFO.
+register file. The merge holds each posted write in its tracker until it commits
+to its bank. Read data returns west through the completion formatter and east
+through the AXI subordinate's read channel. Each east channel crosses between
+fclk and hclk through an asynchronous FIFO.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 10 56 14
+   :widths: 22 10 68
 
    * - module
      - clock
      - job
-     - cells (estimate)
    * - cmb_ingress
      - hclk
-     - header and window decode, byte masks, queue lookup over 16 range compares,
-       non-posted queue of 8 so that posted writes pass waiting reads
-     - 2,500
+     - header and window decode, byte masks, queue lookup over 16 range
+       compares, non-posted queue of 8 so that posted writes pass waiting reads
    * - cmb_regs
      - hclk
      - register file, queue table, flush base, completer ID, error counters
-     - 1,200
    * - cmb_merge
      - hclk
-     - tracker of 32 entries (line, byte mask, data, queue, source, age),
-       same-line order, read stall on hit, doorbell hold, a west and an east
-       request port, bank scheduler
-     - 24,000
+     - tracker of TRACKER_DEPTH entries in four bank slices
+       (cmb_tracker_slice), read slots, doorbell queue, bank scheduler
    * - cmb_bank x4
      - hclk
      - SRAM wrappers, issue registers at the macro, read-modify-write merge,
        byte-valid update, read data register
-     - 5,600
    * - cmb_cpl
      - hclk
      - CplD, Cpl and UR completions, completion buffer of 16 lines
-     - 2,000
    * - cmb_axi_sub
      - fclk
      - AXI4 subordinate, INCR bursts up to 16 beats, responses in request order
-     - 2,000
    * - cmb_flush
      - hclk, fclk
-     - tracker drain, sweep of dirty groups, 16-beat bursts east, byte-valid
-       clear after OKAY, zeroing of both macros after power-on
-     - 2,000
+     - power-on zeroing, dirty groups, drain, sweep, flush data crossing,
+       write manager, byte-valid clear after OKAY
    * - cmb_async_fifo
      - both
-     - Gray-pointer FIFOs of 8 entries for east writes, east reads, B, R,
-       doorbells and flush data (about 8,000 flops of storage)
-     - 10,000
-   * - cmb_clock_mux, cmb_clock_gate, cmb_sync, cmb_reset_sync
+     - Gray-pointer FIFOs of 8 entries for east writes, east reads, B, R and
+       doorbells
+   * - cmb_clock_mux, cmb_fclk_mux, cmb_clock_gate, cmb_sync, cmb_reset_sync
      - raw
      - wrappers around instantiated cells (clock mux, ICG, two-flop
        synchronizer, reset synchronizer)
-     - 100
    * - cmb_sram_256x256, cmb_sram_256x32
      - hclk
      - wrappers around fakeram7_256x256 and fakeram7_256x32
-     - macros
 
-The estimates add up to about 49,400 cells. The tracker depth (parameter
-TRACKER_DEPTH, 16 to 48, about 550 cells an entry) moves the size most. It
-starts at 32, and after the first synthesis we set it within its range to bring
-the cell count nearest 50,000.
+Cell count
+~~~~~~~~~~
 
-The flow of commands follows the usual NVMe pattern of 64-byte submission queue
-entries and a tail doorbell written after them (A High-Speed Storage System of
-NVMe Based on FPGA, NVMe queues and NVMe commands), so an entry is two lines and
-a doorbell must never overtake the entries it announces.
+The first synthesis (synth-1) ran with the tracker at its planned 32 entries.
+Its units are set against the estimates below. Run synth-2 repeats the synthesis
+at 16 entries and reports the merge unit and the total only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - unit
+     - estimate
+     - synth-1, depth 32
+     - synth-2, depth 16
+   * - merge, tracker and control
+     - 24,000
+     - 31,186
+     -
+   * - merge, 4 banks
+     - 5,600
+     - 13,658
+     -
+   * - merge total
+     - 29,600
+     - 44,844
+     - 27,152
+   * - completion formatter
+     - 2,000
+     - 12,788
+     -
+   * - flush engine
+     - 2,000
+     - 11,860
+     -
+   * - ingress
+     - 2,500
+     - 7,681
+     -
+   * - crossing FIFOs
+     - 10,000
+     - 13,594
+     -
+   * - AXI subordinate
+     - 2,000
+     - 2,237
+     -
+   * - register file
+     - 1,200
+     - 1,575
+     -
+   * - top level, muxes, synchronizers
+     - 100
+     - 2,125
+     -
+   * - total
+     - 49,400
+     - 96,704
+     - 81,335
+   * - flops
+     - about 23,000
+     - 29,813
+     - 24,813
+
+The parameter TRACKER_DEPTH (16 to 48) moves the size most. A sweep of depths in
+synth-1 gave 81,374 cells at 16, 89,570 at 24, 98,043 at 32 and 118,433 at 48,
+about 1,040 cells an entry against the planned 550. Even the shallowest depth
+leaves the block far above 50,000, so we set TRACKER_DEPTH to 16, the end of the
+accepted range nearest the planned count. The workload run still reaches 32.0
+GB/s with east reads running at that depth (see Verification).
+
+An entry stores about 297 bits (256 of data, a 32-bit mask, an 8-bit word and a
+full flag), so it costs about 3.5 cells a stored bit. The ASAP7 flops have no
+enable and only a QN output, and synthesis uses only DFFHQN cells because each
+has a scan twin. Every stored bit therefore takes a flop, a hold mux and usually
+an inverter, besides its share of the compares and the head select. The same cost
+explains most of the other gaps. The completion buffer holds 16 lines of 256
+bits, about 14,000 cells at 3.5 a bit, and the flush data crossing holds 11 beats
+of 288 bits. The planned figures had counted storage at under two cells a bit.
 
 Memory organisation
 -------------------
@@ -115,21 +177,18 @@ and no write mask.
 
 As a check, 4 banks x 256 words x 32 bytes = 32 KB, and 1,024 lines of 32
 bytes. A full-beat stream keeps each bank busy one cycle in four, which leaves
-three slots a bank for east reads at the fclk rate and for flush clears.
+three slots a bank for east reads and for flush clears.
 
 Ordering
 --------
 
-The merge takes one west and one east request each cycle. Each is compared
-against every pending tracker entry and against the other, and a west request
-never waits for an east one. The scheduler issues at most one operation per bank
-per cycle, four in all. The rules below produce the outcomes listed under "Where
-requests meet" in doc/interface.rst.
+The merge takes one west and one east request each cycle. The rules below produce
+the outcomes listed in Durban-CMB interface, section Where requests meet.
 
 - Writes to one line commit in arrival order. West and east requests to one line
   in the same cycle are ordered west first.
-- A read takes a snapshot of the older writes to its lines when it first meets
-  the tracker and waits until they have committed. A later write to the same line
+- A read takes a snapshot of the older writes to its line when it first meets
+  the tracker and waits until they have issued. A later write to the same line
   can commit first.
 - A doorbell for queue q takes a snapshot of the pending west writes of queue q
   and is sent east once they have been issued to their banks. Bank operations
@@ -139,96 +198,121 @@ requests meet" in doc/interface.rst.
 - From pf_flush_req rising until it falls no write is accepted on either side.
   Writes already accepted commit before the sweep.
 
-The interaction of posted writes, partial merges, stalled reads, doorbell
-snapshots and the flush drain is the ordering protocol of this block. It is
-model-checked with Murphi before cmb_merge is written, at two lines, one queue
-and a tracker of three entries. doc/ordering_model.rst describes the two models,
-what they leave out and what they found.
+Tracker as built
+~~~~~~~~~~~~~~~~
+
+The tracker is split by bank into four slices of TRACKER_DEPTH / 4 entries, four
+at depth 16. Each slice gives half of its entries to west writes and half to east
+writes, so every entry has a single write port, and a write waits only for room
+on its own side of its own bank. A queue of source bits keeps the slice's arrival
+order, and the slice issues only from its head. Writes of one bank therefore
+commit in arrival order, which is stricter than the same-line rule and needs no
+older-write vector per entry. A west and an east write allocated in the same
+cycle are queued west first.
+
+- Each side has one read slot. A west read snapshots the valid entries of its
+  bank that hold its word. An east read adds a west write to its line allocated
+  in the same cycle.
+- The doorbell queue holds four doorbells, each with a snapshot of the pending
+  west entries of its queue in all four slices.
+- A snapshot drops an entry one cycle after the entry issues, from a registered
+  copy of the issue vector, and its empty flag is registered beside it. The
+  scheduler's grants therefore never reach the snapshot registers in the same
+  cycle, and a snapshot taken on an issue edge still empties a cycle later.
+- The scheduler gives each bank, in order of priority, the flush engine's
+  operation, the west read, the east read and the slice's head write. The flush
+  engine uses the banks only while the tracker is empty (zeroing and sweep), so
+  its registered requests always issue.
+
+The ordering protocol was model-checked before cmb_merge was written, as given in
+Durban-CMB ordering model. The tracker as built differs from the modelled one in
+the head-only issue and in the scheduler's priority, and the models have not been
+run again with them.
 
 Pipeline and latency
 --------------------
 
 Edges of hclk are counted from the accept edge (0), at which the input register
-at the west pins takes the beat.
+at the west pins takes the beat. A full write passes parse (1), tracker allocate
+(2), bank issue register (3) and commits at edge 4. A partial write reads the
+macros at edge 4 and commits at edge 5.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 9 9 9 9 11 10 10 11 10
+   :widths: 28 16 16 16 24
 
    * - path
-     - 1
-     - 2
-     - 3
-     - 4
-     - 5
-     - 6
-     - 7
      - planned
+     - as built
      - limit
-   * - full write
-     - parse
-     - tracker compare and allocate
-     - bank issue register
-     - SRAM write (commit)
-     -
-     -
-     -
+     - measured by
+   * - full write, accept to commit
+     - 4
      - 4
      - 5
-   * - partial write
-     - parse
-     - tracker
-     - bank issue
-     - SRAM read
-     - SRAM write (commit)
-     -
-     -
+     - make check-commit-latency
+   * - partial write, accept to commit
+     - 5
      - 5
      - 6
-   * - read
-     - parse
-     - tracker check
-     - bank issue
-     - SRAM read
-     - read data register
-     - completion register
-     - beat transferred
+     - make check-commit-latency
+   * - read, accept to first completion beat
      - 7
      - 8
-   * - doorbell
-     - parse
-     - snapshot
-     - doorbell FIFO write
-     -
-     -
-     -
-     -
-     - 3 hclk + 4 fclk
-     - 6 hclk + 4 fclk
+     - 8
+     - bench latency_gen5, latency_gen4
+   * - doorbell, Gen5
+     - 8.0 ns
+     - 9.249 ns
+     - 11.0 ns
+     - bench latency_gen5
+   * - doorbell, Gen4
+     - 11.0 ns
+     - 12.239 ns
+     - 17.0 ns
+     - bench latency_gen4
 
-The doorbell's 4 fclk cycles are at most one cycle of phase, two synchronizer
-stages and the output register. In Gen5 the planned doorbell takes 3 x 1.0 +
-4 x 1.25 = 8.0 ns against 11.0 ns, and in Gen4 3 x 2.0 + 5.0 = 11.0 ns against
-17.0 ns.
+Both the commit latencies hold in Gen5 and Gen4. The read takes the whole of its
+8-cycle limit as built, one cycle more than planned, and the doorbell keeps 1.75
+ns in Gen5 and 4.76 ns in Gen4. The doorbell figures are the worst over the
+phases that the bench sweeps.
 
-The tracker compare against all entries and the stall decision take one cycle
-and fan out to every bank. We keep each entry's line address in flops beside its
-comparator and give each bank its own registered copy of the issue. The partial
-beat path (macro read, byte merge, macro write) takes about 400 ps of the
-1,000 ps cycle with the derated SRAM view.
-
-Flush time
-----------
+Flush
+-----
 
 The flush writes only dirty 512-byte groups. A 64-bit dirty-group register holds
-one bit per 16 lines, set when a write to the group enters the tracker and
-cleared with the byte-valid words after OKAY. The bench figure has every group
-dirty, so the skip does not shorten it. It only makes an empty flush short.
+one bit per 16 lines, set when a write with at least one enabled byte enters the
+tracker and cleared with the byte-valid words after OKAY. A beat with no enabled
+byte leaves its group clean. The bench figure has every group dirty, so the skip
+does not shorten it. It only makes an empty flush short.
 
-The sweep reads one line (data and byte-valid word) each hclk cycle, visiting the
-banks in turn. Each byte-valid clear goes to its bank in a cycle when the sweep
-is not reading that bank, which it reads one cycle in four, so the clears cost
-no sweep cycles.
+pf_flush_req is registered on fclk at the east pins and then synchronized into
+hclk by two flops. Its port budget is counted from the mean fclk arrival, which
+put the pin's signal at about 940 ps against the 1,000 ps bound of the crossing
+(cts-1), so a synchronizer stage right at the pin could not be met. The layout
+runs place-1 to route-1 were made from a netlist synthesized before this
+register was added. East writes are blocked earlier, by pf_flush_req synchronized
+straight into fclk.
+
+After the block the flush engine drains. It waits until the ingress posted path,
+the east write FIFO and the tracker have been idle for twelve cycles in a row,
+because a beat taken on the fabric side just before the block can still be
+crossing. It then sweeps the dirty groups one line each hclk cycle, visiting the
+banks in turn.
+
+Flush data crossing
+~~~~~~~~~~~~~~~~~~~
+
+Each swept line (256 data bits and 32 strobes, 288 bits) goes to fclk through an
+8-entry asynchronous FIFO behind a 3-entry skid buffer on hclk. The sweep counts
+its reads in flight against the free places of both before it issues a read. The
+FIFO's free count lags its reads by about three cycles, and the skid entries
+cover that lag, so the sweep keeps one line a cycle whenever the fabric side
+drains faster than it fills, which is the Gen4 case. Burst addresses cross in a
+4-entry FIFO of their own and write responses return in a 4-entry FIFO, so at
+most four groups are swept and not yet answered. Each byte-valid clear after OKAY
+goes to its bank in a cycle when the sweep is not reading that bank, so the
+clears cost no sweep cycles. A response is judged by axm_bresp alone.
 
 .. list-table:: Flush time of a fully dirty 32 KB
    :header-rows: 1
@@ -237,32 +321,22 @@ no sweep cycles.
    * - step
      - Gen4 (hclk 2 ns)
      - Gen5 (hclk 1 ns)
-   * - synchronize pf_flush_req
-     - 3 cycles, 6 ns
-     - 3 cycles, 3 ns
-   * - drain a full tracker of partial writes (2 cycles each)
-     - 64 cycles, 128 ns
-     - 64 cycles, 64 ns
+   * - planned estimate
+     - about 2,222 ns
+     - about 1,377 ns
    * - sweep, 1,024 lines
      - 1,024 x 2 ns = 2,048 ns (hclk binds)
      - 1,024 x 1.25 ns = 1,280 ns (east binds)
-   * - tail (last clears, done flag)
-     - about 10 cycles, 20 ns
-     - about 10 cycles, 10 ns
-   * - crossing and last write response (4 fclk)
-     - about 20 ns
-     - about 20 ns
-   * - total
-     - about 2,222 ns
-     - about 1,377 ns
+   * - as built (bench flush_gen4, flush_gen5)
+     - 2,124.9 ns
+     - 1,324.9 ns
    * - margin to 2,500 ns
-     - about 278 ns (11%)
-     - about 1,120 ns
+     - 375.1 ns (15%)
+     - 1,175.1 ns
 
-In Gen4 the east side could take a beat every 1.25 ns, so the hclk sweep binds.
-In Gen5 the sweep would run at 1 ns a line, so the 8-entry flush FIFO fills and
-the east side binds at one beat per fclk cycle. A response other than OKAY
-leaves its group dirty and raises pf_flush_err.
+The sweep itself takes most of the flush in both modes, and the request
+register, the drain and the last response add about 77 ns in Gen4 and 45 ns in
+Gen5. A response other than OKAY leaves its group dirty and raises pf_flush_err.
 
 Port budgets
 ------------
@@ -275,7 +349,8 @@ insertion does not eat them.
   register above), and every west output leaves a register with no logic after
   it. In Gen4 the same paths have 1,140 ps.
 - East: 1,250 ps - 625 ps outside - 37.5 ps uncertainty = 587.5 ps inside. The
-  AXI, doorbell and flush ports are registered at the east edge the same way.
+  AXI, doorbell and flush ports are registered at the east edge the same way,
+  pf_flush_req included.
 
 Clocks and modes
 ----------------
@@ -319,16 +394,16 @@ tree, both in SLVT, because the insertion budget is tight.
 - Both enables are forced low while test_mode is 1, in the D input logic of the
   synchronizers and not on the clock path.
 - The mux flops are reset by por_n asynchronously and are not scanned.
-- fclk has the same structure with one ICG (u_icg_fclk, enable from the
+- cmb_fclk_mux has the same structure with one ICG (u_icg_fclk, enable from the
   synchronized inverse of test_mode) and an OR2 (u_or_fclk) with its own AND2 of
   tclk and test_mode.
 
 A rate switch takes traffic paused. The running side's enable falls within 3 of
 its cycles and the ICG stops the clock after a whole pulse. The other side sees
-that within 3 of its cycles and starts. Gen5 to Gen4 takes about 3 ns + 6 ns + 2
-ns = 11 ns against 8 pclk4 cycles (16 ns). Every hclk pulse is a whole pulse of
-pclk5 (500 ps high) or pclk4, so none is under 450 ps. A unit bench of
-cmb_clock_mux measures the shortest pulse and the restart time both ways.
+that within 3 of its cycles and starts. The estimate was about 11 ns against 8
+pclk4 cycles (16 ns). The clock mux bench (make check-clock-mux) switched 16
+times and measured at most 7.542 ns to Gen4 and 6.219 ns to Gen5, with no hclk
+pulse high or low for less than 0.500 ns against the 0.45 ns requirement.
 
 Modes and constraints
 ~~~~~~~~~~~~~~~~~~~~~
@@ -365,30 +440,46 @@ ns in Gen4) with set_false_path -hold.
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
+The plan split the hclk insertion into 150 ps from the pclk pins to the tree
+root and 230 ps of tree. Run cts-1 built both trees on the repaired placement,
+and the clock tree check measured insertion from the ports and skew between
+registers that share a path, at the slow corner with 5% derates, on estimated
+wires.
+
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 40 20 20 20
 
-   * - domain
-     - to the tree root
-     - tree
-     - insertion limit
-   * - hclk
-     - 150 ps, pclk pin to the OR3 output
-     - 230 ps
+   * - figure (cts-1)
+     - limit
+     - trial tree
+     - as built
+   * - hclk insertion, gen5
      - 380 ps
-   * - fclk
-     - pin to the OR2 output
-     - the rest
+     - 343 ps
+     - 332.3 ps
+   * - hclk insertion, gen4
+     - 380 ps
+     -
+     - 333.2 ps
+   * - hclk skew
+     - 80 ps
+     - 58 ps
+     - 43.3 ps
+   * - fclk insertion
      - 350 ps
+     - 224 ps
+     - 326.2 ps
+   * - fclk skew
+     - 80 ps
+     - 39 ps
+     - 27.9 ps
 
-The skew limit is 80 ps in each domain. The pclk pins sit at the middle of the
-west edge, and the mux cells are placed where the buffered route from the pins
-ends, at the centre of the hclk sinks, so the tree grows from there. The 150 ps
-covers the input buffer, that route, the ICG and the OR3. A trial tree after the
-first placement checks the split, and the insertion script measures it after the
-tree is built. The fclk path is estimated at about 300 ps in LVT, so it has about
-50 ps in hand.
+The tree builder reports 185.1 to 195.7 ps of latency inside the hclk tree
+(21,291 sinks, 781 buffers) and 138.6 to 148.4 ps inside the fclk tree (3,516
+sinks, 115 buffers). The fclk insertion keeps 23.8 ps in hand, not the 50 ps
+that the plan estimated. The figures of the routed layout are left to the
+sign-off run.
 
 Resets
 ------
@@ -398,7 +489,10 @@ cmb_reset_sync (DFFASRHQNx1 cells, asynchronous assertion, synchronous release,
 not scanned) brings each into every domain that it resets. Every other register
 uses a synchronous active-high reset from these synchronizers, because no ASAP7
 scan flop has an asynchronous one. A ready output is gated by the synchronizer
-output, so it is low from the moment the logic behind it enters reset.
+output, so it is low from the moment the logic behind it enters reset. The
+ingress sees a west beat only when the gated pin handshake takes it, so a beat
+offered while tl_rq_ready is held low by a reset, the zeroing or a flush is
+never taken.
 
 .. list-table::
    :header-rows: 1
@@ -437,7 +531,8 @@ output, so it is low from the moment the logic behind it enters reset.
   a handshake, so neither side leaves reset before both have entered it. A reset
   of one side alone would otherwise make old entries look new.
 
-The outcome of each reset for traffic in flight is given in doc/interface.rst.
+The outcome of each reset for traffic in flight is given in Durban-CMB interface,
+section Resets.
 
 Floorplan
 ---------
@@ -445,36 +540,55 @@ Floorplan
 Core area
 ~~~~~~~~~
 
-Core area = (netlist area with scan flops + 12,576 um2 of macros) / 0.53, with a
-width of 1.6 times the height.
+The outline is derived from the synthesized netlist, with every flop counted at
+the area of its scan twin:
 
-- Macros: 4 x 33.25 x 84 um = 11,172 um2 of data macros and 4 x 8.36 x 42 um =
-  1,404 um2 of byte-valid macros, 12,576 um2 in all.
-- Cells (first estimate): about 23,000 flops at about 0.365 um2 as scan flops
-  make 8,400 um2, and about 30,000 other cells make 2,600 um2, so 11,000 um2.
-- Core: (11,000 + 12,576) / 0.53 = 44,480 um2. Height = sqrt(44,480 / 1.6) =
-  167 um, width = 1.6 x 167 = 267 um. We start from 265 x 166 um.
+  core area = (cell area with scan flops + macro area) / 0.53, width = 1.6 x height
 
-This outline is an estimate. The first synthesis replaces the cell area, and the
-outline is frozen with the RTL.
+For the netlist placed in place-1 the floorplan stage counted 15,128.8 um2 of
+cells with scan flops and 12,576.5 um2 of macros, so the core needs 52,274 um2.
+Rounded up to whole rows of 0.27 um and sites of 0.054 um this gives 670 rows of
+5,360 sites.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - first estimate
+     - as built (place-1)
+   * - core
+     - 265 x 166 um
+     - 289.44 x 180.90 um
+   * - die (core + 2.16 um each side)
+     -
+     - 293.76 x 185.22 um
+   * - starting utilization
+     - 53%
+     - 53.3%
+   * - placed utilization
+     -
+     - 55.0%
 
 Macros
 ~~~~~~
 
-The macros stand in one row along the south edge, flush with the core so that no
-short rows form below them, in bank order from west to east. The byte-valid
-macros stand beside their data macros, stacked in pairs in one 84 um column
-(2 x 42 um), one column between banks 0 and 1 and one between banks 2 and 3.
-Every macro pin is on its west edge on M4, so each macro faces a channel of its
-bank logic at least 10 um wide. Macros may be mirrored about the vertical axis,
-never rotated, where that lets two macros share a channel.
+The macros stand in one row along the south edge, flush with the core, in bank
+order from west to east: D0, V0 and V1, D1, D2, V2 and V3, D3. Each pair of
+byte-valid macros is stacked in one 84 um column. The upper macro of each pair is
+mirrored about its x axis, so that its lowest pin is not against the lower macro,
+and stands 72 nm above it, the spacing of wide M4. Every macro pin is on its west
+edge on M4, and each macro faces a channel of its bank logic, 15.12 um wide for a
+data macro and 10.8 um for a stacked pair. Macros are never rotated.
 
-- Row width: 4 x 33.25 + 2 x 8.36 + 6 channels x 10 um = 210 um. Of 265 um this
-  leaves about 55 um for a logic column at each end of the south band.
-- Northern band: 166 - 84 = 82 um over the full width, which holds the parser,
-  tracker and register file.
-- The completion formatter sits in the west column of the south band and the
-  east FIFOs and flush engine in the east column.
+- Row width: 4 x 33.25 + 2 x 8.36 = 149.72 um of macros and 66.96 um of
+  channels between them. Of 289.44 um this leaves a logic column of about 36 um
+  at each end of the south band, and the west one holds D0's channel.
+- Northern band: 180.90 - 84 = 96.9 um over the full width, which holds the
+  parser, tracker and register file.
+- Soft blockages keep cells 2.16 um off each macro's pin edge and 4.32 um off
+  its top (place-1), which took the global route from 158 tracks of overflow to
+  none.
 
 Pins
 ~~~~
@@ -499,20 +613,17 @@ use M5.
        middle, R, B and the write manager at the south beside the east column
      - about 380 north, 5 middle, about 640 south
 
-At one pin every four tracks an edge of 166 um has 166 / 0.192 = 864 places on
-M4 and 166 / 0.256 = 648 on M6, about 1,500. The west edge uses about half. The
-east edge's southern group is the tightest, 640 pins in about 765 places of its
-84 um, so the pin script may move the write manager's address pins to the
-middle group if that band fills.
+At one pin every four tracks an edge of 180.9 um has 942 places on M4 and 706 on
+M6, about 1,650.
 
-Routing over the macros
-~~~~~~~~~~~~~~~~~~~~~~~
+Routing
+~~~~~~~
 
 The macros block M1 to M4. Over them only M6 runs west to east (M5 and M7 run
-north to south), 84 / 0.064 = 1,312 tracks. All 256-bit data crosses from west
-to east past the four macros, so those buses cross mainly in the northern band on
-M2, M4 and M6 (82 um gives about 1,700 M4 and 1,280 M6 tracks) and use M6 over
-the macros for the rest. Signals use M1 to M7.
+north to south), 84 / 0.064 = 1,312 tracks. The 256-bit buses cross mainly in the
+northern band (96.9 um gives about 2,000 M4 and 1,500 M6 tracks) and use M6 over
+the macros for the rest. Signals use M2 to M7, and the supply mesh alone uses M8
+and M9 (route-1).
 
 Power grid
 ----------
@@ -526,87 +637,189 @@ Power grid
 The static drop limit is 3% of 0.63 V = 18.9 mV per rail, at SS, 0.63 V and
 100 C, with the workload run's activity for the logic. The block is one level,
 so it takes the whole limit measured from its feed points. The macros draw
-4 x 6 mW + 4 x 2 mW = 32 mW, which is 32 / 0.63 = 50.8 mA. They sit at the
-south edge, so the straps over the macro row carry their current to the nearest
-feed points without passing through the logic rows. We plan about 6 mV for the
-mesh, 6 mV for the straps and 6.9 mV for rails and followpins, and the first IR
-run at SS checks that split.
+4 x 6 mW + 4 x 2 mW = 32 mW, which is 32 / 0.63 = 50.8 mA. We planned about 6 mV
+for the mesh, 6 mV for the straps and 6.9 mV for rails and followpins. No IR run
+has been recorded yet, so the split is unchecked.
 
 Clock trees
 -----------
 
 Both trees are built on M5 and M6 with a double-width, double-spacing rule, in
-SLVT cells. SRAM clock pins hang on the register tree, with the bank issue
-registers beside them. Registers on port paths are kept close to the mean
-arrival so that the port budgets above hold.
+SLVT buffers, from the OR3 of the hclk mux and the OR2 of the fclk mux (cts-1).
+The SRAM clock pins are taken off before the tree is built. Each is then given a
+BUFx12f of its own beside the pin, fed from the level above the leaves, because
+on a leaf net the macro's 25 fF clock pin made it the latest sink. Registers on
+port paths are kept close to the mean arrival so that the port budgets above
+hold.
 
 Threshold voltages
 ------------------
 
-Cells use RVT and LVT. SLVT is used on clock cells and on the critical paths only
-(the tracker compare and stall, the partial beat merge), at most 32% of cells.
+Cells use RVT and LVT. SLVT is used on clock cells and on the paths that need it,
+at most 32% of cells. Synthesis prices SLVT up and ends at 0.3% (synth-2), and
+the routed layout has 4.3% after the clock trees and repair (route-1).
 
 Scan
 ----
 
-- 16 chains of plain muxed scan flops, about 23,000 / 16 = 1,440 flops each,
-  balanced within 5% (about 72 flops). Shifting one chain load takes 1,440 x
-  10 ns = 14.4 us.
-- No chain crosses from the hclk tree to the fclk tree. The chains are shared out
-  between the domains in proportion to their flops, so that both stay within the
-  5%.
-- No chain ends on a synchronizer's first stage.
-- The clock mux flops and the reset synchronizer flops are not scanned.
-- scan_en gets a buffer tree, because it reaches every scan flop.
+Every one of the 24,797 functional flops of the placed netlist became a plain
+muxed scan flop, in 16 chains cut by location after the first global placement
+(place-1).
+
+- No chain crosses from the hclk tree to the fclk tree. The hclk tree's 21,285
+  flops get 14 chains of 1,520 or 1,521 and the fclk tree's 3,512 flops get 2
+  chains of 1,756.
+- The chains of one tree differ by at most one flop. The two trees' chains are
+  15.5% apart, which is the closest that 16 chains can come while each stays on
+  one tree, so the planned 5% balance holds within each tree only.
+- Shifting the longest chain takes 1,756 x 10 ns = 17.6 us.
+- No chain ends on a synchronizer's first stage, and the clock mux and reset
+  synchronizer flops are not scanned.
+- scan_en gets a buffer tree, built by the repair of fanout at placement.
 - In shift the ICG enables of pclk5, pclk4 and fclk are low, so only tclk clocks
   the registers, and macro chip enables are low.
 
-Verification plan
------------------
+Layout as built
+---------------
 
-- The specification (doc/) and a transaction-level reference model in
-  SystemVerilog come first, then the Murphi models (doc/ordering_model.rst), then
-  the RTL with cmb_merge first. Each counterexample of the models becomes a test.
-- The self-checking top-level testbench is written from doc/interface.rst by
-  another author than the RTL's. It has at most 12 runs, under 40 s together.
+The routed layout (route-1) ends with no global route overflow and no router
+violation. Each mode and corner was timed on extracted wires in a session of its
+own.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 40 30 30
+
+   * - figure (route-1)
+     - value
+     - limit
+   * - cells, no taps, fill or decap
+     - 96,812
+     - 100,000
+   * - setup WNS, gen5 slow
+     - +55.7 ps
+     - 0
+   * - setup WNS, gen4 slow
+     - +157.4 ps
+     - 0
+   * - hold WNS, fast corner, every mode
+     - -16.8 ps
+     - 0
+   * - hold WNS, shift slow
+     - -9.1 ps
+     - 0
+
+The hold misses are 49 endpoints at the fast corner, nearly all SRAM address,
+data and enable pins against the macro's 50 ps hold time, and one scan input of
+the east write FIFO in shift at the slow corner. They are open.
+
+Verification
+------------
+
+The self-checking top-level testbench is written from Durban-CMB interface and
+checks every output against a transaction-level reference model. It has twelve
+runs (make bench). On commit 0b68a05 every run passes, in 4.6 s together, and
+the sign-off's bench check reports the same verdicts and figures on the RTL and
+bench of that commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
 
    * - run
      - covers
-   * - test=workload
+     - result
+   * - workload
      - Gen5 full-beat throughput with east reads, power activity
-   * - test=latency_gen5
+     - pass, full_beat_gbps 32.000
+   * - latency_gen5
      - read and doorbell latency in Gen5
-   * - test=latency_gen4
+     - pass, 8 cycles, 9.249 ns
+   * - latency_gen4
      - read and doorbell latency in Gen4
-   * - test=flush_gen5
-     - flush of a fully dirty memory in Gen5, error response, empty flush
-   * - test=flush_gen4
-     - flush of a fully dirty memory in Gen4
-   * - test=rate_switch
+     - pass, 8 cycles, 12.239 ns
+   * - flush_gen5
+     - empty flush, flush of a fully dirty memory, error response and resend
+     - pass, flush_gen5_ns 1,324.9
+   * - flush_gen4
+     - as flush_gen5, in Gen4
+     - pass, flush_gen4_ns 2,124.9
+   * - rate_switch
      - rate switch each way with traffic paused, order kept across it
-   * - test=reset_west
-     - hrst_n alone in mid-traffic, during a flush, access right after release
-   * - test=reset_east
-     - frst_n alone in mid-traffic, during a flush, access right after release
-   * - test=power_fail
-     - power fail during traffic, writes after pf_flush_done, no prior write
-   * - test=ordering
-     - same-line collisions, doorbell snapshots, read stalls, NP credits
-   * - test=errors_config
-     - unsupported and malformed requests, registers, AXI SLVERR
+     - pass
+   * - reset_west
+     - hrst_n right after a write beat is accepted, during a flush with a
+       non-zero base, first access after release
+     - pass
+   * - reset_east
+     - frst_n with doorbells in the crossing and bursts cut, during a flush,
+       first access after release
+     - pass
+   * - power_fail
+     - flush during traffic, writes held until pf_flush_req falls, writes after
+     - pass
+   * - ordering
+     - partial merges, same-line collisions of the two sides, doorbell
+       snapshots, eight reads outstanding while posted writes pass
+     - pass
+   * - errors_config
+     - registers, unsupported and malformed requests, ninth non-posted request,
+       AXI SLVERR, beats with no strobe
+     - pass
+   * - por
+     - por_n in mid-traffic, first access as por_n rises, readies within
+       1,000 ns
+     - pass
 
-The project's own checks cover what the ports cannot show or the sign-off command
-does not measure:
+The two counterexamples of the ordering models become cases of the ordering and
+power_fail runs. Neither case is in the committed bench yet.
 
-- write-to-commit latency, a simulation that watches the SRAM wrappers
-- the clock mux unit bench (shortest pulse, restart time)
-- a scan shift simulation through every chain, with the functional clocks
-  toggling
-- a four-state simulation in which no control output is unknown after reset
-- insertion, skew, utilization and SLVT share
-- the floorplan and scan target check in CI (utilization, keep-outs, pin sides,
-  macro orientation, chains, routing layers)
+The project's own checks cover what the ports cannot show or the sign-off does
+not measure. Each is a make target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 46 28
+
+   * - make target
+     - checks
+     - result
+   * - check-commit-latency
+     - data macro write enables, full beats within 5 and partial beats within 6
+       hclk cycles, Gen5 and Gen4
+     - pass, 4 and 5 cycles
+   * - check-four-state
+     - simulation from unknown registers and macros through the three resets,
+       no unknown control output, no macro word left non-zero after zeroing
+     - pass, 33 outputs
+   * - check-clock-mux
+     - shortest hclk pulse and restart time of each rate switch, clocks off in
+       test mode
+     - pass, see Clock mux
+   * - check-scan-shift
+     - order, length and inversion of all 16 chains in the latest layout, then
+       a shift through every chain with pclk5, pclk4 and fclk running
+     - pass on the routed layout of route-1
+   * - check-cells
+     - cells against the 100,000 ceiling, SLVT share against 32%, utilization
+       of the layout
+     - pass on the placed and clock tree layouts, fail on the routed one
+   * - floorplan_check (make place)
+     - utilization, keep-outs, pin sides and layers, macro orientation and
+       stacking, scan swap, scan chains and their balance per tree
+     - pass on the layout of place-1
+   * - clock_tree_check (make cts)
+     - insertion from the ports and skew per domain, gen5 and gen4
+     - pass in cts-1
+   * - equivalence
+     - the last netlist of the flow against the RTL
+     - proved for synth-1 and synth-2, not recorded for the placed netlist
+   * - model, model-faults
+     - the Murphi models and their two faulty variants
+     - see Durban-CMB ordering model
+
+check-cells counts every component of the routed layout, filler and decap cells
+included, in its utilization, so it reports 97.5% there against the placed range
+of 53% to 65%. Its cell count (96,812) and SLVT share (4.35%) pass on that
+layout. make ci runs the function checks of the sign-off, placement,
+equivalence, the early sign-off and the checks above except check-scan-shift.
