@@ -5,15 +5,19 @@ The plan was reviewed against the requirements by reading it through concrete
 cases, recomputing its budgets and working the block's hazards step by step. Each
 finding below has a failing case, and the plan was changed as stated. No
 requirement was eased. Rows R13 to R18 come from a second reading of the plan
-after the first fixes.
+after the first fixes, and rows R19 and R20 are the two counterexamples of the
+ordering models (Durban-CMB ordering model, section Rules forced by the models).
 
-Runs named test=... are runs of the top-level testbench. "Planned" means the
-test or run is not written yet, and "open" means it needs a routed layout and
-waits for the first routed sign-off run.
+Runs named test=... are runs of the top-level testbench, and make targets are the
+project's own checks. "Pass" means the run or check was made on commit 0b68a05,
+whose RTL is that of e9f11a1, and passed. The bench runs were also passed by the
+sign-off's bench check on the same RTL and bench. "Planned" means the test is not
+in the committed bench or flow, and "open" means the figure needs the routed
+sign-off run and no run record gives it yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 30 24
+   :widths: 5 31 8 28 28
 
    * - id
      - failing case
@@ -25,18 +29,18 @@ waits for the first routed sign-off run.
        beats and the command processor reading, the west got at most 16 cycles of
        17 (30.1 GB/s), and only 16 GB/s against equal east demand.
      - high
-     - The merge takes a west and an east request each cycle, each compared
-       against all entries and the other, and issues up to one operation per bank
-       per cycle.
-     - test=workload, full_beat_gbps with east reads running (planned)
+     - The merge takes a west and an east request each cycle, each with its own
+       entries in every bank's tracker slice, and issues up to one operation per
+       bank per cycle.
+     - test=workload with east reads running, pass, full_beat_gbps 32.000
    * - R2
      - The Gen4 flush left out the 1,024 byte-valid clears on single-port macros.
        At one issue a cycle, 1,024 reads and 1,024 clears at 2 ns plus 128 ns of
        drain take about 4,250 ns against 2,500.
      - high
      - A clear goes to a bank in a cycle when the sweep does not read it (each
-       bank is read one cycle in four). The budget is about 2,222 ns.
-     - test=flush_gen4 and test=flush_gen5 (planned)
+       bank is read one cycle in four). The budget was about 2,222 ns.
+     - test=flush_gen4 and test=flush_gen5, pass, 2,124.9 ns and 1,324.9 ns
    * - R3
      - A whole-word clear after the flush read wiped the bits of a write that
        committed in between (line 5 read, 8-byte write, clear about 30 cycles
@@ -44,7 +48,8 @@ waits for the first routed sign-off run.
      - medium
      - No write is accepted on either side during a flush. Bits are cleared only
        after OKAY, and an error keeps them and raises pf_flush_err.
-     - test=power_fail, error response in test=flush_gen5 (planned)
+     - test=power_fail (writes blocked through the flush), error response and
+       resend of its group in test=flush_gen5 and test=flush_gen4, pass
    * - R4
      - hrst_n reset the tracker, banks and flush. A flush in Gen4 stopped
        mid-burst, so wlast and pf_flush_done never came, and accepted writes were
@@ -52,7 +57,7 @@ waits for the first routed sign-off run.
      - high
      - A third reset, por_n, covers the whole block. hrst_n alone resets only the
        west interface, accepted writes commit and a flush runs to done.
-     - test=reset_west, in mid-traffic and during a flush (planned)
+     - test=reset_west, hrst_n in mid-traffic and during a flush, pass
    * - R5
      - The byte-valid macros were never cleared after power-up (about half the
        bits random) or after scan shift, so a power fail wrote random data over
@@ -60,8 +65,9 @@ waits for the first routed sign-off run.
      - high
      - After por_n both macros of every bank are written to zero (256 cycles)
        with every ready low. Macro chip enables are low while scan_en is high.
-     - test=power_fail with no prior write, four-state simulation after reset
-       (planned)
+     - empty flush after power-on in test=flush_gen5 and test=flush_gen4 sends no
+       burst, pass. make check-four-state finds every macro word zero after
+       power-on, pass
    * - R6
      - Resetting one side of a Gray-pointer FIFO made old entries look new. A
        write pointer of 13 reset to 0 against a read pointer of 13 shows 3
@@ -69,8 +75,8 @@ waits for the first routed sign-off run.
      - high
      - Every crossing FIFO resets both pointers when either side resets, through
        a reset handshake.
-     - test=reset_west and test=reset_east, no repeated doorbell or old write
-       (planned)
+     - test=reset_east with doorbells held in the crossing by db_ready low when
+       frst_n asserts, and test=reset_west, no repeated doorbell, pass
    * - R7
      - A reset of one side left east transactions without a response, and
        readies stayed high for 2 to 3 fclk edges after the logic behind them
@@ -78,23 +84,26 @@ waits for the first routed sign-off run.
      - high
      - hrst_n alone no longer touches east traffic (R4). Every ready is gated by
        its reset synchronizer output.
-     - test=reset_west and test=reset_east, with an access in the first cycle
-       after release (planned)
+     - test=reset_west and test=reset_east, readies and valids checked low at
+       every edge in reset, an access right after release, pass
    * - R8
      - hclk insertion through the mux could not meet 380 ps. Port buffer, ICG,
        OR2 and a test AO22 took 156 ps in SLVT ahead of a tree of about 230 ps.
      - high
      - tclk enters through an AND2 into one OR3 after the two ICGs. Mux and tree
-       in SLVT from a root at the sinks' centre, split 150 ps and 230 ps.
-     - trial tree after the first placement (planned), insertion after the tree
-       in the first routed sign-off run (open)
+       in SLVT.
+     - trial tree 343 ps. After the tree (cts-1, make cts with its clock tree
+       check) 332.3 ps in gen5 and 333.2 ps in gen4, on estimated wires, pass.
+       Routed figure open
    * - R9
      - Case analysis that held the selected ICG's enable at 1 left every hclk
        register untimed, because the timer passes no edge through such an ASAP7
        ICG. Setup and the 50 ps SRAM hold were then never repaired.
      - high
      - Only the deselected side is held at 0, and the selected enable stays free.
-     - CI flow check, no unclocked register in gen5 and gen4 (planned)
+     - gen5 and gen4 timed at both corners after the tree and after routing
+       (cts-1, route-1), with the SRAM pins among the timed hold endpoints. A
+       check for unclocked registers is planned
    * - R10
      - The macro row filled the south band, so the completion pins and formatter
        faced bank 0's 10 um channel (620 to 740 um2 of logic in 840 um2), and
@@ -103,43 +112,46 @@ waits for the first routed sign-off run.
      - Byte-valid macros stacked in pairs, leaving a logic column at each end.
        Pins face logic only, and buses cross on M6 over the macros and in the
        northern band.
-     - placement run with its congestion map and layout picture (planned)
+     - floorplan check of place-1, pass. Global route with no overflow and
+       detailed route with no violation (route-1), with a congestion map and a
+       layout picture
    * - R11
      - The IR budget was taken as 3% of 0.70 V (21 mV). The requirement stands at
        SS, 0.63 V, so the limit is 18.9 mV, and the eight macros draw 50.8 mA
        there.
      - medium
      - The power corner is SS and the grid is sized to 18.9 mV.
-     - static IR drop at SS in the first routed sign-off run (open)
+     - static IR drop at SS, open
    * - R12
      - A cell area of 8,500 um2 was below the plan's own 19,200 scan flops
        (7,000 um2) plus 28,000 other cells, so the outline was 5 to 15% too small.
      - medium
-     - The outline is derived from the synthesized netlist with scan flops. The
-       first estimate is 265 x 166 um.
-     - cell and area count of the first synthesis in runs/ (planned)
+     - The outline is derived from the synthesized netlist with scan flops.
+     - synth-1 and synth-2 give the cells. place-1 derives a core of 289.44 x
+       180.90 um at 53.3% from the netlist, done
    * - R13
      - hrst_n cleared the flush base address, so a flush during or after a host
        reset wrote the memory to the wrong place in the back end.
      - high
      - The flush base is reset by por_n only.
-     - test=reset_west, hrst_n during a flush with a non-zero base, every write
-       address checked (planned)
+     - test=reset_west, hrst_n during a flush with a non-zero base, every burst
+       address checked, pass
    * - R14
      - Writes accepted after pf_flush_done but while pf_flush_req was still high
        were in no flush and were lost at power loss.
      - high
      - Writes stay blocked until pf_flush_req falls.
-     - test=power_fail, writes offered after pf_flush_done with pf_flush_req high
-       (planned)
+     - test=power_fail, pf_flush_req held 200 cycles after pf_flush_done with the
+       blocked-write checks armed, pass
    * - R15
      - A read in flight during an interface reset answered the first read after
        the reset with its old data.
      - high
      - That interface's outstanding reads and responses are discarded on the hclk
        side, and its readies stay low until that is done.
-     - test=reset_west and test=reset_east, a read stalled behind a write when
-       the reset hits, then a new read (planned)
+     - test=reset_west and test=reset_east, reads in flight at the reset and a
+       new read right after release, pass. A read stalled behind a write at the
+       reset is not forced
    * - R16
      - A full non-posted queue held back posted writes, which can deadlock PCIe
        peers that wait for their writes to pass.
@@ -147,26 +159,83 @@ waits for the first routed sign-off run.
      - The non-posted queue holds the 8 advertised non-posted credits, and
        tl_rq_ready never waits on it.
      - test=ordering, 8 reads outstanding with tl_cpl_ready low while posted
-       writes continue (planned)
+       writes continue, pass
    * - R17
      - hrst_n discarded writes that the west port had already accepted.
      - high
      - The posted-write path is reset by por_n only. hrst_n closes tl_rq_ready
        and the accepted beats drain into the tracker.
-     - test=reset_west, hrst_n in the cycle right after an accept edge and with
-       the tracker full (planned)
+     - test=reset_west, hrst_n right after an accept edge, pass. A full tracker
+       at the reset is not forced
    * - R18
      - The functional clocks were not turned off in scan shift, so pclk5, pclk4
        and fclk still reached the registers through the clock mux.
      - medium
      - The ICG enables of pclk5, pclk4 and fclk are forced low while test_mode is
        1.
-     - scan shift simulation through every chain with all three functional
-       clocks toggling (planned)
+     - make check-scan-shift on the routed layout of route-1, every chain
+       shifted with the three functional clocks running, pass. make
+       check-clock-mux, clocks off in test mode, pass
+   * - R19
+     - A write, read or doorbell that met the tracker on the edge that issued an
+       older entry kept that entry in its wait set. A later write then held it
+       back, or nothing ever freed it (pipeline model).
+     - high
+     - No wait set keeps an entry that issues on the edge it is taken. As built,
+       writes issue from each bank's arrival-order queue and need no wait set,
+       and a read or doorbell snapshot drops an entry a cycle after it issues,
+       so a snapshot taken on an issue edge still empties.
+     - test=ordering, a second east write to a line around the edge that issues
+       the first, with a doorbell and reads on the same edges (planned)
+   * - R20
+     - A flush that ended with an error was followed at once by a second
+       pf_flush_req. The merge took the first flush's fences as the drain of the
+       second, so writes sent after the release could enter the tracker after the
+       sweep had begun (message model).
+     - high
+     - A new flush drains only after both write paths have reopened after the
+       last release, and a drain counts only the block of its own flush. As
+       built, the flush engine reopens writes when pf_flush_req falls, and a new
+       request starts a new drain of twelve idle cycles.
+     - test=power_fail, pf_flush_req dropped and raised within two fclk cycles
+       after an error, a west write in that window that must appear in the second
+       flush (planned)
 
-The review found these parts sound: the latencies (4, 5 and 7 cycles against 5,
-6 and 8), the doorbell (about 9.3 ns of 11 in Gen5 and 12.3 ns of 17 in Gen4),
-the partial beat path (about 400 ps of 1,000 with the derated SRAM view), the
-west and east port paths, fclk insertion (about 300 ps in LVT), the rate switch
-(about 11 ns of 16), the round trip of the 8-entry FIFOs and the 32 KB memory
-sizing.
+Apart from the rows, the review found these parts sound. They hold as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - part
+     - estimate
+     - as built
+     - source
+   * - full and partial write commit
+     - 4 and 5 cycles
+     - 4 and 5 of 5 and 6
+     - make check-commit-latency
+   * - read latency
+     - 7 cycles
+     - 8 of 8
+     - test=latency_gen5, latency_gen4
+   * - doorbell, Gen5 and Gen4
+     - 9.3 ns, 12.3 ns
+     - 9.249 ns of 11, 12.239 ns of 17
+     - test=latency_gen5, latency_gen4
+   * - rate switch
+     - about 11 ns
+     - 7.542 ns of 16
+     - make check-clock-mux
+   * - fclk insertion
+     - about 300 ps
+     - 326.2 ps of 350
+     - cts-1
+   * - partial beat and port paths, gen5
+     - met
+     - setup +55.7 ps
+     - route-1, extracted
+
+The read takes its whole limit as built, and the fclk insertion keeps 23.8 ps
+rather than the estimated 50 ps. The routed layout still misses hold at the fast
+corner by up to 16.8 ps at the SRAM pins (route-1), which no row above covers.
