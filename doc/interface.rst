@@ -76,10 +76,11 @@ order across the switch. East traffic may continue during a switch.
 Ports
 -----
 
-Every stream uses valid and ready. A transfer takes place at a rising edge of
-its clock at which both are high, and valid, once high, stays high with stable
-payload until that edge. tl_rq_ready is registered and never depends on
-tl_rq_valid in the same cycle.
+Every stream uses valid and ready. A beat is transferred only at a rising edge
+of its clock at which both are high. Once the sender raises valid, it must keep
+valid high and the payload stable until that edge. A beat offered while ready is
+low is not taken, and the block neither answers nor counts it. tl_rq_ready is
+registered and never depends on tl_rq_valid in the same cycle.
 
 West edge (hclk)
 ~~~~~~~~~~~~~~~~
@@ -440,8 +441,9 @@ Payload is address aligned. The byte at address A sits at
 tl_rq_data[8*(A%32)+7 : 8*(A%32)], and a memory write sends one beat for every
 32-byte line that it touches, in address order. A write of Length L DW at
 address A therefore takes floor((A+4L-1)/32) - floor(A/32) + 1 beats. Bytes
-outside the write, and bytes whose byte enable is 0, are ignored. Requests
-without payload take one beat.
+outside the write, and bytes whose byte enable is 0, are ignored. A write with
+no enabled byte (Length 1 with First DW BE 0000) changes nothing and leaves its
+group clean. Requests without payload take one beat.
 
 .. list-table:: Requests handled
    :header-rows: 1
@@ -533,10 +535,10 @@ Express Base Specification (Transaction Layer Specification, Completion Rules an
 Data Return for Read Requests). A read never passes a posted write that was
 accepted before it.
 
-A CfgRd0 is answered by a CplD of Length 1 with the register in
-tl_cpl_data[31:0], Byte Count 4 and Lower Address 0. A CfgWr0 writes the enabled
-bytes of tl_rq_data[31:0] and is answered by a Cpl with status SC, Byte Count 4
-and Lower Address 0. The block does not check the target ID of configuration
+A CfgRd0 is answered by a CplD of Length 1, Byte Count 4 and Lower Address 0,
+with all four bytes of the register in tl_cpl_data[31:0] whatever its First DW
+BE. A CfgWr0 writes the enabled bytes of tl_rq_data[31:0] and is answered by a
+Cpl with status SC, Byte Count 4 and Lower Address 0. The block does not check the target ID of configuration
 requests.
 
 A UR completion is a Cpl of Length 0 with status UR. For an MRd it carries the
@@ -608,7 +610,8 @@ Unsupported and malformed requests
    * - MWr not wholly inside the CMB window and not a doorbell
      - dropped, ERR_DROP counts it
    * - MWr or MRd that crosses a 4 KB address boundary
-     - MWr dropped, MRd Cpl UR, counted
+     - malformed. The whole MWr is dropped, none of its beats commits, and
+       ERR_DROP counts it. An MRd gets Cpl UR and ERR_UR counts it
    * - MWr or MRd with byte enables against the PCIe rules (Length 1 with a
        non-zero Last DW BE, or Length over 1 with a zero First or Last DW BE)
      - MWr dropped, MRd Cpl UR, counted
@@ -642,8 +645,11 @@ The block holds 8 non-posted requests (reads and configuration requests). The
 PCIe controller must advertise at most 8 non-posted header credits for the block
 and return one when the last beat of a completion is transferred. A non-posted
 request is outstanding from the edge that accepts its first beat to the edge
-that transfers its completion's last beat. tl_rq_ready never depends on the
-non-posted queue, so a full queue never holds back posted writes.
+that transfers its completion's last beat, that edge included. A request accepted
+at the same edge as the last beat of a completion therefore still finds the
+completed request outstanding, and its credit counts only for requests accepted
+at later edges. tl_rq_ready never depends on the non-posted queue, so a full
+queue never holds back posted writes.
 
 Registers
 ---------
@@ -741,7 +747,7 @@ Specification, Transaction Structure). Supported bursts are INCR, 1 to 16 beats
 of 32 bytes (axs_awsize or axs_arsize 5). The low 5 address bits are ignored,
 each beat addresses the next line, and line numbers wrap at 1,024. A write beat
 writes the bytes whose strobe is set and marks them dirty. A beat with no strobe
-set changes nothing.
+set changes nothing and leaves its group clean, so a flush sends no burst for it.
 
 - A burst of another type or size, or longer than 16 beats, gets SLVERR. A write
   then takes all its beats, drops them and sends one B with SLVERR. A read
@@ -782,9 +788,10 @@ The flush is a four-phase handshake on fclk. pf_flush_req is asynchronous.
    A line of the group with no dirty byte is sent with axm_wstrb 0. Groups with
    no dirty byte are skipped, so a memory with no write since the last flush
    sends no burst.
-#. An OKAY response clears the dirty bytes of its group. Any other response
-   leaves them dirty and sets pf_flush_err. The flush goes on with the other
-   groups either way.
+#. A response is judged by axm_bresp alone, and axm_bid is ignored. An OKAY
+   response clears the dirty bytes of its group. Any other response leaves them
+   dirty and sets pf_flush_err. The flush goes on with the other groups either
+   way.
 #. After the last response pf_flush_done rises, together with pf_flush_err when
    any group was not cleared. Both stay high until pf_flush_req falls and drop
    one or two fclk edges after it.
@@ -880,7 +887,7 @@ Memory
      - free. Each line returned holds every older write and may hold later
        ones, whole beats only
    * - byte with no enable or strobe
-     - unchanged and not marked dirty
+     - unchanged and not marked dirty. A beat with none leaves its group clean
 
 Doorbells
 ~~~~~~~~~
@@ -989,7 +996,7 @@ and is measured inside the block.
    :widths: 46 27 27
 
    * - path
-     - planned
+     - as built
      - limit
    * - full-beat write, accept to commit
      - 4 hclk
@@ -998,11 +1005,14 @@ and is measured inside the block.
      - 5 hclk
      - 6 hclk
    * - read, accept to first completion beat
-     - 7 hclk
+     - 8 hclk
      - 8 hclk
    * - doorbell, accept to east transfer
-     - 3 hclk + 4 fclk
-     - 6 hclk + 4 fclk
+     - 9.249 ns in Gen5, 12.239 ns in Gen4
+     - 6 hclk + 4 fclk (11.0 ns, 17.0 ns)
+
+The as-built column is taken from the write-to-commit check and the latency runs
+of the testbench on the RTL of commit e9f11a1.
 
 The top-level testbench prints each figure as ``FIGURE name value``. A latency
 figure is printed only where it was measured without contention.
