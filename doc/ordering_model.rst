@@ -3,7 +3,7 @@ Ordering model
 
 The merge-and-order unit orders posted writes, partial merges, stalled reads, doorbell snapshots and the power-fail drain. We checked this protocol with two Murphi models before ``cmb_merge`` was written. Both run at two lines, one queue and a tracker of three entries, with two byte lanes of two bits each. Line 0 sits in bank 0 and line 1 in bank 1, and both lines belong to queue 0. East writes belong to no queue.
 
-The message model (``model/messages.m``) treats each unit as an agent that exchanges messages over one-deep channels. Every receiver dispatches on its own state, and a message that the state does not expect is an error. The pipeline model (``model/pipeline.m``) steps ``cmb_merge`` one hclk edge at a time with all its tables, and adds no stall or bypass beyond those of the plan (section "Memory organisation and ordering") and the fixed interface decisions.
+The message model (``model/messages.m``) treats each unit as an agent that exchanges messages over one-deep channels. Every receiver dispatches on its own state, and a message that the state does not expect is an error. The pipeline model (``model/pipeline.m``) steps ``cmb_merge`` one hclk edge at a time with all its tables, and adds no stall or bypass beyond those of Durban-CMB plan, section Ordering, and of Durban-CMB interface.
 
 Message model
 -------------
@@ -32,7 +32,9 @@ Each rule firing is one hclk edge, and the environment chooses that edge's west 
 
 A full write commits on the edge after its issue. A partial write reads both macros on that edge and writes the merged words on the next, so the scheduler gives its bank no operation on the edge after the issue. An entry is freed at the edge that loads its issue register, and its bit is cleared in every older-write vector and snapshot on the same edge. A freed entry, read slot or doorbell slot can be allocated again on the next edge. A read or doorbell whose snapshot has just emptied issues or leaves on the following edge.
 
-The scheduler takes, per bank, a sweep read first, then the oldest eligible write or read, and a byte-valid clear only when nothing else wants the bank. The plan leaves the priority open, so the RTL must keep this order or the model is run again with the RTL's order.
+The scheduler takes, per bank, a sweep read first, then the oldest eligible write or read, and a byte-valid clear only when nothing else wants the bank.
+
+The RTL as built differs from the pipeline model in three points, given in Durban-CMB plan, section Tracker as built. Writes issue from the head of each bank's arrival-order queue, so they carry no older-write vector. Each bank takes the flush engine's operation first (sweep read or clear, only while the tracker is empty), then the west read, the east read and the head write. A snapshot drops an entry one cycle after the entry issues, so a doorbell leaves one edge later than in the model. The models have not been run again with these changes.
 
 Properties
 ----------
@@ -153,7 +155,7 @@ Two counterexamples came from the protocol as first written. Each led to a rule 
 3. On the next edge A issues to bank 0, which frees entry 2. On the same edge B compares against the tracker, still sees entry 2 valid and sets it in its older-write vector. The free clears bit 2 only in rows that existed before the edge.
 4. B now waits for a free entry. It issues only after a later write has taken entry 2 and issued, so a later write holds it back, or never if none comes.
 
-The same hole holds back a read snapshot or a doorbell snapshot taken on an issue edge. The rule therefore applies to every compare in the tracker stage, so that an older-write vector, read snapshot or doorbell snapshot never includes an entry that is loaded into an issue register on the same edge. Bench case: two writes to one line, the second arriving on the edge when the first issues, followed by a doorbell and a read on the same edges.
+The same hole holds back a read snapshot or a doorbell snapshot taken on an issue edge. The rule therefore applies to every compare in the tracker stage, so that an older-write vector, read snapshot or doorbell snapshot never includes an entry that is loaded into an issue register on the same edge. The RTL keeps the rule in its own way. Writes wait by their place in the bank's queue, not on entries, and a snapshot taken on an issue edge still holds the issuing entry but drops it a cycle later. Bench case: two writes to one line, the second arriving on the edge when the first issues, followed by a doorbell and a read on the same edges. It is planned for the ordering run and is not in the committed bench.
 
 **A new flush starts only after the previous release has reached the tracker from both sides.** Without this, the merge in the message model receives a resume while draining, within 60,000 states:
 
@@ -163,7 +165,7 @@ The same hole holds back a read snapshot or a doorbell snapshot taken on an issu
 4. pf_flush_req rises again, and the drain reaches the merge while it still holds the fences of the first flush.
 5. The first flush's resume arrives during the drain. Had the merge reported drained on the old fences, writes sent between the release and the new block would have entered the tracker after the sweep had begun.
 
-The flush engine therefore starts a new drain only when the write paths on both sides have reopened after the last release, and the drain of a flush counts only the block of that flush. Bench case: a flush that ends with an error, pf_flush_req dropped and raised again within two fclk cycles, and a west write sent in that window. The write must appear in the second flush's burst, and pf_flush_done must rise after it.
+The flush engine therefore starts a new drain only when the write paths on both sides have reopened after the last release, and the drain of a flush counts only the block of that flush. In the RTL the flush engine reopens both write paths when pf_flush_req falls, and a new request starts a drain that needs twelve idle cycles in a row of its own. Bench case: a flush that ends with an error, pf_flush_req dropped and raised again within two fclk cycles, and a west write sent in that window. The write must appear in the second flush's burst, and pf_flush_done must rise after it. It is planned for the power_fail run and is not in the committed bench.
 
 Decisions made while modelling
 ------------------------------
