@@ -4,7 +4,8 @@ Durban-CMB integration notes
 Durban-CMB is one flat hard block that sits between the PCIe controller's
 transaction layer on its west edge and the command processor, fabric router and
 back end on its east edge. These notes list what the chip has to provide and set
-around it. Port tables and the behaviour at the ports are in doc/interface.rst.
+around it. Port tables and the behaviour at the ports are given in Durban-CMB
+interface.
 
 Edges
 -----
@@ -33,8 +34,8 @@ Edges
      - the SRAM macros stand along this edge
 
 Pins are on M4 and M6 on the west and east edges and on M5 on the north edge.
-The block uses M1 to M7 for signals, and its supply pins are the M8 and M9 mesh,
-which expects bumps on a 40 um grid.
+The die is 293.76 x 185.22 um (place-1). The block routes signals on M2 to M7,
+and its supply pins are the M8 and M9 mesh, which expects bumps on a 40 um grid.
 
 Clocks
 ------
@@ -48,7 +49,9 @@ Clocks
   and 350 ps for fclk, to match the PCIe controller and the fabric. The west
   ports are timed at 40% of the hclk period outside the block and the east ports
   at 625 ps against fclk, both counted from the mean clock arrival at the port
-  registers.
+  registers. After the clock tree the block measures 333.2 ps on hclk and
+  326.2 ps on fclk (cts-1, estimated wires). The routed figures come with the
+  sign-off run.
 - rate_gen5 may change only with the west streams paused. hclk runs again within
   8 pclk4 cycles, and the PCIe controller resumes on the new clock after that.
 
@@ -71,11 +74,14 @@ PCIe controller settings
 
 - The block's BAR is 64 KB. The controller forwards only requests that hit it,
   and no locked requests. Poisoned, prefixed and malformed requests are dropped
-  or answered with UR by the block itself.
+  or answered with UR by the block itself, as are requests that cross a 4 KB
+  boundary.
 - Max_Payload_Size and Max_Read_Request_Size must be 256 bytes or less. A larger
   read gets UR and a larger write is dropped.
 - The controller advertises at most 8 non-posted header credits for the block
-  and returns one each time the last beat of a completion leaves the block.
+  and returns one each time the last beat of a completion leaves the block. The
+  block counts the completed request as outstanding at the edge of that last
+  beat, so the returned credit may be used from the next edge on.
   Posted credits are not limited by the block, because tl_rq_ready paces the
   posted stream and never waits on non-posted requests.
 - Payload on both west streams is address aligned. The byte at address A sits in
@@ -89,17 +95,20 @@ Power-fail handshake
 
 The power monitor drives pf_flush_req and reads pf_flush_done and pf_flush_err.
 
-- pf_flush_req is asynchronous. The monitor raises it and holds it until
-  pf_flush_done rises.
+- pf_flush_req is asynchronous, and the block registers it on fclk at its pin.
+  The monitor raises it and holds it until pf_flush_done rises.
 - From pf_flush_req rising until it falls the block accepts no write on either
   side, then writes every dirty byte to the back end at the flush base address.
 - pf_flush_done rises when the back end has answered every burst, with
   pf_flush_err if any burst was refused or frst_n cut the flush. Both fall after
   pf_flush_req falls.
-- A fully dirty memory flushes within 2.5 us in either rate mode. The hold-up
-  time of the supply must cover this, plus the back end's own commit.
+- A fully dirty memory flushes within 2.5 us in either rate mode, in 2,124.9 ns
+  in Gen4 and 1,324.9 ns in Gen5 with a back end that is always ready (bench
+  runs flush_gen4 and flush_gen5). The hold-up time of the supply must cover
+  this, plus the back end's own commit.
 - The back end must accept 16-beat INCR bursts of 32 bytes at a 4 KB aligned
-  base and answer OKAY only for data it has made persistent.
+  base and answer OKAY only for data it has made persistent. The block reads
+  only BRESP, so the back end may return any BID.
 
 Scan
 ----
@@ -107,7 +116,8 @@ Scan
 - test_mode and scan_en are 1 in shift and 0 in functional modes. In shift only
   tclk clocks the registers, the functional clocks are gated off inside and the
   SRAMs are not written.
-- There are 16 chains, scan_in[n] to scan_out[n], of about 1,440 flops each. A
-  chain never mixes hclk and fclk registers.
+- There are 16 chains, scan_in[n] to scan_out[n]. A chain never mixes hclk and
+  fclk registers, so 14 chains hold 1,520 or 1,521 hclk flops and 2 hold 1,756
+  fclk flops (place-1). A load of the longest chain takes 17.6 us at tclk.
 - The clock mux and reset synchronizer flops are not on a chain, and the SRAM
   macros are not reached through the chains.
