@@ -9,7 +9,7 @@ subordinate and learns of new entries from a doorbell stream on the east edge.
 On power fail the block writes every dirty byte to the back end through an AXI4
 write manager, also on the east edge. We build it as one flat block in ASAP7 with
 8 SRAM macros, at 1.0 GHz in Gen5, and one layout serves the gen5, gen4 and shift
-modes. The plan asked for about 50,000 cells. As built the block synthesizes to
+modes. We had estimated about 50,000 cells. As built the block synthesizes to
 81,335 cells (run synth-2) and the routed layout holds 96,812 (run route-1).
 
 What is seen at the ports and registers, with every ordering outcome, is given in
@@ -150,11 +150,13 @@ GB/s with east reads running at that depth (see Verification).
 An entry stores about 297 bits (256 of data, a 32-bit mask, an 8-bit word and a
 full flag), so it costs about 3.5 cells a stored bit. The ASAP7 flops have no
 enable and only a QN output, and synthesis uses only DFFHQN cells because each
-has a scan twin. Every stored bit therefore takes a flop, a hold mux and usually
-an inverter, besides its share of the compares and the head select. The same cost
-explains most of the other gaps. The completion buffer holds 16 lines of 256
-bits, about 14,000 cells at 3.5 a bit, and the flush data crossing holds 11 beats
-of 288 bits. The planned figures had counted storage at under two cells a bit.
+has a scan twin. Every stored bit therefore takes a flop and a hold mux, the QN
+output adds inverters where the true value is needed, and the bit has its share
+of the compares and the head select. The same rate accounts for much of the
+other gaps. The completion buffer holds 16 lines of 256 bits (about 14,000 cells
+at 3.5 a bit, against 12,788) and the flush data crossing 11 beats of 288 bits
+(about 11,000 cells, against 11,860 for the whole flush engine). The estimates
+had counted storage at under two cells a bit.
 
 Memory organisation
 -------------------
@@ -821,5 +823,6 @@ not measure. Each is a make target.
 check-cells counts every component of the routed layout, filler and decap cells
 included, in its utilization, so it reports 97.5% there against the placed range
 of 53% to 65%. Its cell count (96,812) and SLVT share (4.35%) pass on that
-layout. make ci runs the function checks of the sign-off, placement,
-equivalence, the early sign-off and the checks above except check-scan-shift.
+layout. make ci runs the sign-off's function checks, placement with its
+floorplan check, equivalence, the early sign-off, check-commit-latency,
+check-four-state, check-clock-mux and check-cells.
