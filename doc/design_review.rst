@@ -23,7 +23,7 @@ sign-off run and no run record gives it yet.
      - failing case
      - severity
      - fix
-     - covered by
+     - test or run, result
    * - R1
      - West and east shared one tracker slot a cycle. With the host streaming full
        beats and the command processor reading, the west got at most 16 cycles of
