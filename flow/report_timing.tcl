@@ -18,9 +18,14 @@ read_sdc $constraints_dir/$mode.sdc
 set_wire_values
 
 # Routed layouts are extracted, global routes and placements estimated.
+# A routed layout's extraction is written to a parasitics file and read
+# back, as sign-off does. Kept in the session as extracted, it read hold at
+# the SRAM pins up to 17 ps worse than sign-off does.
 if {$stage eq "final"} {
   set parasitics extracted
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $results_dir/${stage}_${mode}_$corner.spef
+  read_spef $results_dir/${stage}_${mode}_$corner.spef
 } elseif {[string match 5_* $stage]} {
   set parasitics "global routes"
   set_routing_layers -signal $signal_layers -clock $clock_layers
