@@ -1,3 +1,7 @@
 run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,note
 synth-1,2026-12-20,acbc2af,synthesis,-0.126,-1.796,,,,96704,28299.7,tracker depth 32; ideal clocks before repair; layout estimate +0.001 ns; SLVT 0.3%
 synth-2,2026-12-20,d69dc82,synthesis,-0.118,-5.779,,,,81335,25690.9,tracker depth 16; ideal clocks before repair; layout estimate +0.001 ns; SLVT 0.3%
+place-1,2026-12-20,37f0f80,placement,0.035,0.000,0.004,1,,91916,16015.4,gen5 slow with ideal clocks and estimated wires; gen4 +0.054; hold at the fast corner; overflow in the placement's own estimate; 16 scan chains stitched
+cts-1,2026-12-20,37f0f80,clock tree,-0.266,-0.266,0.005,,,95187,16308.8,gen5 slow; the one miss is pf_flush_req into its hclk synchronizer; hclk +0.029 and fclk +0.049; insertion hclk 332 ps and fclk 326 ps; skew 43 and 28 ps
+grt-1,2026-12-20,37f0f80,global route,-0.115,-0.115,-0.002,0,,96246,16429.5,gen5 slow; the same pf_flush_req path; hold -0.002 in shift at the fast corner; gen4 +0.085
+route-1,2026-12-20,37f0f80,detailed route,-0.092,-0.092,0.007,0,0,96812,16473.1,gen5 slow extracted; the one miss is pf_flush_req with 8 hold buffers from shift; hclk +0.037 and fclk +0.087; hold met in every mode and corner; GDS merged
