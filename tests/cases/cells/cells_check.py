@@ -123,7 +123,7 @@ def main():
         failures.append("layout SLVT share %.2f%% over %.0f%%" % (slvt, SLVT_LIMIT_PCT))
 
     # UTILIZATION
-    # Core is the extent of the rows, and every component counts, taps and macros included.
+    # Core is the extent of the rows; cells, taps and macros count, fill does not.
     sizes = read_lef_sizes(glob.glob(os.path.join(args.lef_dir, "asap7sc7p5t_28_*.lef"))
                            + glob.glob(os.path.join(args.lef_dir, "fakeram7_*.lef")))
     if not rows:
@@ -138,7 +138,9 @@ def main():
         missing = sorted({master for master, _ in components if master not in sizes})
         if missing:
             failures.append("no LEF size for %s" % ", ".join(missing))
-        area = sum(sizes[master][0] * sizes[master][1] for master, _ in components if master in sizes)
+        # Fill and decap cells only take what is left of the rows, so they are not utilization
+        area = sum(sizes[master][0] * sizes[master][1] for master, _ in components
+                   if master in sizes and not re.match(r"^(FILLER|DECAP)", master))
         placed = any(placed for master, placed in components
                      if threshold(master) and not PHYSICAL_ONLY.match(master))
         utilization = 100.0 * area / core_area
