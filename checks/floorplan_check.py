@@ -151,6 +151,8 @@ def check_utilization(check, design, sizes, core, stage, settings):
     area = 0.0
     missing = set()
     for master, _ in design["components"].values():
+        if master.startswith(("FILLER", "DECAP")):
+            continue
         if master in sizes:
             area += sizes[master][0] * sizes[master][1]
         else:
@@ -462,7 +464,8 @@ def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan targets of a floorplanned or placed DEF")
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
-    parser.add_argument("--stage", choices=["floorplan", "place"], required=True)
+    parser.add_argument("--stage", choices=["floorplan", "place", "route"], required=True,
+                        help="place and route hold the same targets; fill and decap cells are not counted")
     parser.add_argument("--chains", type=int, default=0, help="scan chains to trace once stitched")
     parser.add_argument("--chain-list", default=None, help="chain list that the stitching wrote")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
