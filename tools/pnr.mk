@@ -28,13 +28,13 @@ report_modes = pids=""; \
 	done; done; \
 	for pid in $$pids; do wait $$pid; done
 
-.PHONY: floorplan place cts_trial cts global_route route gds layout floorplan_check clock_tree_check
+.PHONY: floorplan place cts_trial cts global_route route gds layout floorplan_check clock_tree_check route_check
 floorplan: $(PNR_DIR)/2_floorplan.odb
 place: $(PNR_DIR)/3_place.odb floorplan_check
 cts_trial: $(PNR_DIR)/4_cts_trial.odb
 cts: $(PNR_DIR)/4_cts.odb clock_tree_check
 global_route: $(PNR_DIR)/5_1_grt.odb
-route: $(PNR_DIR)/final.odb
+route: $(PNR_DIR)/final.odb route_check
 gds: $(PNR_DIR)/final.gds $(PNR_DIR)/final.png
 layout: gds
 
@@ -89,3 +89,7 @@ floorplan_check: $(PNR_DIR)/3_place.odb
 
 clock_tree_check: $(PNR_DIR)/4_cts.odb
 	python3 checks/clock_tree_check.py --work $(PNR_DIR)/clock_tree_check $(PNR_DIR)/4_cts.def
+
+route_check: $(PNR_DIR)/final.odb
+	python3 checks/floorplan_check.py --stage route --chains 16 --chain-list $(PNR_DIR)/scan_chains.txt $(PNR_DIR)/final.def
+	python3 checks/clock_tree_check.py --parasitics routing --work $(PNR_DIR)/clock_tree_check_final $(PNR_DIR)/final.def
