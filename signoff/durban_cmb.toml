@@ -29,3 +29,9 @@ model = ["tb/fakeram7_256x256.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/fakeram7_256x32.sv"]
+
+# COVERAGE
+[[coverage.exclude]]
+module = "cmb_flush"
+text = ["default: state <= STATE_IDLE;"]
+reason = "state takes only its six coded values after por_n, so the two spare codes of the 3-bit state are never reached"
