@@ -39,10 +39,13 @@ MODES = {
 
 
 def run_mode(args, mode, work):
-    # Routed layouts are extracted, placed ones estimated
+    # Routed layouts are extracted and read back from a parasitics file, as
+    # sign-off reads them; placed ones are estimated.
     parasitics = "estimate_parasitics -placement"
     if args.parasitics == "routing":
-        parasitics = "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules"
+        spef = os.path.abspath(os.path.join(work, "%s.spef" % mode))
+        parasitics = ("extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules\n"
+                      "write_spef %s\nread_spef %s" % (spef, spef))
     script = os.path.join(work, "%s.tcl" % mode)
     with open(script, "w") as handle:
         handle.write(SESSION.format(def_file=os.path.abspath(args.def_file), parasitics=parasitics, **MODES[mode]))
