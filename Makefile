@@ -46,8 +46,25 @@ bench:
 early: $(PNR_DIR)/3_place.odb
 	signoff run signoff/$(TOP).toml --early $(PNR_DIR)/3_place.def
 
-signoff:
-	signoff run signoff/$(TOP).toml
+# The whole flow to GDS, then the sign-off command and the project's own checks
+signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.png
+	signoff run signoff/$(TOP).toml -D layout=$(PNR_DIR)
+	$(MAKE) checks check-clock-mux
+
+# CONSTRAINT AND LAYOUT CHECK OF THE PLACEMENT
+# Fails on an unclocked register, an unconstrained endpoint, a constraint that
+# matches nothing, a macro outside the die or on another, or a supply pin on no
+# net, in both rate modes.
+CHECK_STAGE ?= 3_place
+
+.PHONY: place-check
+place-check: $(PNR_DIR)/$(CHECK_STAGE).odb
+	for mode in gen5 gen4; do \
+	  log=$(PNR_DIR)/$(CHECK_STAGE)_$${mode}_check.log; \
+	  LAYOUT_STAGE=$(CHECK_STAGE) LAYOUT_MODE=$$mode $(PNR_ENV) $(PNR_TOOL) -log $$log flow/check_constraints.tcl > /dev/null; \
+	  if grep -E "not found|does nothing" $$log; then echo "constraints of $$mode match nothing there"; exit 1; fi; \
+	  echo "$$mode: clean"; \
+	done
 
 # CLOCK MUX BENCH
 .PHONY: check-clock-mux
@@ -57,14 +74,14 @@ check-clock-mux:
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed; the last line counts them.
 CI_SIGNOFF := $(BUILD)/signoff/ci
-CI_STEPS := ci-function place equivalence ci-early check-commit-latency check-four-state check-clock-mux check-cells
+CI_STEPS := ci-function place place-check equivalence ci-early check-commit-latency check-four-state check-clock-mux check-cells
 
 .PHONY: ci ci-function ci-early
 ci:
 	bash checks/ci_steps.sh $(CI_STEPS)
 
 ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(CI_SIGNOFF)/function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_SIGNOFF)/function
 
 ci-early: $(PNR_DIR)/3_place.odb
 	signoff run signoff/$(TOP).toml --early $(PNR_DIR)/3_place.def --out $(CI_SIGNOFF)/early

@@ -174,7 +174,9 @@ set_io_pin_constraint -region [edge_span top $die_width 0.30 0.70] \
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 
 # SCAN FLOPS
+# The rebuilt flops come after the grid, so their supply pins are joined here
 swap_scan_flops $block
+global_connect
 
 # OUTPUT
 set placed_area 0.0
