@@ -23,8 +23,13 @@ write_db $results_dir/3_1_global.odb
 write_def $results_dir/3_1_global.def
 
 # PORT BUFFERS
-# Every port that switches gets a buffer of its own at its pin.
+# Every port that switches gets a buffer of its own at its pin. buffer_ports
+# leaves the clock ports out, so those get one by hand, in SLVT like the
+# trees behind them.
 buffer_ports
+foreach port $clock_ports {
+  insert_buffer -buffer_cell $clock_port_buffer -net $port -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
 
 # ELECTRICAL REPAIR
 # scan_en reaches every flop. The fanout limit gives it a buffer tree, and
@@ -43,6 +48,9 @@ report_tns -max -digits 1
 detailed_placement
 improve_placement
 check_placement -verbose
+
+# Repair buffers join the supply nets
+global_connect
 
 write_db $results_dir/3_place.odb
 write_def $results_dir/3_place.def

@@ -124,6 +124,8 @@ set route_layer_adjustment 0.05        ;# after repair, for the buffers at the m
 # CLOCK TREE
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_ports {pclk5 pclk4 fclk}
+set clock_port_buffer BUFx12f_ASAP7_75t_SL
 set clock_skew_target 0.060          ;# ns, of the 80 ps limit, leaving room for routing
 set clock_ndr clock_double_width     ;# twice the width and spacing on the clock layers
 set macro_clock_pin clk
