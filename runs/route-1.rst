@@ -75,7 +75,32 @@ cell area (um2)                             16,473.1
 SLVT share of cells                         4.3%
 ==========================================  =================
 
-The layout is in ``build/pnr/final.odb`` and ``final.def``, the GDS in
+Clock ports
+-----------
+
+Sign-off failed the clock ports pclk5, pclk4 and fclk for meeting logic with no
+buffer (see the layout check record). Placement now puts a BUFx12f at each of
+them, and the chain was run again from placement:
+
+==============================  ==========  ==========
+figure                          before      after
+==============================  ==========  ==========
+gen5 setup WNS, slow (ps)       -92.0       -152.5
+gen5 hclk / fclk, slow (ps)     +37.3/+86.8 +101.7/+67.6
+gen4 setup WNS, slow (ps)       +86.8       +67.6
+hold WNS, fast, worst mode (ps) +6.9        +10.0
+hold WNS, slow, worst mode (ps) +21.5       +23.4
+hclk insertion / skew (ps)      295 / 51    310 / 67
+fclk insertion / skew (ps)      261 / 25    245 / 24
+router violations               0           0
+cells                           96,812      97,472
+cell area (um2)                 16,473.1    16,524.7
+==============================  ==========  ==========
+
+The insertion and skew are from the clock tree check on the routed DEF,
+extracted and read back. The setup miss is still only ``pf_flush_req``, now
+with more hold buffers from shift. This layout is the final one: the database
+and DEF in ``build/pnr/final.odb`` and ``final.def``, the GDS in
 ``build/pnr/final.gds`` and a picture in ``build/pnr/final.png``.
 
 Not checked

@@ -5,3 +5,7 @@ place-1,2026-12-20,37f0f80,placement,0.035,0.000,0.004,1,,91916,16015.4,gen5 slo
 cts-1,2026-12-20,37f0f80,clock tree,-0.266,-0.266,0.005,,,95187,16308.8,gen5 slow; the one miss is pf_flush_req into its hclk synchronizer; hclk +0.029 and fclk +0.049; insertion hclk 332 ps and fclk 326 ps; skew 43 and 28 ps
 grt-1,2026-12-20,37f0f80,global route,-0.115,-0.115,-0.002,0,,96246,16429.5,gen5 slow; the same pf_flush_req path; hold -0.002 in shift at the fast corner; gen4 +0.085
 route-1,2026-12-20,37f0f80,detailed route,-0.092,-0.092,0.007,0,0,96812,16473.1,gen5 slow extracted; the one miss is pf_flush_req with 8 hold buffers from shift; hclk +0.037 and fclk +0.087; hold met in every mode and corner; GDS merged
+place-2,2026-12-20,1e3414f,placement,0.035,0.000,0.004,,,91999,15978.4,gen5 slow with ideal clocks; gen4 +0.043; clock ports buffered at their pins
+cts-2,2026-12-20,1e3414f,clock tree,-0.253,-0.253,0.006,,,95906,16301.6,gen5 slow; the one miss is pf_flush_req; hclk +0.034 and fclk +0.043; insertion hclk 327 ps and fclk 305 ps; skew 40 and 24 ps
+grt-2,2026-12-20,1e3414f,global route,-0.074,-0.074,-0.017,0,,96748,16468.2,gen5 slow; pf_flush_req; hclk +0.094 and fclk +0.053; shift hold -0.017 on pf_flush_req mended after routing
+route-2,2026-12-20,1e3414f,detailed route,-0.153,-0.153,0.010,0,0,97472,16524.7,gen5 slow extracted and read back; the one miss is pf_flush_req; hclk +0.102 and fclk +0.068; hold met in every mode and corner; insertion hclk 310 ps and fclk 245 ps; skew 67 and 24 ps
