@@ -41,9 +41,10 @@ The routing check's router, reading the DEF afresh, marks end-of-line keep-out,
 end-of-line spacing, metal spacing, corner spacing and minimum width faults in
 the window it checks (``routing/tile17*.rpt``, for example a minimum width on
 M6 of ``net63291`` at 150.94, 4.93 um), where the router that made the layout
-reports none on its database. The last step of the routed hold repair extracts
-the wires, which drops the router's patches, so the DEF may lack them; that was
-not settled.
+reports none on its database, also when run again on the final database. The
+final DEF holds as many patches as the detailed route's (134,907 against
+134,641 rectangles), so lost patches do not explain them; the cause was not
+settled.
 
 Not checked
 -----------
