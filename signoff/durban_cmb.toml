@@ -2,10 +2,14 @@ include = "signoff/durban_cmb.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+synthesis = "build/synth"
+layout = "build/pnr"
+
 [files]
-synth = "build/synth/durban_cmb.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+synth = "$synthesis/durban_cmb.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # MODES
 [[mode]]
