@@ -120,8 +120,8 @@ reason = "the write manager sends only 16-beat INCR bursts of 32 bytes with ID 0
 
 [[allow]]
 what = "unread_input"
-names = ["axs_araddr[0]", "axs_araddr[1]", "axs_araddr[2]", "axs_araddr[3]", "axs_araddr[4]", "axs_awaddr[0]", "axs_awaddr[1]", "axs_awaddr[2]", "axs_awaddr[3]", "axs_awaddr[4]", "tl_rq_hdr[10]", "tl_rq_hdr[11]", "tl_rq_hdr[15]", "tl_rq_hdr[16]", "tl_rq_hdr[17]", "tl_rq_hdr[19]", "tl_rq_hdr[23]", "tl_rq_hdr[64]", "tl_rq_hdr[65]", "tl_rq_hdr[80]", "tl_rq_hdr[81]", "tl_rq_hdr[82]", "tl_rq_hdr[83]", "tl_rq_hdr[84]", "tl_rq_hdr[85]", "tl_rq_hdr[86]", "tl_rq_hdr[87]", "tl_rq_hdr[88]", "tl_rq_hdr[89]", "tl_rq_hdr[90]", "tl_rq_hdr[91]", "tl_rq_hdr[92]", "tl_rq_hdr[93]", "tl_rq_hdr[94]", "tl_rq_hdr[95]", "tl_rq_hdr[96]", "tl_rq_hdr[97]", "tl_rq_hdr[112]", "tl_rq_hdr[113]", "tl_rq_hdr[114]", "tl_rq_hdr[115]", "tl_rq_hdr[116]", "tl_rq_hdr[117]", "tl_rq_hdr[118]", "tl_rq_hdr[119]", "tl_rq_hdr[120]", "tl_rq_hdr[121]", "tl_rq_hdr[122]", "tl_rq_hdr[123]", "tl_rq_hdr[124]", "tl_rq_hdr[125]", "tl_rq_hdr[126]", "tl_rq_hdr[127]"]
-reason = "AXI address bits below the 32-byte beat, the reserved low bits of the address DWs, the address bits above the 64 KB BAR offset that the controller has already matched, and the header fields T9, T8, LN, TH, TD and AT, which the block does not act on"
+names = ["axm_bid", "axs_araddr[0]", "axs_araddr[1]", "axs_araddr[2]", "axs_araddr[3]", "axs_araddr[4]", "axs_awaddr[0]", "axs_awaddr[1]", "axs_awaddr[2]", "axs_awaddr[3]", "axs_awaddr[4]", "tl_rq_hdr[10]", "tl_rq_hdr[11]", "tl_rq_hdr[15]", "tl_rq_hdr[16]", "tl_rq_hdr[17]", "tl_rq_hdr[19]", "tl_rq_hdr[23]", "tl_rq_hdr[64]", "tl_rq_hdr[65]", "tl_rq_hdr[80]", "tl_rq_hdr[81]", "tl_rq_hdr[82]", "tl_rq_hdr[83]", "tl_rq_hdr[84]", "tl_rq_hdr[85]", "tl_rq_hdr[86]", "tl_rq_hdr[87]", "tl_rq_hdr[88]", "tl_rq_hdr[89]", "tl_rq_hdr[90]", "tl_rq_hdr[91]", "tl_rq_hdr[92]", "tl_rq_hdr[93]", "tl_rq_hdr[94]", "tl_rq_hdr[95]", "tl_rq_hdr[96]", "tl_rq_hdr[97]", "tl_rq_hdr[112]", "tl_rq_hdr[113]", "tl_rq_hdr[114]", "tl_rq_hdr[115]", "tl_rq_hdr[116]", "tl_rq_hdr[117]", "tl_rq_hdr[118]", "tl_rq_hdr[119]", "tl_rq_hdr[120]", "tl_rq_hdr[121]", "tl_rq_hdr[122]", "tl_rq_hdr[123]", "tl_rq_hdr[124]", "tl_rq_hdr[125]", "tl_rq_hdr[126]", "tl_rq_hdr[127]"]
+reason = "the write manager's response ID (every burst uses ID 0, so only bresp is judged), AXI address bits below the 32-byte beat, the reserved low bits of the address DWs, the address bits above the 64 KB BAR offset that the controller has already matched, and the header fields T9, T8, LN, TH, TD and AT, which the block does not act on"
 
 # SCAN
 [[inserted]]
@@ -144,7 +144,13 @@ reason = "Gray pointers and the reset handshake of the crossing FIFOs"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_flush.request_fabric", "u_flush.release_toggle", "u_flush.flush_done", "u_flush.flush_error", "u_flush.init_done", "u_flush.write_block"]
-reason = "flush request, release, done and error levels and the zeroing and write-block status, each held long enough for the other clock"
+gated_by = ["east_reads_held"]
+reason = "flush request, release, done and error levels and the zeroing and write-block status, each held long enough for the other clock; the release synchronizer is cleared by the hclk east reset, which is held while east reads drain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_h_por.u_stage2"]
+reason = "the hclk power-on reset holds the zeroing status low on its way to fclk"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -159,6 +165,6 @@ reason = "FIFO words, read only from slots that the synchronized write pointer s
 
 [[crossing]]
 scheme = "other"
-from = ["u_flush.axm_wdata"]
+from = ["u_flush.axm_wstrb"]
 to = ["scan_out"]
-reason = "the end of a scan chain, which only shift mode uses, where every register runs on tclk"
+reason = "the end of a fabric-side scan chain, which only shift mode uses, where every register runs on tclk"
