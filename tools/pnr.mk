@@ -93,3 +93,19 @@ clock_tree_check: $(PNR_DIR)/4_cts.odb
 route_check: $(PNR_DIR)/final.odb
 	python3 checks/floorplan_check.py --stage route --chains 16 --chain-list $(PNR_DIR)/scan_chains.txt $(PNR_DIR)/final.def
 	python3 checks/clock_tree_check.py --parasitics routing --work $(PNR_DIR)/clock_tree_check_final $(PNR_DIR)/final.def
+
+# HAND-OFF VIEWS
+# One session a corner. The slow one also writes the abstract, netlist,
+# GDS, constraints and the SPEF that the fast one reads, so they run in turn.
+VIEWS_DIR = $(PNR_DIR)/views
+
+.PHONY: views
+views: $(VIEWS_DIR)/$(TOP)_gen5_fast.lib
+
+$(VIEWS_DIR)/$(TOP)_gen5_fast.lib: $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds flow/views.tcl $(PNR_SETTINGS) $(wildcard constraints/*.sdc)
+	mkdir -p $(VIEWS_DIR)
+	LAYOUT_CORNER=slow $(PNR_ENV) $(PNR_TOOL) -log $(PNR_DIR)/views_slow.log flow/views.tcl
+	LAYOUT_CORNER=fast $(PNR_ENV) $(PNR_TOOL) -log $(PNR_DIR)/views_fast.log flow/views.tcl
+	ls -l $(VIEWS_DIR)/$(TOP).* $(VIEWS_DIR)/*.lib $(VIEWS_DIR)/constraints
+	grep -m1 -E '^ *SIZE ' $(VIEWS_DIR)/$(TOP).lef
+	echo "LEF pins: $$(grep -c -E '^ *PIN ' $(VIEWS_DIR)/$(TOP).lef)"
