@@ -53,6 +53,11 @@ layout, the chain figures from the floorplan check, which traces every chain in
 the routed netlist, and the scan shift simulation shifted every chain with
 pclk5, pclk4 and fclk running (``make check-scan-shift``, pass).
 
+Pictures of the placement and of the routed layout, drawn by
+``flow/picture.tcl`` from ``build/final/pnr/3_place.def`` and ``final.def`` and
+reduced to 640 pixels, are committed as ``doc/images/placement.png`` and
+``doc/images/layout.png``.
+
 Not met or not checked
 ----------------------
 
