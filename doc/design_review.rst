@@ -93,8 +93,9 @@ sign-off run and no run record gives it yet.
      - tclk enters through an AND2 into one OR3 after the two ICGs. Mux and tree
        in SLVT.
      - trial tree 343 ps. After the tree (cts-1, make cts with its clock tree
-       check) 332.3 ps in gen5 and 333.2 ps in gen4, on estimated wires, pass.
-       Routed figure open
+       check) 332.3 ps in gen5 and 333.2 ps in gen4, on estimated wires. Routed
+       and extracted (final-1, make route_check) 296.8 ps in gen5 and 295.5 ps
+       in gen4, pass
    * - R9
      - Case analysis that held the selected ICG's enable at 1 left every hclk
        register untimed, because the timer passes no edge through such an ASAP7
@@ -102,8 +103,9 @@ sign-off run and no run record gives it yet.
      - high
      - Only the deselected side is held at 0, and the selected enable stays free.
      - gen5 and gen4 timed at both corners after the tree and after routing
-       (cts-1, route-1), with the SRAM pins among the timed hold endpoints. A
-       check for unclocked registers is planned
+       (cts-1, route-1, final-1), with the SRAM pins among the timed hold
+       endpoints. make place-check, run in CI, fails on an unclocked register
+       or an unconstrained endpoint in gen5 and gen4, pass
    * - R10
      - The macro row filled the south band, so the completion pins and formatter
        faced bank 0's 10 um channel (620 to 740 um2 of logic in 840 um2), and
@@ -186,7 +188,7 @@ sign-off run and no run record gives it yet.
        and a read or doorbell snapshot drops an entry a cycle after it issues,
        so a snapshot taken on an issue edge still empties.
      - test=ordering, a second east write to a line around the edge that issues
-       the first, with a doorbell and reads on the same edges (planned)
+       the first, with a doorbell and reads on the same edges, pass
    * - R20
      - A flush that ended with an error was followed at once by a second
        pf_flush_req. The merge took the first flush's fences as the drain of the
@@ -198,8 +200,10 @@ sign-off run and no run record gives it yet.
        built, the flush engine reopens writes when pf_flush_req falls, and a new
        request starts a new drain of twelve idle cycles.
      - test=power_fail, pf_flush_req dropped and raised within two fclk cycles
-       after an error, a west write in that window that must appear in the second
-       flush (planned)
+       after an error, in Gen5 and Gen4, a west write in that window that must
+       appear in the second flush, pass. The Gen4 case first failed (a low pulse
+       shorter than an hclk cycle left the flush engine in its done state) and
+       was fixed by a release flag toggled on the fabric side
 
 Apart from the rows, the review found these parts sound. They hold as built.
 
