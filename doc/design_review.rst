@@ -123,7 +123,8 @@ sign-off run and no run record gives it yet.
        there.
      - medium
      - The power corner is SS and the grid is sized to 18.9 mV.
-     - static IR drop at SS, open
+     - static IR drop at SS in the sign-off run (signoff-1): VDD 16.3 mV
+       (2.59%), VSS 13.9 mV (2.20%), against 18.9 mV, pass
    * - R12
      - A cell area of 8,500 um2 was below the plan's own 19,200 scan flops
        (7,000 um2) plus 28,000 other cells, so the outline was 5 to 15% too small.

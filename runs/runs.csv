@@ -10,4 +10,4 @@ cts-2,2026-12-20,1e3414f,clock tree,-0.253,-0.253,0.006,,,95906,16301.6,gen5 slo
 grt-2,2026-12-20,1e3414f,global route,-0.074,-0.074,-0.017,0,,96748,16468.2,gen5 slow; pf_flush_req; hclk +0.094 and fclk +0.053; shift hold -0.017 on pf_flush_req mended after routing
 route-2,2026-12-20,1e3414f,detailed route,-0.153,-0.153,0.010,0,0,97472,16524.7,gen5 slow extracted and read back; the one miss is pf_flush_req; hclk +0.102 and fclk +0.068; hold met in every mode and corner; insertion hclk 310 ps and fclk 245 ps; skew 67 and 24 ps
 final-1,2026-12-20,c188433,detailed route,0.028,0.000,0.009,0,0,96226,16851.5,gen5 slow extracted and read back; gen4 +0.034; hold +0.0086 at the fast corner; insertion hclk 297 ps and fclk 307 ps; skew 51 and 21 ps; area with taps; pf_flush_req registered on fclk
-signoff-1,2026-12-20,c188433,sign-off,0.121,0.000,0.013,0,,96226,16851.5,whole run stopped unfinished: 16 checks pass; structure and crossings pass after two configuration entries; drc routing clocks ir gatesim not judged
+signoff-1,2026-12-20,c188433,sign-off,0.121,0.000,0.013,0,,96226,16851.5,whole run stopped unfinished: 17 checks pass incl. ir (VDD 2.59%); structure and crossings pass after configuration entries; drc routing clocks gatesim not judged

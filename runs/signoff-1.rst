@@ -9,7 +9,7 @@ c188433), every mode and corner, on 4 cores::
 
 The run had not finished when this record was written. The checks below had
 their verdict; the others were still running (the DRC deck had read 44 of its
-114 windows after 56 minutes), so they have no result here.
+114 windows after 56 minutes, 51 after 70), so they have no result here.
 
 Checks with a verdict
 ---------------------
@@ -31,7 +31,8 @@ parasitics   pass
 corners      pass     14 of 14
 electrical   pass     19 of 19, port buffers on the clock ports too
 slack        pass     63 of 63, every mode at SS and FF
-power        pass     6 of 6
+power        pass     6 of 6, 94.2 mW on the workload at SS
+ir           pass     2 of 2, VDD 16.3 mV (2.59%), VSS 13.9 mV (2.20%)
 structure    fail     axm_bid[3:0] unread (see below)
 crossings    fail     4 items (see below)
 antenna      n/a      the kit has no antenna rules
@@ -67,9 +68,16 @@ the same layout (``--only structure,crossings --out build/signoff/full-1-cross``
 Not judged in this run
 ----------------------
 
-drc, routing, clocks, ir, gatesim, mutants, sdc, constrained, exceptions,
+drc, routing, clocks, gatesim, mutants, sdc, constrained, exceptions,
 goals and faults had no verdict when the run was stopped with the session.
 The early run in CI judges sdc, constrained and exceptions on the placed
 layout and passes. The mutants pass in CI (29 of 30 and 15 of 20 on the
-bench of commit 5c8f2ef). The static IR drop, DRC and the routing check of
-the sign-off command are therefore still open for this layout.
+bench of commit 5c8f2ef, and again in CI at commit aad5f54). DRC, the routing
+check and the clock check of the sign-off command are therefore still open
+for this layout.
+
+The static drop was judged at SS with the workload's power (94.2 mW), the
+macro power of the specification and the feed points on the 40 um C4 grid::
+
+  VDD  Worstcase IR drop: 1.63e-02 V   Percentage drop  : 2.59 %
+  VSS  Worstcase IR drop: 1.39e-02 V   Percentage drop  : 2.20 %

@@ -19,9 +19,10 @@ The picture is drawn by `flow/picture.tcl` from the routed DEF of run final-1
 The block is **not signed off**. The RTL of commit c188433 has been taken to
 a routed layout with its GDS (`runs/final-1.rst`), which meets setup and hold
 in every mode at both corners. The first whole sign-off run on it
-(`runs/signoff-1.rst`) passed 16 checks, and structure and crossings once
-their configuration entries were added; DRC, the routing check, the clock
-check, static IR drop and the gate-level simulation had no verdict yet. The
+(`runs/signoff-1.rst`) passed 17 checks, static IR drop among them, and
+structure and crossings once their configuration entries were added; DRC, the
+routing check, the clock check and the gate-level simulation had no verdict
+yet. The
 RTL freeze waits for that run. Misses of the project's own targets stand in
 `signoff/pending` with their figures.
 
@@ -53,8 +54,8 @@ rest from the runs named.
 | signal layers | M1 to M7 | M1 to M7 | final-1, floorplan check |
 | scan chains balanced | within 5% | 15.5% apart across the two trees (within 1 flop inside each) | final-1 (miss, see `signoff/pending`) |
 | planned size | about 50,000 cells | 82,825 cells after synthesis | final-1 (miss, see `signoff/pending`) |
-| static IR drop per rail | at most 3% | not judged yet | signoff-1 (unfinished) |
-| sign-off | SIGNOFF PASS | not signed off: 16 checks pass, 5 not judged yet | signoff-1 |
+| static IR drop per rail at SS | at most 3% (18.9 mV) | VDD 2.59% (16.3 mV), VSS 2.20% | signoff-1 |
+| sign-off | SIGNOFF PASS | not signed off: 17 checks pass, DRC, routing, clocks and gate simulation not judged yet | signoff-1 |
 
 ## Building and testing
 
