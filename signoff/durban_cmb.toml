@@ -168,3 +168,27 @@ scheme = "other"
 from = ["u_flush.axm_wstrb"]
 to = ["scan_out"]
 reason = "the end of a fabric-side scan chain, which only shift mode uses, where every register runs on tclk"
+
+# FAULTS
+[[fault]]
+name = "four_state_wlast_reset"
+patch = "tests/faults/four_state_wlast_reset.patch"
+command = "make check-four-state"
+says = "FOUR STATE FAIL"
+
+[[fault]]
+name = "commit_late_full_write"
+patch = "tests/faults/commit_late_full_write.patch"
+command = "make check-commit-latency"
+says = "COMMIT LATENCY FAIL"
+
+[[fault]]
+name = "clock_mux_no_dead_time"
+patch = "tests/faults/clock_mux_no_dead_time.patch"
+command = "make check-clock-mux"
+says = "CLOCK MUX FAIL"
+
+[[fault]]
+name = "flush_error_clears_dirty"
+patch = "tests/faults/flush_error_clears_dirty.patch"
+fails = "bench:run/test=flush_gen5"
