@@ -74,7 +74,7 @@ check-clock-mux:
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed; the last line counts them.
 CI_SIGNOFF := $(BUILD)/signoff/ci
-CI_STEPS := ci-function place place-check equivalence ci-early check-commit-latency check-four-state check-clock-mux check-cells
+CI_STEPS := ci-function place place-check equivalence ci-early check-commit-latency check-doorbell-order check-four-state check-clock-mux check-cells
 
 .PHONY: ci ci-function ci-early
 ci:

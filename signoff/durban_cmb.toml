@@ -192,3 +192,9 @@ says = "CLOCK MUX FAIL"
 name = "flush_error_clears_dirty"
 patch = "tests/faults/flush_error_clears_dirty.patch"
 fails = "bench:run/test=flush_gen5"
+
+[[fault]]
+name = "doorbell_no_wait"
+patch = "tests/faults/doorbell_no_wait.patch"
+command = "make check-doorbell-order"
+says = "DOORBELL ORDER FAIL"

@@ -4,14 +4,17 @@ CHECKS_DIR := $(BUILD)/checks
 SYNTH_DIR ?= $(BUILD)/synth
 PNR_DIR ?= $(BUILD)/pnr
 
-.PHONY: checks check-commit-latency check-four-state check-scan-shift check-cells
-checks: check-commit-latency check-four-state check-scan-shift check-cells
+.PHONY: checks check-commit-latency check-four-state check-doorbell-order check-scan-shift check-cells
+checks: check-commit-latency check-four-state check-doorbell-order check-scan-shift check-cells
 
 check-commit-latency:
 	SIMULATE="$(SIMULATE)" OUT=$(CHECKS_DIR)/commit_latency sh tests/cases/commit_latency/run.sh
 
 check-four-state:
 	SIMULATE="$(SIMULATE)" OUT=$(CHECKS_DIR)/four_state sh tests/cases/four_state/run.sh
+
+check-doorbell-order:
+	SIMULATE="$(SIMULATE)" OUT=$(CHECKS_DIR)/doorbell_order sh tests/cases/doorbell_order/run.sh
 
 # SCAN SHIFT
 # The latest layout of the flow, as DEF when there is one, and its chain list.
