@@ -136,9 +136,17 @@ scheme = "reset"
 from = ["por_n", "hrst_n", "frst_n"]
 reason = "outside resets, each asserted asynchronously and released through a two-flop reset synchronizer in every domain it resets"
 
+# The fclk chains end on whichever register the stitching by location puts
+# last, so the entry names the ports and takes any register into them.
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+reason = "the ends of the fabric-side scan chains, which only shift mode uses, where every register runs on tclk"
+
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo_*.wr_gray", "u_fifo_*.rd_gray", "u_fifo_*.wr_request", "u_fifo_*.rd_request", "u_fifo_*.wr_ack", "u_fifo_*.rd_ack", "u_flush.u_fifo_*.wr_gray", "u_flush.u_fifo_*.rd_gray", "u_flush.u_fifo_*.wr_request", "u_flush.u_fifo_*.rd_request", "u_flush.u_fifo_*.wr_ack", "u_flush.u_fifo_*.rd_ack"]
+from = ["u_fifo_*.wr_gray", "u_fifo_*.rd_gray", "u_fifo_*.u_wr_request", "u_fifo_*.u_rd_request", "u_fifo_*.u_wr_ack", "u_fifo_*.u_rd_ack", "u_flush.u_fifo_*.wr_gray", "u_flush.u_fifo_*.rd_gray", "u_flush.u_fifo_*.u_wr_request", "u_flush.u_fifo_*.u_rd_request", "u_flush.u_fifo_*.u_wr_ack", "u_flush.u_fifo_*.u_rd_ack"]
 reason = "Gray pointers and the reset handshake of the crossing FIFOs"
 
 [[crossing]]
@@ -163,11 +171,6 @@ scheme = "qualified"
 from = ["u_fifo_*.storage", "u_flush.u_fifo_*.storage"]
 reason = "FIFO words, read only from slots that the synchronized write pointer shows written"
 
-[[crossing]]
-scheme = "other"
-from = ["u_flush.axm_wstrb"]
-to = ["scan_out"]
-reason = "the end of a fabric-side scan chain, which only shift mode uses, where every register runs on tclk"
 
 # FAULTS
 [[fault]]
