@@ -47,9 +47,11 @@ early: $(PNR_DIR)/3_place.odb
 	signoff run signoff/$(TOP).toml --early $(PNR_DIR)/3_place.def
 
 # The whole flow to GDS, then the sign-off command and the project's own checks
+SIGNOFF_JOBS ?= 8
+
 signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.png
-	signoff run signoff/$(TOP).toml -D layout=$(PNR_DIR)
-	$(MAKE) checks check-clock-mux
+	signoff run signoff/$(TOP).toml -D synthesis=$(SYNTH_DIR) -D layout=$(PNR_DIR) -j $(SIGNOFF_JOBS)
+	$(MAKE) route_check checks check-clock-mux
 
 # CONSTRAINT AND LAYOUT CHECK OF THE PLACEMENT
 # Fails on an unclocked register, an unconstrained endpoint, a constraint that
