@@ -5,8 +5,9 @@ The plan was reviewed against the requirements by reading it through concrete
 cases, recomputing its budgets and working the block's hazards step by step. Each
 finding below has a failing case, and the plan was changed as stated. No
 requirement was eased. Rows R13 to R18 come from a second reading of the plan
-after the first fixes, and rows R19 and R20 are the two counterexamples of the
-ordering models (Durban-CMB ordering model, section Rules forced by the models).
+after the first fixes, rows R19 and R20 are the two counterexamples of the
+ordering models (Durban-CMB ordering model, section Rules forced by the models),
+and row R21 comes from the gate-level bench of the first sign-off run.
 
 Runs named test=... are runs of the top-level testbench, and make targets are the
 project's own checks. "Pass" means the run or check was made on commit 0b68a05,
@@ -205,6 +206,19 @@ sign-off run and no run record gives it yet.
        appear in the second flush, pass. The Gen4 case first failed (a low pulse
        shorter than an hclk cycle left the flush engine in its done state) and
        was fixed by a release flag toggled on the fabric side
+   * - R21
+     - The gate-level bench of the sign-off run on final-1 started its registers
+       from random values. In Gen4 hclk is stopped through power-on reset, so the
+       hclk side of a crossing FIFO kept its power-up handshake state, and a
+       random acknowledge there ended the fabric side's handshake early. One
+       stale doorbell and one read beat left the east port 9 ns after por_n.
+     - high
+     - The handshake flops are set and cleared asynchronously by each side's
+       east reset synchronizer, and a side also holds while it sees the other
+       side's request.
+     - make bench runs por, latency_gen4 and flush_gen4 from four random starts
+       and all ones, pass (the former FIFO fails test=por from 4 of 10 random
+       starts). Gate-level bench of the sign-off run on final-2, see signoff-2
 
 Apart from the rows, the review found these parts sound. They hold as built.
 

@@ -532,6 +532,10 @@ never taken.
 - Every crossing FIFO resets both its pointers when either side resets, through
   a handshake, so neither side leaves reset before both have entered it. A reset
   of one side alone would otherwise make old entries look new.
+- The handshake's request and acknowledge flops are set and cleared
+  asynchronously by their side's east reset synchronizer. In Gen4 hclk is
+  stopped through power-on reset, and a power-up acknowledge left on the hclk
+  side would otherwise end the fabric side's handshake early.
 
 The outcome of each reset for traffic in flight is given in Durban-CMB interface,
 section Resets.
