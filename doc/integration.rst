@@ -115,9 +115,10 @@ Scan
 
 - test_mode and scan_en are 1 in shift and 0 in functional modes. In shift only
   tclk clocks the registers, the functional clocks are gated off inside and the
-  SRAMs are not written.
+  SRAMs are not written. The tester raises test_mode first and scan_en at
+  least 8 pclk4 cycles later, and lowers them in the reverse order.
 - There are 16 chains, scan_in[n] to scan_out[n]. A chain never mixes hclk and
-  fclk registers, so 14 chains hold 1,520 or 1,521 hclk flops and 2 hold 1,756
-  fclk flops (place-1). A load of the longest chain takes 17.6 us at tclk.
-- The clock mux and reset synchronizer flops are not on a chain, and the SRAM
-  macros are not reached through the chains.
+  fclk registers, so 14 chains hold 1,520 hclk flops and 2 hold 1,749 fclk
+  flops (final-2). A load of the longest chain takes 17.5 us at tclk.
+- The clock mux, reset synchronizer and crossing FIFO handshake flops are not
+  on a chain, and the SRAM macros are not reached through the chains.

@@ -73,6 +73,11 @@ controller resumes the streams on the new clock after that. Posted writes, reads
 and doorbells that were inside the block when the streams paused keep their
 order across the switch. East traffic may continue during a switch.
 
+Shift is entered by raising test_mode with tclk held low, and scan_en only after
+the functional clocks are gated off, 8 pclk4 cycles later as for a rate switch.
+A functional edge while scan_en is high would shift the chains. Shift is left in
+the reverse order, scan_en low before test_mode.
+
 Ports
 -----
 
