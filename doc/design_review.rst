@@ -10,11 +10,11 @@ ordering models (Durban-CMB ordering model, section Rules forced by the models),
 and row R21 comes from the gate-level bench of the first sign-off run.
 
 Runs named test=... are runs of the top-level testbench, and make targets are the
-project's own checks. "Pass" means the run or check was made on commit 0b68a05,
-whose RTL is that of e9f11a1, and passed. The bench runs were also passed by the
-sign-off's bench check on the same RTL and bench. "Planned" means the test is not
-in the committed bench or flow, and "open" means the figure needs the routed
-sign-off run and no run record gives it yet.
+project's own checks. "Pass" means the run or check was made on commit db890f6,
+whose RTL is the frozen RTL of commit 2687233, and passed. The bench runs were
+also passed by the sign-off's bench check on the same RTL and bench (signoff-2).
+"Planned" means the test is not in the committed bench or flow, and "open"
+means the figure needs the routed sign-off run and no run record gives it yet.
 
 .. list-table::
    :header-rows: 1
@@ -240,7 +240,7 @@ Apart from the rows, the review found these parts sound. They hold as built.
      - test=latency_gen5, latency_gen4
    * - doorbell, Gen5 and Gen4
      - 9.3 ns, 12.3 ns
-     - 9.249 ns of 11, 12.239 ns of 17
+     - 9.221 ns of 11, 12.236 ns of 17
      - test=latency_gen5, latency_gen4
    * - rate switch
      - about 11 ns

@@ -1013,11 +1013,12 @@ and is measured inside the block.
      - 8 hclk
      - 8 hclk
    * - doorbell, accept to east transfer
-     - 9.249 ns in Gen5, 12.239 ns in Gen4
+     - 9.221 ns in Gen5, 12.236 ns in Gen4
      - 6 hclk + 4 fclk (11.0 ns, 17.0 ns)
 
 The as-built column is taken from the write-to-commit check and the latency runs
-of the testbench on the RTL of commit e9f11a1.
+of the testbench on the frozen RTL of commit 2687233, with the bench of commit
+db890f6.
 
 The top-level testbench prints each figure as ``FIGURE name value``. A latency
 figure is printed only where it was measured without contention.

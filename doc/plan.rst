@@ -16,8 +16,8 @@ What is seen at the ports and registers, with every ordering outcome, is given i
 Durban-CMB interface. This note gives how the block is built and why its sizes
 are what they are. Figures name the run that produced them. Runs named synth-1,
 synth-2, place-1, cts-1 and route-1 are the recorded runs of the layout flow, and
-bench and check figures come from the make targets named with them, run on
-commit 0b68a05, whose RTL is that of e9f11a1.
+bench and check figures come from the make targets named with them. The
+section Verification gives the commit that each was run on.
 
 Data flow and units
 -------------------
@@ -265,17 +265,17 @@ macros at edge 4 and commits at edge 5.
      - bench latency_gen5, latency_gen4
    * - doorbell, Gen5
      - 8.0 ns
-     - 9.249 ns
+     - 9.221 ns
      - 11.0 ns
      - bench latency_gen5
    * - doorbell, Gen4
      - 11.0 ns
-     - 12.239 ns
+     - 12.236 ns
      - 17.0 ns
      - bench latency_gen4
 
 Both the commit latencies hold in Gen5 and Gen4. The read takes the whole of its
-8-cycle limit as built, one cycle more than planned, and the doorbell keeps 1.75
+8-cycle limit as built, one cycle more than planned, and the doorbell keeps 1.78
 ns in Gen5 and 4.76 ns in Gen4. The doorbell figures are the worst over the
 phases that the bench sweeps.
 
@@ -724,9 +724,13 @@ Verification
 
 The self-checking top-level testbench is written from Durban-CMB interface and
 checks every output against a transaction-level reference model. It has twelve
-runs (make bench). On commit 0b68a05 every run passes, in 4.6 s together, and
-the sign-off's bench check reports the same verdicts and figures on the RTL and
-bench of that commit.
+runs, and make bench repeats por, latency_gen4 and flush_gen4 from four random
+register starts and from all ones, because a crossing whose clock is stopped
+through power-on reset keeps its start state (R21). On commit db890f6, whose RTL
+is that of the frozen commit 2687233, all 27 runs pass in 24.5 s together. The
+sign-off's bench check runs the twelve on the RTL, and its gate-level check on
+the synthesized and routed netlists from three random starts and all ones
+(signoff-2).
 
 .. list-table::
    :header-rows: 1
@@ -740,10 +744,10 @@ bench of that commit.
      - pass, full_beat_gbps 32.000
    * - latency_gen5
      - read and doorbell latency in Gen5
-     - pass, 8 cycles, 9.249 ns
+     - pass, 8 cycles, 9.221 ns
    * - latency_gen4
      - read and doorbell latency in Gen4
-     - pass, 8 cycles, 12.239 ns
+     - pass, 8 cycles, 12.236 ns
    * - flush_gen5
      - empty flush, flush of a fully dirty memory, error response and resend
      - pass, flush_gen5_ns 1,324.9
@@ -762,11 +766,13 @@ bench of that commit.
        first access after release
      - pass
    * - power_fail
-     - flush during traffic, writes held until pf_flush_req falls, writes after
+     - flush during traffic, writes held until pf_flush_req falls, writes after,
+       a second request right after an error (R20)
      - pass
    * - ordering
      - partial merges, same-line collisions of the two sides, doorbell
-       snapshots, eight reads outstanding while posted writes pass
+       snapshots, eight reads outstanding while posted writes pass, Gen4 east
+       reads beside a stream of east write bursts
      - pass
    * - errors_config
      - registers, unsupported and malformed requests, ninth non-posted request,
@@ -774,14 +780,13 @@ bench of that commit.
      - pass
    * - por
      - por_n in mid-traffic, first access as por_n rises, readies within
-       1,000 ns
+       1,000 ns, shift mode entered and left with a completion and a doorbell
+       held
      - pass
 
-The two counterexamples of the ordering models become cases of the ordering and
-power_fail runs. Neither case is in the committed bench yet.
-
 The project's own checks cover what the ports cannot show or the sign-off does
-not measure. Each is a make target.
+not measure. Each is a make target, and each is planted with a fault in the
+sign-off configuration ([[fault]]) that it must catch in every whole run.
 
 .. list-table::
    :header-rows: 1
@@ -794,6 +799,11 @@ not measure. Each is a make target.
      - data macro write enables, full beats within 5 and partial beats within 6
        hclk cycles, Gen5 and Gen4
      - pass, 4 and 5 cycles
+   * - check-doorbell-order
+     - no doorbell enters the east crossing or leaves at db_valid before every
+       earlier write of its queue is in its data macro, under reads that hold
+       writes back, Gen5 and Gen4
+     - pass, 560 doorbells, held at most 15 hclk (Gen5) and 34 (Gen4)
    * - check-four-state
      - simulation from unknown registers and macros through the three resets,
        no unknown control output, no macro word left non-zero after zeroing
@@ -801,32 +811,30 @@ not measure. Each is a make target.
    * - check-clock-mux
      - shortest hclk pulse and restart time of each rate switch, clocks off in
        test mode
-     - pass, see Clock mux
+     - pass, 500 ps, 7.54 and 6.22 ns
    * - check-scan-shift
      - order, length and inversion of all 16 chains in the latest layout, then
        a shift through every chain with pclk5, pclk4 and fclk running
-     - pass on the routed layout of route-1
+     - pass on the routed layout of final-2
    * - check-cells
      - cells against the 100,000 ceiling, SLVT share against 32%, utilization
        of the layout
-     - pass on the placed and clock tree layouts, fail on the routed one
-   * - floorplan_check (make place)
+     - pass on final-2, 2.07% SLVT, 55.97%
+   * - floorplan_check (make place, make route_check)
      - utilization, keep-outs, pin sides and layers, macro orientation and
        stacking, scan swap, scan chains and their balance per tree
-     - pass on the layout of place-1
-   * - clock_tree_check (make cts)
+     - pass on final-2, chains 15.1% apart across the trees (open)
+   * - clock_tree_check (make cts, make route_check)
      - insertion from the ports and skew per domain, gen5 and gen4
-     - pass in cts-1
+     - pass on final-2, 288 and 322 ps, 46 and 27 ps
    * - equivalence
-     - the last netlist of the flow against the RTL
-     - proved for synth-1 and synth-2, not recorded for the placed netlist
+     - the placed netlist of the flow against the RTL
+     - proved in CI, and by the sign-off's equiv and rtl checks on final-2
    * - model, model-faults
      - the Murphi models and their two faulty variants
      - see Durban-CMB ordering model
 
-check-cells counts every component of the routed layout, filler and decap cells
-included, in its utilization, so it reports 97.5% there against the placed range
-of 53% to 65%. Its cell count (96,812) and SLVT share (4.35%) pass on that
-layout. make ci runs the sign-off's function checks, placement with its
-floorplan check, equivalence, the early sign-off, check-commit-latency,
-check-four-state, check-clock-mux and check-cells.
+The figures of the own checks come from commit db890f6, and the layout figures
+from run final-2. make ci runs the sign-off's function checks, placement with
+its floorplan check, the constraint check, equivalence, the early sign-off, and
+the commit latency, doorbell order, four-state, clock mux and cell checks.
