@@ -11,3 +11,4 @@ grt-2,2026-12-20,1e3414f,global route,-0.074,-0.074,-0.017,0,,96748,16468.2,gen5
 route-2,2026-12-20,1e3414f,detailed route,-0.153,-0.153,0.010,0,0,97472,16524.7,gen5 slow extracted and read back; the one miss is pf_flush_req; hclk +0.102 and fclk +0.068; hold met in every mode and corner; insertion hclk 310 ps and fclk 245 ps; skew 67 and 24 ps
 final-1,2026-12-20,c188433,detailed route,0.028,0.000,0.009,0,0,96226,16851.5,gen5 slow extracted and read back; gen4 +0.034; hold +0.0086 at the fast corner; insertion hclk 297 ps and fclk 307 ps; skew 51 and 21 ps; area with taps; pf_flush_req registered on fclk
 signoff-1,2026-12-20,c188433,sign-off,0.121,0.000,0.013,0,,96226,16851.5,whole run stopped unfinished: 17 checks pass incl. ir (VDD 2.59%); structure and crossings pass after configuration entries; drc routing clocks gatesim not judged
+final-2,2026-12-21,2687233,detailed route,0.012,0.000,0.006,0,0,97289,16728,gen5 slow extracted; gen4 +0.034; hold +0.0064 in shift at the fast corner; insertion hclk 288 ps and fclk 322 ps; skew 46 and 27 ps; crossing FIFO handshake flops reset asynchronously; SRAMs empty in the GDS
