@@ -67,13 +67,15 @@ $(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/4_cts.odb flow/global_route.tcl
 	$(call report_modes,5_1_grt,$(PNR_MODES) shift)
 
 # Detailed route, then hold on extracted wires at the fast corner in gen5
-# and in shift
-$(PNR_DIR)/final.odb: $(PNR_DIR)/5_1_grt.odb flow/detail_route.tcl flow/route_hold.tcl tools/layout_hooks.tcl
+# and in shift, then the clock ECO at the fclk mux
+$(PNR_DIR)/final.odb: $(PNR_DIR)/5_1_grt.odb flow/detail_route.tcl flow/route_hold.tcl flow/eco_clock.tcl tools/layout_hooks.tcl
 	$(PNR_ENV) $(ROUTE_TOOL) -log $(PNR_DIR)/5_2_route.log flow/detail_route.tcl
 	LAYOUT_MODE=gen5 LAYOUT_CORNER=fast LAYOUT_FROM=5_2_route LAYOUT_TO=5_3_hold $(PNR_ENV) $(ROUTE_TOOL) \
 	  -log $(PNR_DIR)/5_3_hold.log flow/route_hold.tcl
-	LAYOUT_MODE=shift LAYOUT_CORNER=fast LAYOUT_FROM=5_3_hold LAYOUT_TO=final $(PNR_ENV) $(ROUTE_TOOL) \
-	  -log $(PNR_DIR)/final.log flow/route_hold.tcl
+	LAYOUT_MODE=shift LAYOUT_CORNER=fast LAYOUT_FROM=5_3_hold LAYOUT_TO=5_4_hold $(PNR_ENV) $(ROUTE_TOOL) \
+	  -log $(PNR_DIR)/5_4_hold.log flow/route_hold.tcl
+	LAYOUT_FROM=5_4_hold LAYOUT_TO=final $(PNR_ENV) $(ROUTE_TOOL) \
+	  -log $(PNR_DIR)/final.log flow/eco_clock.tcl
 	$(call report_modes,final,$(PNR_MODES) shift)
 
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/gds_merge.py
