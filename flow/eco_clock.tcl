@@ -1,9 +1,10 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 # The fclk port buffer stands at the east edge and the fclk mux at the centre
-# of the fclk sinks, 200 um away. The mux's two synchronizer flops and its ICG
-# hang on that wire, which the tree builder leaves alone, and their clock pins
-# saw 164 ps of slew at TT against 60. A buffer beside the mux drives them.
+# of the fclk sinks, 200 um away. The mux's two synchronizer flops hang on that
+# wire, which the tree builder leaves alone, and their clock pins saw 164 ps of
+# slew at TT against 60. A buffer beside the mux drives them. The ICG stays on
+# the wire, since a buffer ahead of it added 52 ps to the fclk insertion.
 set from_stage $::env(LAYOUT_FROM)
 set to_stage $::env(LAYOUT_TO)
 
@@ -24,6 +25,7 @@ set sum_y 0
 foreach iterm [$port_net getITerms] {
   if {![$iterm isInputSignal]} { continue }
   set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} { continue }
   lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
   set box [$inst getBBox]
   set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
