@@ -12,3 +12,4 @@ route-2,2026-12-20,1e3414f,detailed route,-0.153,-0.153,0.010,0,0,97472,16524.7,
 final-1,2026-12-20,c188433,detailed route,0.028,0.000,0.009,0,0,96226,16851.5,gen5 slow extracted and read back; gen4 +0.034; hold +0.0086 at the fast corner; insertion hclk 297 ps and fclk 307 ps; skew 51 and 21 ps; area with taps; pf_flush_req registered on fclk
 signoff-1,2026-12-20,c188433,sign-off,0.121,0.000,0.013,0,,96226,16851.5,whole run stopped unfinished: 17 checks pass incl. ir (VDD 2.59%); structure and crossings pass after configuration entries; drc routing clocks gatesim not judged
 final-2,2026-12-21,2687233,detailed route,0.012,0.000,0.006,0,0,97289,16728,gen5 slow extracted; gen4 +0.034; hold +0.0064 in shift at the fast corner; insertion hclk 288 ps and fclk 322 ps; skew 46 and 27 ps; crossing FIFO handshake flops reset asynchronously; SRAMs empty in the GDS
+signoff-2,2026-12-21,2687233,sign-off,0.030,0.000,0.006,0,0,97289,16513.1,whole run on final-2 (build/signoff/full-3): 28 checks pass incl. drc lvs routing gatesim crossings slack ir faults; clocks fails on the slew at the two fclk mux synchronizer flops (164.2 ps at TT against 60); mended by the clock ECO stage; whole run on the ECO layout still to be made
