@@ -218,7 +218,8 @@ means the figure needs the routed sign-off run and no run record gives it yet.
        side's request.
      - make bench runs por, latency_gen4 and flush_gen4 from four random starts
        and all ones, pass (the former FIFO fails test=por from 4 of 10 random
-       starts). Gate-level bench of the sign-off run on final-2, see signoff-2
+       starts). Gate-level bench of the sign-off run on final-2 from three
+       random starts and all ones, 24 of 24, pass (signoff-2)
 
 Apart from the rows, the review found these parts sound. They hold as built.
 
