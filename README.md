@@ -11,26 +11,41 @@ gen5, gen4 and shift modes.
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is drawn by `flow/picture.tcl` from the routed DEF of run final-1
-(`runs/final-1.rst`) and reduced in size.
+The picture is drawn by `flow/picture.tcl` from the routed DEF of run final-2
+(`runs/final-2.rst`) and reduced in size.
 
 ## Status
 
-The block is **not signed off**. The RTL of commit c188433 has been taken to
-a routed layout with its GDS (`runs/final-1.rst`), which meets setup and hold
-in every mode at both corners. The first whole sign-off run on it
-(`runs/signoff-1.rst`) passed 17 checks, static IR drop among them, and
-structure and crossings once their configuration entries were added; DRC, the
-routing check, the clock check and the gate-level simulation had no verdict
-yet. The
-RTL freeze waits for that run. Misses of the project's own targets stand in
-`signoff/pending` with their figures.
+The block is **not signed off yet**. The RTL is frozen at commit 2687233. Its
+layout (run final-2) meets setup and hold in every mode at SS, TT and FF, and
+the whole sign-off run on it (`runs/signoff-2.rst`) passed 28 checks, DRC, LVS,
+routing, gate-level simulation, crossings, slack, IR drop and the planted
+faults among them, and failed one: clocks, on the clock pins of the fclk mux's
+two synchronizer flops (164 ps of slew at TT against 60 ps). The clock ECO
+stage that the flow now ends with buffers those two flops. The sign-off checks
+started on final-2 with the ECO (eco-1, in `runs/signoff-2.rst`) had not all
+finished when this was written, and the whole run on that layout is still to
+be made. The open items stand in `signoff/pending` with their figures, and the
+misses of the project's own targets are listed below the table.
+
+### RTL freeze
+
+No RTL change is planned after commit 2687233. A later change needs a new
+layout and a whole sign-off run. The outline that the 53% starting
+utilization gave, for the limits' goals:
+
+| figure | value |
+|---|---|
+| die | 293.76 x 185.22 um, 54,410.2 um2 |
+| core | 289.44 x 180.90 um, 52,359.7 um2 |
+| utilization at the floorplan | 53.3% (cells with scan flops and macros) |
+| utilization of the routed layout | 55.97% (cells, taps and macros) |
 
 ## Targets and results
 
-Measured on the RTL of commit c188433 and the layout built from it
-(`runs/final-1.rst`). Bench figures come from the sign-off bench check, the
-rest from the runs named.
+Measured on the frozen RTL and the layout built from it (`runs/final-2.rst`).
+Bench figures come from the sign-off bench check and `make bench` (commit
+db890f6), the rest from the runs named.
 
 | target (specification) | limit | result | run |
 |---|---|---|---|
@@ -38,24 +53,48 @@ rest from the runs named.
 | read request to first completion beat | at most 8 hclk | 8 hclk | bench, test=latency_gen5 and latency_gen4 |
 | full-beat write to commit | at most 5 hclk | 4 hclk | `make check-commit-latency` |
 | partial-beat write to commit | at most 6 hclk | 5 hclk | `make check-commit-latency` |
+| doorbell held until its queue's writes commit | every doorbell | 560 of 560 | `make check-doorbell-order` |
 | doorbell, Gen5 | at most 11.0 ns | 9.22 ns | bench, test=latency_gen5 |
 | doorbell, Gen4 | at most 17.0 ns | 12.24 ns | bench, test=latency_gen4 |
 | power-fail flush of 32 KB, Gen5 | at most 2,500 ns | 1,324.9 ns | bench, test=flush_gen5 |
 | power-fail flush of 32 KB, Gen4 | at most 2,500 ns | 2,124.9 ns | bench, test=flush_gen4 |
 | rate switch, shortest hclk pulse | at least 450 ps | 500 ps | `make check-clock-mux` |
 | rate switch, hclk running again | within 8 pclk4 cycles (16 ns) | 7.54 ns (to Gen4), 6.22 ns (to Gen5) | `make check-clock-mux` |
-| setup at SS with 5% OCV, gen5 / gen4 / shift | no negative slack | +27.6 / +34.4 / +585.2 ps | final-1 |
-| hold at FF and SS, every mode | no negative slack | +8.6 ps | final-1 |
-| hclk insertion through the mux | at most 380 ps | 297 ps | final-1, clock tree check |
-| fclk insertion | at most 350 ps | 307 ps | final-1, clock tree check |
-| skew, hclk / fclk | at most 80 ps | 51 / 21 ps | final-1, clock tree check |
-| SLVT share | at most 32% of cells | 2.8% | final-1, `make check-cells` |
-| starting utilization, outline | 53%, 1.6 to 1 | 53.3%, 293.76 x 185.22 um (1.59) | final-1 |
-| signal layers | M1 to M7 | M1 to M7 | final-1, floorplan check |
-| scan chains balanced | within 5% | 15.5% apart across the two trees (within 1 flop inside each) | final-1 (miss, see `signoff/pending`) |
-| planned size | about 50,000 cells | 82,825 cells after synthesis | final-1 (miss, see `signoff/pending`) |
-| static IR drop per rail at SS | at most 3% (18.9 mV) | VDD 2.59% (16.3 mV), VSS 2.20% | signoff-1 |
-| sign-off | SIGNOFF PASS | not signed off: 17 checks pass, DRC, routing, clocks and gate simulation not judged yet | signoff-1 |
+| setup at SS with 5% OCV, gen5 / gen4 / shift | no negative slack | +29.7 / +29.7 / +490.5 ps (flow: +12.1 / +33.6 / +477.7) | signoff-2 (final-2) |
+| hold at SS, TT and FF, every mode | no negative slack | +6.5 ps (flow: +6.4) | signoff-2 (final-2) |
+| hclk insertion through the mux | at most 380 ps | 288 ps | final-2, clock tree check |
+| fclk insertion | at most 350 ps | 322 ps (325 ps with the clock ECO) | final-2, clock tree check |
+| skew, hclk / fclk | at most 80 ps | 46 / 27 ps (46 / 34 ps with the clock ECO) | final-2, clock tree check |
+| SLVT share | at most 32% of cells | 2.07% | final-2, `make check-cells` |
+| starting utilization, outline | 53%, 1.6 to 1 | 53.3%, 293.76 x 185.22 um (1.59) | final-2 |
+| signal layers | M1 to M7 | M1 to M7 | final-2, floorplan check |
+| scan chains balanced | within 5% | 15.1% apart across the two trees (equal inside each) | final-2 (miss, see `signoff/pending`) |
+| planned size | about 50,000 cells | 83,313 cells after synthesis | final-2 (miss, see `signoff/pending`) |
+| static IR drop per rail at SS | at most 3% (18.9 mV) | VDD 2.60% (16.4 mV), VSS 2.03% | signoff-2 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, clocks fails on 2 flops (3 items) | signoff-2 |
+
+Misses and weak points:
+
+- The 16 scan chains cannot be balanced within 5% while no chain crosses
+  between the hclk and fclk trees: the fclk tree holds 2.26 chains' worth of
+  flops, so its two chains are 15.1% longer than the hclk chains.
+- The cell count is 1.67 times the planned 50,000, within the limits' ceiling
+  of 100,000.
+- Five mutants of the sign-off's draw survive the bench. Each was examined and
+  is equivalent at the ports: the hclk power-on reset stuck inactive (every
+  register that takes it also takes an east or west reset that asserts with
+  it), an inverted clock on one FIFO handshake flop (a half-cycle timing change
+  inside the crossing's own uncertainty), the request term of one FIFO's read
+  hold (covered by the other terms when both sides reset together), the AXI
+  write burst length left unloaded from an all-ones start (bursts end on
+  axs_wlast, as every legal manager sends it), and a byte-valid macro enabled
+  in idle cycles (power only).
+- Setup margin is 29.7 ps in gen5 and gen4 and hold margin 6.5 ps at FF in
+  sign-off's timing.
+- The clock slew miss at the fclk mux is mended by the ECO stage, but the
+  whole sign-off run on the rebuilt layout has not been made.
+- The DRC deck runs on a sample of the die's windows (114 of 570), as the
+  sign-off draws them.
 
 ## Building and testing
 
@@ -73,8 +112,8 @@ and the project's own checks. Other targets:
 | `make synth` | synthesis at 1.0 ns into `build/synth/` |
 | `make place`, `make cts`, `make route`, `make layout` | floorplan, placement with scan chains, clock trees, routing, GDS (`build/pnr/`) |
 | `make equivalence` | proves the last netlist of the flow equal to the RTL |
-| `make bench` | the twelve runs of the top-level testbench |
-| `make checks` | write-to-commit latency, four-state, scan shift and cell checks |
+| `make bench` | the twelve runs of the top-level testbench, and three of them again from random register starts |
+| `make checks` | write-to-commit latency, doorbell order, four-state, scan shift and cell checks |
 | `make check-clock-mux` | the clock mux bench (pulse width and restart time) |
 | `make model` | the Murphi models of the ordering protocol (needs rumur; not in CI) |
 | `make views` | hand-off views of the routed block: GDS, abstract LEF, netlist, SPEF, Liberty (gen5, SS and FF), SDC |
