@@ -87,3 +87,19 @@ Not met or not checked
   reset and, like the reset synchronizers and the clock muxes' flops, are not
   on a scan chain.
 - The gen5 setup margin is 12.1 ps, and the fast-corner hold margin 6.4 ps.
+
+Checks seen to fail
+-------------------
+
+Two of the layout checks were run once on a damaged copy of final-2's inputs
+(files under ``build/badinput``, not kept):
+
+- ``tests/cases/cells/cells_check.py`` on the final DEF with every RVT cell
+  renamed to its SLVT twin: ``FAIL: layout SLVT share 96.48% over 32%``, exit 1.
+- ``tests/cases/scan_shift/run.sh`` with two neighbouring flops of chain 9
+  swapped in the chain list: ``ERROR chain 9 step 0: expected
+  u_ingress/np_entries[219]$_DFFE_PP_, reached u_ingress/np_entries[885]$_DFFE_PP_``,
+  exit 1.
+
+The commit latency, doorbell order, four-state and clock mux checks are planted
+with a fault in every whole sign-off run (signoff-2, faults 5 of 5).
