@@ -66,8 +66,9 @@ ahead of the ICG took the fclk insertion from 322 to 374 ps. On final-2 with
 the ECO the fclk insertion is 325 ps and its skew 34 ps, setup and hold are
 unchanged in the flow's reports, and the router reports no violation. The
 sign-off run of clocks, slack, electrical, lvs and equiv on that layout
-(``--only``, eco-1) had passed equiv when this record was written, and its
-timing checks were still running. The whole run on the rebuilt layout is still
+(``--only``, eco-1) had passed equiv, lvs (7 of 7), electrical (19 of 19) and
+slack (72 of 72) when this record was written, and its clocks check was still
+running. The whole run on the rebuilt layout is still
 to be made, so the item stands in ``signoff/pending``.
 
 Worst slack that the timing check reports, in ns::

@@ -22,10 +22,10 @@ the whole sign-off run on it (`runs/signoff-2.rst`) passed 28 checks, DRC, LVS,
 routing, gate-level simulation, crossings, slack, IR drop and the planted
 faults among them, and failed one: clocks, on the clock pins of the fclk mux's
 two synchronizer flops (164 ps of slew at TT against 60 ps). The clock ECO
-stage that the flow now ends with buffers those two flops. The sign-off checks
-started on final-2 with the ECO (eco-1, in `runs/signoff-2.rst`) had not all
-finished when this was written, and the whole run on that layout is still to
-be made. The open items stand in `signoff/pending` with their figures, and the
+stage that the flow now ends with buffers those two flops. On final-2 with the
+ECO, sign-off's equiv, lvs, electrical and slack checks pass (eco-1, in
+`runs/signoff-2.rst`), its clocks check had not finished when this was
+written, and the whole run on that layout is still to be made. The open items stand in `signoff/pending` with their figures, and the
 misses of the project's own targets are listed below the table.
 
 ### RTL freeze
