@@ -69,6 +69,85 @@ foreach {inst old_net} $macro_clocks {
     -buffer_name ${macro_name}_clkbuf -net_name ${macro_name}_clk
   puts [format "%s clock buffered from %s" [$inst getName] [$parent getName]]
 }
+# LOCKUP LATCH
+# The tree builder may hang the latch on another leaf than the flop it
+# follows, so it takes that flop's leaf net.
+set latch [$block findInst scan_lockup_latch]
+if {$latch ne "NULL"} {
+  set chain_file [open $results_dir/scan_chains.txt]
+  set previous ""
+  set launch ""
+  while {[gets $chain_file line] >= 0} {
+    if {[lindex $line 0] eq "lockup"} {
+      set launch $previous
+    }
+    set previous [lindex $line 0]
+  }
+  close $chain_file
+  set launch_inst [$block findInst $launch]
+  if {$launch_inst eq "NULL"} {
+    error "no flop $launch ahead of the lockup latch"
+  }
+  set leaf [[$launch_inst findITerm CLK] getNet]
+  set latch_clock [$latch findITerm CLK]
+  if {[$latch_clock getNet] ne $leaf} {
+    puts "lockup latch moved from [[$latch_clock getNet] getName] to [$leaf getName]"
+    $latch_clock disconnect
+    $latch_clock connect $leaf
+  }
+  puts "lockup latch clocked by [$leaf getName], the leaf of $launch"
+}
+
+# PORT CLOCK SINKS
+# The clock muxes' synchronizer flops hang on the buffered port nets ahead
+# of the tree roots, where the tree builder leaves them. Flops that stand far
+# from the port buffer get a buffer of their own beside them. The fclk mux
+# stands near the middle of its sinks, and on its long port wire its two
+# flops saw 164 ps of slew at TT against 60. The clock gates stay on the
+# port wire, since a buffer ahead of one adds to the whole tree's insertion.
+set units [$block getDbUnitsPerMicron]
+foreach port $clock_ports {
+  set driver ""
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set driver [$iterm getInst]
+  }
+  set port_net [[$driver findITerm Y] getNet]
+  lassign [location $driver] driver_x driver_y
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match DFF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
+    lassign [location $inst] x y
+    set sum_x [expr {$sum_x + $x / 2.0}]
+    set sum_y [expr {$sum_y + $y / 2.0}]
+  }
+  if {![llength $loads]} {
+    puts "$port: no flops on [$port_net getName]"
+    continue
+  }
+  set x [expr {$sum_x / [llength $loads] / $units}]
+  set y [expr {$sum_y / [llength $loads] / $units}]
+  set reach [expr {abs($x - $driver_x / 2.0 / $units) + abs($y - $driver_y / 2.0 / $units)}]
+  puts [format "%s: %d flops on %s, %.1f um from the port buffer" $port [llength $loads] [$port_net getName] $reach]
+  if {$reach < $port_sink_reach} {
+    continue
+  }
+  set buffer [insert_buffer -buffer_cell $clock_port_buffer -load_pins $loads \
+    -location [list $x $y] -buffer_name ${port}_sync_clock_buffer -net_name ${port}_sync_clock]
+  if {[catch {$buffer getName}]} {
+    set buffer [$block findInst $buffer]
+  }
+  set buffer_net [[$buffer findITerm Y] getNet]
+  $buffer_net setSigType CLOCK
+  $buffer_net setNonDefaultRule [$block findNonDefaultRule $clock_ndr]
+  puts "$port: [$buffer getName] drives $loads"
+}
+
 estimate_parasitics -placement
 detailed_placement
 

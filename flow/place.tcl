@@ -16,9 +16,11 @@ place_options
 global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 -density $place_density
 
 # SCAN CHAINS
-# Stitched by location on the first placement, each chain within one clock tree
+# Stitched by location on the first placement, with one mixed chain whose
+# lockup latch passes from the fclk tree to the hclk tree
 source [file join [file dirname [info script]] scan_stitch.tcl]
-stitch_scan_chains [ord::get_db_block] $scan_chains $hclk_root_cell $fclk_root_cell $results_dir/scan_chains.txt
+stitch_scan_chains [ord::get_db_block] $scan_chains $hclk_root_cell $fclk_root_cell $scan_lockup_cell \
+  $results_dir/scan_chains.txt
 write_db $results_dir/3_1_global.odb
 write_def $results_dir/3_1_global.def
 

@@ -104,73 +104,149 @@ proc is_first_stage {inst} {
   regexp {(^|/)stage1(\[|\$|$)} [string map {\\ {}} [$inst getName]]
 }
 
-# Chains of one clock tree: the flops are cut into strips of equal count
-# from west to east, and each strip is walked as a snake.
-proc domain_chains {flops chains band_dbu} {
+# A synchronizer's first stage never ends a segment, so the flop nearest the
+# end that is not one takes the last place.
+proc last_not_first_stage {chain} {
+  if {[is_first_stage [lindex $chain end]]} {
+    for {set k [expr {[llength $chain] - 2}]} {$k >= 0} {incr k -1} {
+      if {![is_first_stage [lindex $chain $k]]} {
+        return [concat [lreplace $chain $k $k] [list [lindex $chain $k]]]
+      }
+    }
+  }
+  return $chain
+}
+
+# Flops cut into strips of the given counts from west to east, each strip
+# walked as a snake.
+proc strip_segments {flops sizes band_dbu} {
   set by_x {}
   foreach inst $flops {
     lappend by_x [list [lindex [location $inst] 0] $inst]
   }
   set by_x [lsort -integer -index 0 $by_x]
-  set count [llength $by_x]
-  set result {}
-  for {set i 0} {$i < $chains} {incr i} {
-    set first [expr {$i * $count / $chains}]
-    set last [expr {($i + 1) * $count / $chains - 1}]
+  set segments {}
+  set first 0
+  foreach size $sizes {
     set strip {}
-    foreach item [lrange $by_x $first $last] {
+    foreach item [lrange $by_x $first [expr {$first + $size - 1}]] {
       lappend strip [lindex $item 1]
     }
-    set chain [snake_order $strip $band_dbu]
-
-    # A synchronizer's first stage never ends a chain, so the flop nearest
-    # the end that is not one takes the last place.
-    if {[is_first_stage [lindex $chain end]]} {
-      for {set k [expr {[llength $chain] - 2}]} {$k >= 0} {incr k -1} {
-        if {![is_first_stage [lindex $chain $k]]} {
-          set chain [concat [lreplace $chain $k $k] [list [lindex $chain $k]]]
-          break
-        }
-      }
-    }
-    lappend result $chain
+    incr first $size
+    lappend segments [last_not_first_stage [snake_order $strip $band_dbu]]
   }
-  return $result
+  return $segments
 }
 
-# Chains are shared between the two trees in proportion to their flops,
-# then matched to port pairs by the x of their centre and of scan_in.
-proc stitch_scan_chains {block chain_count hclk_root fclk_root chain_file} {
+proc distance {a b} {
+  lassign [location $a] ax ay
+  lassign [location $b] bx by
+  expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+# Chains of equal length, one flop apart at most. The hclk and fclk trees
+# each fill whole chains, and what is left of both shares one mixed chain:
+# its fclk segment comes first, from the westmost fclk flops, and a lockup
+# latch on the fclk leaf of that segment's last flop passes it to the hclk
+# flops nearest to it.
+proc stitch_scan_chains {block chain_count hclk_root fclk_root lockup_cell chain_file} {
   set dbu [$block getDefUnits]
   set band_dbu [expr {int(10.0 * $dbu)}]
 
-  set domain_flops [dict create \
-    hclk [clock_tree_flops $block [root_net $block $hclk_root]] \
-    fclk [clock_tree_flops $block [root_net $block $fclk_root]]]
+  set hclk_flops [clock_tree_flops $block [root_net $block $hclk_root]]
+  set fclk_flops [clock_tree_flops $block [root_net $block $fclk_root]]
   set all_scan 0
   foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]} {
       incr all_scan
     }
   }
-  set hclk_count [llength [dict get $domain_flops hclk]]
-  set fclk_count [llength [dict get $domain_flops fclk]]
+  set hclk_count [llength $hclk_flops]
+  set fclk_count [llength $fclk_flops]
   if {$hclk_count + $fclk_count != $all_scan} {
     error "clock trees reach $hclk_count + $fclk_count scan flops of $all_scan"
   }
-  set hclk_chains [expr {round(double($chain_count) * $hclk_count / $all_scan)}]
-  set hclk_chains [expr {max(1, min($chain_count - 1, $hclk_chains))}]
-  set chain_domains [dict create hclk $hclk_chains fclk [expr {$chain_count - $hclk_chains}]]
+
+  # LENGTHS
+  set sizes {}
+  for {set i 0} {$i < $chain_count} {incr i} {
+    lappend sizes [expr {($i + 1) * $all_scan / $chain_count - $i * $all_scan / $chain_count}]
+  }
+  set hclk_chains [expr {$hclk_count * $chain_count / $all_scan}]
+  set fclk_chains [expr {$fclk_count * $chain_count / $all_scan}]
+  set hclk_sizes [lrange $sizes 0 [expr {$hclk_chains - 1}]]
+  set fclk_sizes [lrange $sizes $hclk_chains [expr {$hclk_chains + $fclk_chains - 1}]]
+  set hclk_left [expr {$hclk_count - [tcl::mathop::+ 0 {*}$hclk_sizes]}]
+  set fclk_left [expr {$fclk_count - [tcl::mathop::+ 0 {*}$fclk_sizes]}]
+  if {$hclk_chains + $fclk_chains == $chain_count} {
+    if {$hclk_left || $fclk_left} {
+      error "whole chains leave $hclk_left hclk and $fclk_left fclk flops"
+    }
+  } elseif {$hclk_chains + $fclk_chains != $chain_count - 1 || $hclk_left <= 0 || $fclk_left <= 0} {
+    error "no single mixed chain holds $hclk_left hclk and $fclk_left fclk flops"
+  }
+
+  # SEGMENTS
+  set fclk_by_x {}
+  foreach inst $fclk_flops {
+    lappend fclk_by_x [list [lindex [location $inst] 0] $inst]
+  }
+  set fclk_by_x [lsort -integer -index 0 $fclk_by_x]
+  set fclk_mixed {}
+  foreach item [lrange $fclk_by_x 0 [expr {$fclk_left - 1}]] {
+    lappend fclk_mixed [lindex $item 1]
+  }
+  set fclk_whole {}
+  foreach item [lrange $fclk_by_x $fclk_left end] {
+    lappend fclk_whole [lindex $item 1]
+  }
 
   set chains {}
-  dict for {domain count} $chain_domains {
-    foreach chain [domain_chains [dict get $domain_flops $domain] $count $band_dbu] {
-      set sum_x 0
-      foreach inst $chain {
-        incr sum_x [lindex [location $inst] 0]
-      }
-      lappend chains [list [expr {$sum_x / [llength $chain]}] $domain $chain]
+  if {$fclk_left} {
+    set fclk_segment [last_not_first_stage [snake_order $fclk_mixed $band_dbu]]
+    set fclk_end [lindex $fclk_segment end]
+    set hclk_by_distance {}
+    foreach inst $hclk_flops {
+      lappend hclk_by_distance [list [distance $inst $fclk_end] $inst]
     }
+    set hclk_by_distance [lsort -integer -index 0 $hclk_by_distance]
+    set hclk_mixed {}
+    foreach item [lrange $hclk_by_distance 0 [expr {$hclk_left - 1}]] {
+      lappend hclk_mixed [lindex $item 1]
+    }
+    set hclk_whole {}
+    foreach item [lrange $hclk_by_distance $hclk_left end] {
+      lappend hclk_whole [lindex $item 1]
+    }
+    set hclk_segment [last_not_first_stage [snake_order $hclk_mixed $band_dbu]]
+    if {[distance [lindex $hclk_segment end] $fclk_end] < [distance [lindex $hclk_segment 0] $fclk_end]} {
+      set hclk_segment [last_not_first_stage [lreverse $hclk_segment]]
+    }
+    lappend chains [list fclk+hclk [concat $fclk_segment [list lockup] $hclk_segment]]
+  } else {
+    set hclk_whole $hclk_flops
+  }
+  foreach segment [strip_segments $hclk_whole $hclk_sizes $band_dbu] {
+    lappend chains [list hclk $segment]
+  }
+  foreach segment [strip_segments $fclk_whole $fclk_sizes $band_dbu] {
+    lappend chains [list fclk $segment]
+  }
+
+  # PORTS
+  # Chains are matched to port pairs by the x of their centre and of scan_in.
+  set placed {}
+  foreach chain $chains {
+    lassign $chain tree members
+    set sum_x 0
+    set count 0
+    foreach inst $members {
+      if {$inst ne "lockup"} {
+        incr sum_x [lindex [location $inst] 0]
+        incr count
+      }
+    }
+    lappend placed [list [expr {$sum_x / $count}] $tree $members]
   }
   set ports {}
   for {set i 0} {$i < $chain_count} {incr i} {
@@ -178,22 +254,44 @@ proc stitch_scan_chains {block chain_count hclk_root fclk_root chain_file} {
     lappend ports [list [$box xMin] $i]
   }
   set ports [lsort -integer -index 0 $ports]
-  set chains [lsort -integer -index 0 $chains]
+  set placed [lsort -integer -index 0 $placed]
 
   # CONNECT
   # scan_out was tied low by a buffer until now. That buffer goes, and the
   # port takes the last flop's output.
   set report [open $chain_file w]
-  puts $report "# chain scan_in scan_out clock_tree flops, then one flop a line from scan_in to scan_out"
-  foreach port $ports chain $chains {
+  puts $report "# chain scan_in scan_out clock_tree flops, then one flop a line from scan_in to scan_out; 'lockup NAME' marks the latch between the trees of a mixed chain"
+  foreach port $ports chain $placed {
     set index [lindex $port 1]
-    lassign $chain centre domain flops
+    lassign $chain centre tree members
     set net [port_net $block "scan_in\[$index\]"]
-    foreach inst $flops {
+    set previous ""
+    set lines {}
+    set flop_count 0
+    foreach inst $members {
+      if {$inst eq "lockup"} {
+        # LOCKUP LATCH
+        # Transparent while the fclk leaf is low, it holds the fclk segment's
+        # last bit through the high phase, so the first hclk flop keeps half
+        # a period of hold against the skew between the trees.
+        set master [[ord::get_db] findMaster $lockup_cell]
+        set latch [odb::dbInst_create $block $master scan_lockup_latch]
+        $latch setLocation {*}[$previous getLocation]
+        $latch setPlacementStatus PLACED
+        [$latch findITerm D] connect $net
+        [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+        set net [odb::dbNet_create $block scan_lockup_q]
+        [$latch findITerm Q] connect $net
+        lappend lines "lockup scan_lockup_latch"
+        continue
+      }
       set scan_input [$inst findITerm SI]
       $scan_input disconnect
       $scan_input connect $net
       set net [output_net $block $inst]
+      set previous $inst
+      lappend lines [string map {\\ {}} [$inst getName]]
+      incr flop_count
     }
     set out_port [$block findBTerm "scan_out\[$index\]"]
     set old_net [$out_port getNet]
@@ -212,12 +310,10 @@ proc stitch_scan_chains {block chain_count hclk_root fclk_root chain_file} {
       }
     }
     $out_port connect $net
-    puts $report "chain $index scan_in\[$index\] scan_out\[$index\] $domain [llength $flops]"
-    foreach inst $flops {
-      puts $report [string map {\\ {}} [$inst getName]]
-    }
-    puts [format "Scan chain %2d: %-4s %5d flops" $index $domain [llength $flops]]
+    puts $report "chain $index scan_in\[$index\] scan_out\[$index\] $tree $flop_count"
+    puts $report [join $lines \n]
+    puts [format "Scan chain %2d: %-9s %5d flops" $index $tree $flop_count]
   }
   close $report
-  puts "Scan chains: $hclk_count hclk flops in $hclk_chains chains, $fclk_count fclk flops in [dict get $chain_domains fclk]"
+  puts "Scan chains: $hclk_count hclk and $fclk_count fclk flops, $hclk_chains hclk chains, $fclk_chains fclk chains, [expr {$chain_count - $hclk_chains - $fclk_chains}] mixed"
 }

@@ -111,6 +111,7 @@ set max_fanout 32
 set scan_chains 16
 set hclk_root_cell u_clock_mux/u_or_hclk  ;# OR3 that joins pclk5, pclk4 and tclk
 set fclk_root_cell u_fclk_mux/u_or_fclk   ;# OR2 that joins fclk and tclk
+set scan_lockup_cell DLLx1_ASAP7_75t_R    ;# transparent while its clock is low
 
 # PINS AND ROUTING
 set pin_layers_horizontal {M4 M6}
@@ -126,6 +127,7 @@ set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BU
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_ports {pclk5 pclk4 fclk}
 set clock_port_buffer BUFx12f_ASAP7_75t_SL
+set port_sink_reach 50               ;# um from a port buffer to its flops before they get a buffer
 set clock_skew_target 0.060          ;# ns, of the 80 ps limit, leaving room for routing
 set clock_ndr clock_double_width     ;# twice the width and spacing on the clock layers
 set macro_clock_pin clk
