@@ -54,7 +54,7 @@ $(PNR_DIR)/4_cts_trial.odb: $(PNR_DIR)/3_place.odb flow/cts_trial.tcl
 	$(call report_modes,4_cts_trial,$(PNR_MODES))
 
 # Tree and gen5 repair, then hold in shift and gen4 on the same tree
-$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.odb flow/cts.tcl flow/repair_hold.tcl tools/layout_hooks.tcl
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.odb flow/cts.tcl flow/scan_stitch.tcl flow/repair_hold.tcl tools/layout_hooks.tcl
 	$(PNR_ENV) $(PNR_TOOL) -log $(PNR_DIR)/4_1_cts.log flow/cts.tcl
 	LAYOUT_MODE=shift LAYOUT_FROM=4_1_cts LAYOUT_TO=4_2_cts_shift $(PNR_ENV) $(PNR_TOOL) \
 	  -log $(PNR_DIR)/4_2_cts_shift.log flow/repair_hold.tcl
@@ -67,15 +67,13 @@ $(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/4_cts.odb flow/global_route.tcl
 	$(call report_modes,5_1_grt,$(PNR_MODES) shift)
 
 # Detailed route, then hold on extracted wires at the fast corner in gen5
-# and in shift, then the clock ECO at the fclk mux
-$(PNR_DIR)/final.odb: $(PNR_DIR)/5_1_grt.odb flow/detail_route.tcl flow/route_hold.tcl flow/eco_clock.tcl tools/layout_hooks.tcl
+# and in shift
+$(PNR_DIR)/final.odb: $(PNR_DIR)/5_1_grt.odb flow/detail_route.tcl flow/route_hold.tcl tools/layout_hooks.tcl
 	$(PNR_ENV) $(ROUTE_TOOL) -log $(PNR_DIR)/5_2_route.log flow/detail_route.tcl
 	LAYOUT_MODE=gen5 LAYOUT_CORNER=fast LAYOUT_FROM=5_2_route LAYOUT_TO=5_3_hold $(PNR_ENV) $(ROUTE_TOOL) \
 	  -log $(PNR_DIR)/5_3_hold.log flow/route_hold.tcl
-	LAYOUT_MODE=shift LAYOUT_CORNER=fast LAYOUT_FROM=5_3_hold LAYOUT_TO=5_4_hold $(PNR_ENV) $(ROUTE_TOOL) \
-	  -log $(PNR_DIR)/5_4_hold.log flow/route_hold.tcl
-	LAYOUT_FROM=5_4_hold LAYOUT_TO=final $(PNR_ENV) $(ROUTE_TOOL) \
-	  -log $(PNR_DIR)/final.log flow/eco_clock.tcl
+	LAYOUT_MODE=shift LAYOUT_CORNER=fast LAYOUT_FROM=5_3_hold LAYOUT_TO=final $(PNR_ENV) $(ROUTE_TOOL) \
+	  -log $(PNR_DIR)/final.log flow/route_hold.tcl
 	$(call report_modes,final,$(PNR_MODES) shift)
 
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/gds_merge.py
