@@ -289,7 +289,7 @@ def check_layers(check, design, settings):
     check.expect(not high_wires, "no signal wire above M7 (%d routed nets)" % len(design["wire_layers"]))
 
 
-def check_scan(check, design, chains, chain_list):
+def check_scan(check, design, chains, chain_list, stage):
     components = design["components"]
     plain = [n for n, (m, _) in components.items() if re.match(r"DFF[HL]Q", m)]
     check.expect(not plain, "no plain flop left unswapped%s" % (": " + ", ".join(plain[:5]) if plain else ""))
@@ -331,7 +331,7 @@ def check_scan(check, design, chains, chain_list):
         stitched = sum(1 for n in scan_flops if (n, "SI") in net_of_pin)
         print("      chains not held yet: %d of %d scan inputs connected" % (stitched, len(scan_flops)))
         return
-    check_chains(check, design, chains, chain_list, set(scan_flops))
+    check_chains(check, design, chains, chain_list, set(scan_flops), stage)
 
 
 def read_chain_list(path):
@@ -344,9 +344,13 @@ def read_chain_list(path):
                 continue
             if words[0] == "chain":
                 current = int(words[1])
-                chains[current] = {"in": words[2], "out": words[3], "tree": words[4], "length": int(words[5]), "flops": []}
-            elif current is not None:
-                chains[current]["flops"].append(words[0])
+                chains[current] = {"in": words[2], "out": words[3], "tree": words[4], "length": int(words[5]), "members": []}
+            elif current is None:
+                raise ValueError("%s: '%s' stands ahead of every chain header" % (path, line.strip()))
+            elif words[0] == "lockup":
+                chains[current]["members"].append(("latch", words[1]))
+            else:
+                chains[current]["members"].append(("flop", words[0]))
     return chains
 
 
@@ -354,9 +358,15 @@ def is_repeater(master):
     return re.match(r"(BUF|HB|INV|CKINV)", master) is not None
 
 
-def check_chains(check, design, chains, chain_list, scan_flops):
-    """Trace every chain from scan_in through flops and repeaters to scan_out,
-    and hold it to the list, one clock tree, balance and its ends."""
+def is_inverter(master):
+    return re.match(r"(INV|CKINV)", master) is not None
+
+
+def is_latch(master):
+    return re.match(r"(DLL|DHL)", master) is not None
+
+
+def check_chains(check, design, chains, chain_list, scan_flops, stage):
     components = design["components"]
     master = {name: components[name][0] for name in components}
     net_of_pin = {}
@@ -366,106 +376,187 @@ def check_chains(check, design, chains, chain_list, scan_flops):
             net_of_pin[(instance, pin)] = net
         loads[net] = connections
 
-    def reached(net, seen=None):
-        """Scan inputs and ports that a net reaches through repeaters."""
-        seen = seen if seen is not None else set()
+    # Scan inputs, latch inputs and ports that a net reaches through
+    # repeaters, each with the inverters passed on the way
+    def reached(net):
         found = []
-        if net is None or net in seen:
-            return found
-        seen.add(net)
-        for instance, pin in loads.get(net, []):
-            if instance == "PIN":
-                found.append(("PIN", pin))
-            elif pin == "SI":
-                found.append((instance, pin))
-            elif pin == "A" and is_repeater(master.get(instance, "")):
-                found += reached(net_of_pin.get((instance, "Y")), seen)
+        pending = [(net, 0)]
+        seen = set()
+        while pending:
+            net, inverters = pending.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for instance, pin in loads.get(net, []):
+                kind = master.get(instance, "")
+                if instance == "PIN":
+                    found.append(("PIN", pin, inverters))
+                elif pin == "SI" or (pin == "D" and is_latch(kind)):
+                    found.append((instance, pin, inverters))
+                elif pin == "A" and is_repeater(kind):
+                    pending.append((net_of_pin.get((instance, "Y")), inverters + is_inverter(kind)))
         return found
 
-    def clock_tree(flop):
-        net = net_of_pin.get((flop, "CLK"))
+    # Net at the top of a clock tree above a clock pin's net, the cell that
+    # drives it and the inverters between them
+    roots = {}
+
+    def clock_root(net):
+        if net not in roots:
+            roots[net] = trace_root(net)
+        return roots[net]
+
+    def trace_root(net):
+        inverters = 0
         for _ in range(64):
-            drivers = [(i, p) for i, p in loads.get(net, []) if i != "PIN" and p == "Y"]
+            drivers = [i for i, p in loads.get(net, []) if i != "PIN" and p == "Y"]
             if len(drivers) != 1:
                 return None
-            instance = drivers[0][0]
-            if instance.endswith("u_or_hclk"):
-                return "hclk"
-            if instance.endswith("u_or_fclk"):
-                return "fclk"
-            if not is_repeater(master.get(instance, "")):
-                return None
-            net = net_of_pin.get((instance, "A"))
+            if not is_repeater(master.get(drivers[0], "")):
+                return net, drivers[0], inverters
+            inverters += is_inverter(master[drivers[0]])
+            net = net_of_pin.get((drivers[0], "A"))
         return None
+
+    def clock_tree(instance):
+        root = clock_root(net_of_pin.get((instance, "CLK")))
+        if root is None:
+            return None
+        if root[1].endswith("u_or_hclk"):
+            return "hclk"
+        if root[1].endswith("u_or_fclk"):
+            return "fclk"
+        return None
+
+    def first_stage(flop):
+        return re.search(r"(^|/)stage1(\[|\$|$)", flop) is not None
 
     listed = read_chain_list(chain_list) if chain_list else None
     if chain_list:
         check.expect(sorted(listed) == list(range(chains)), "chain list %s names chains 0 to %d" % (chain_list, chains - 1))
+
+    # TRACE
+    # A chain passes a latch from D to Q, and a flop from SI to QN.
     traced = {}
     for index in range(chains):
-        flops = []
+        members = []
+        visited = set()
         step = reached(net_of_pin.get(("PIN", "scan_in[%d]" % index)))
-        ended = None
         while True:
-            inputs = [i for i, p in step if i != "PIN"]
-            ports = [p for i, p in step if i == "PIN"]
-            if len(inputs) != 1 or inputs[0] in flops:
-                ended = ports
+            inputs = [s for s in step if s[0] != "PIN"]
+            ended = [s[1] for s in step if s[0] == "PIN" and s[1] != "scan_in[%d]" % index]
+            if len(inputs) != 1 or inputs[0][0] in visited:
+                if len(inputs) > 1:
+                    ended.append("a fork to " + ", ".join("%s/%s" % (i, p) for i, p, _ in inputs[:3]))
                 break
-            flops.append(inputs[0])
-            step = reached(net_of_pin.get((inputs[0], "QN")))
-        traced[index] = flops
+            instance, pin, inverters = inputs[0]
+            visited.add(instance)
+            if pin == "D":
+                members.append(("latch", instance, inverters))
+                step = reached(net_of_pin.get((instance, "Q")))
+            else:
+                members.append(("flop", instance, inverters))
+                step = reached(net_of_pin.get((instance, "QN")))
+        traced[index] = members
+        flops = [name for kind, name, _ in members if kind == "flop"]
+        latches = [name for kind, name, _ in members if kind == "latch"]
         check.expect("scan_out[%d]" % index in ended and not any(p.startswith("scan_out") and p != "scan_out[%d]" % index for p in ended),
-                     "chain %d runs from scan_in[%d] through %d flops to %s" % (index, index, len(flops), ", ".join(ended) or "nothing"))
+                     "chain %d runs from scan_in[%d] through %d flops and %d latch%s to %s" %
+                     (index, index, len(flops), len(latches), "" if len(latches) == 1 else "es", ", ".join(ended) or "nothing"))
         if listed and index in listed:
-            check.expect(flops == listed[index]["flops"], "chain %d follows the listed order of %d flops" % (index, len(listed[index]["flops"])))
+            expected = listed[index]["members"]
+            found = [(kind, name) for kind, name, _ in members]
+            difference = next((k for k in range(max(len(expected), len(found)))
+                               if k >= len(expected) or k >= len(found) or expected[k] != found[k]), None)
+            check.expect(difference is None, "chain %d follows the listed order of %d entries%s" %
+                         (index, len(expected), "" if difference is None else ": entry %d is %s, listed %s" % (
+                             difference, found[difference][1] if difference < len(found) else "missing",
+                             expected[difference][1] if difference < len(expected) else "nothing")))
+            listed_flops = sum(1 for kind, _ in expected if kind == "flop")
+            check.expect(listed[index]["length"] == listed_flops,
+                         "chain %d header counts %d flops, %d listed" % (index, listed[index]["length"], listed_flops))
 
-    in_chains = [flop for flops in traced.values() for flop in flops]
+    # FLOPS
+    in_chains = [name for members in traced.values() for kind, name, _ in members if kind == "flop"]
     check.expect(len(in_chains) == len(set(in_chains)) and set(in_chains) == scan_flops,
                  "%d chains hold each of the %d scan flops once (%d)" % (chains, len(scan_flops), len(in_chains)))
     kept_out = [f for f in in_chains if re.match(r"u_(clock_mux|fclk_mux|reset_\w+)/", f)]
     check.expect(not kept_out, "no clock mux or reset synchronizer flop in a chain%s" % (": " + ", ".join(kept_out[:3]) if kept_out else ""))
-    first_stage_ends = [i for i, flops in traced.items() if flops and re.search(r"(^|/)stage1(\[|\$|$)", flops[-1])]
+    first_stage_ends = [i for i, members in traced.items() if members and first_stage(members[-1][1])]
     check.expect(not first_stage_ends, "no chain ends on a synchronizer's first stage%s" %
                  (": chains " + ", ".join(map(str, first_stage_ends)) if first_stage_ends else ""))
 
-    # One clock tree a chain, and chains shared between the trees by their flops
-    trees = {}
-    for index, flops in traced.items():
-        kinds = {clock_tree(f) for f in flops}
-        check.expect(len(kinds) == 1 and None not in kinds, "chain %d stays on one clock tree (%s)" %
-                     (index, ", ".join(sorted(str(k) for k in kinds))))
-        trees.setdefault(sorted(str(k) for k in kinds)[0], []).append(len(flops))
-    if not check.expect(set(trees) == {"hclk", "fclk"}, "chains on both the hclk and the fclk tree"):
-        return
-    total = sum(sum(lengths) for lengths in trees.values())
-    for tree, lengths in sorted(trees.items()):
-        check.expect(max(lengths) <= 1.05 * min(lengths), "%s: %d chains balanced within 5%% (%d to %d)" %
-                     (tree, len(lengths), min(lengths), max(lengths)))
-        share = chains * sum(lengths) / total
-        check.expect(abs(len(lengths) - share) <= 0.5 + 1e-9, "%s: %d chains for %.2f chains' share of the flops" % (tree, len(lengths), share))
-    # Chains of two trees can be no closer than their flop counts allow
-    counts = {tree: sum(lengths) for tree, lengths in trees.items()}
+    # CLOCK TREES AND LOCKUP LATCHES
+    # A chain may pass once from one tree to the other, through a latch that
+    # is open while the launching flop's clock is low. Before the trees are
+    # built that clock is the root net, later the flop's own leaf.
+    mixed = []
+    for index, members in traced.items():
+        flops = [name for kind, name, _ in members if kind == "flop"]
+        unknown = [f for f in flops if clock_tree(f) is None]
+        if not check.expect(not unknown, "chain %d: every flop hangs on the hclk or the fclk tree%s" %
+                            (index, ": not " + ", ".join(unknown[:3]) if unknown else "")):
+            continue
+        crossings = []
+        stray = []
+        between = []
+        previous = None
+        for kind, name, inverters in members:
+            if kind == "latch":
+                between.append((name, inverters))
+                continue
+            tree = clock_tree(name)
+            if previous and tree != previous[1]:
+                crossings.append((previous[0], previous[1], between, name, tree, inverters))
+            else:
+                stray += [latch for latch, _ in between]
+            between = []
+            previous = (name, tree)
+        stray += [latch for latch, _ in between]
+        trees = "+".join([clock_tree(flops[0])] + [crossing[4] for crossing in crossings]) if flops else "none"
+        if listed and index in listed:
+            check.expect(listed[index]["tree"] == trees, "chain %d runs on %s as listed (%s)" % (index, trees, listed[index]["tree"]))
+        check.expect(not stray, "chain %d holds no latch where it stays on one tree%s" % (index, ": " + ", ".join(stray) if stray else ""))
+        if not crossings:
+            continue
+        mixed.append(index)
+        check.expect(len(crossings) == 1, "chain %d passes between the trees once (%d crossings)" % (index, len(crossings)))
+        for launch, launch_tree, latches, capture, capture_tree, capture_inverters in crossings:
+            if not check.expect(len(latches) == 1, "chain %d passes from %s to %s through one lockup latch (%s to %s, %d between)" %
+                                (index, launch_tree, capture_tree, launch, capture, len(latches))):
+                continue
+            latch, launch_inverters = latches[0]
+            check.expect(master[latch].startswith("DLL"), "%s is a latch open while its clock is low (%s)" % (latch, master[latch]))
+            check.expect(launch_inverters == 0 and capture_inverters == 0,
+                         "%s takes D from %s and drives %s through buffers only (%d and %d inverters)" %
+                         (latch, launch, capture, launch_inverters, capture_inverters))
+            latch_clock = net_of_pin.get((latch, "CLK"))
+            launch_clock = net_of_pin.get((launch, "CLK"))
+            if stage == "place":
+                latch_root = clock_root(latch_clock)
+                launch_root = clock_root(launch_clock)
+                check.expect(latch_root is not None and latch_root == launch_root,
+                             "%s sits on the clock root net of %s, %s with %s inverters (latch: %s with %s)" %
+                             (latch, launch, launch_root and launch_root[0], launch_root and launch_root[2],
+                              latch_root and latch_root[0], latch_root and latch_root[2]))
+            else:
+                check.expect(latch_clock is not None and latch_clock == launch_clock,
+                             "%s is clocked from the leaf of %s, %s (latch: %s)" % (latch, launch, launch_clock, latch_clock))
+    check.expect(len(mixed) <= 1, "at most one chain passes between the trees (%s)" % (", ".join(map(str, mixed)) or "none"))
 
-    def spread(hclk_chains):
-        fclk_chains = chains - hclk_chains
-        longest = max(-(-counts["hclk"] // hclk_chains), -(-counts["fclk"] // fclk_chains))
-        shortest = min(counts["hclk"] // hclk_chains, counts["fclk"] // fclk_chains)
-        return longest / shortest
-
-    best = min(spread(k) for k in range(1, chains))
-    lengths = [n for tree in trees.values() for n in tree]
-    check.expect(max(lengths) / min(lengths) <= best + 1e-9,
-                 "all chains %d to %d flops, %.1f%% apart, the closest that one tree a chain allows (%.1f%%)" %
-                 (min(lengths), max(lengths), 100.0 * (max(lengths) / min(lengths) - 1), 100.0 * (best - 1)))
+    # BALANCE
+    lengths = [sum(1 for kind, _, _ in members if kind == "flop") for members in traced.values()]
+    check.expect(min(lengths) > 0 and max(lengths) <= 1.05 * min(lengths), "%d chains within 5%% of each other, %d to %d flops (%.1f%% apart)" %
+                 (chains, min(lengths), max(lengths), 100.0 * (max(lengths) / max(1, min(lengths)) - 1)))
 
 
 def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan targets of a floorplanned or placed DEF")
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
-    parser.add_argument("--stage", choices=["floorplan", "place", "route"], required=True,
-                        help="place and route hold the same targets; fill and decap cells are not counted")
+    parser.add_argument("--stage", choices=["floorplan", "place", "cts", "route"], required=True,
+                        help="place, cts and route hold the same targets, but for the lockup latch's clock; "
+                             "fill and decap cells are not counted")
     parser.add_argument("--chains", type=int, default=0, help="scan chains to trace once stitched")
     parser.add_argument("--chain-list", default=None, help="chain list that the stitching wrote")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
@@ -495,7 +586,7 @@ def main():
     print("LAYERS")
     check_layers(check, design, settings)
     print("SCAN")
-    check_scan(check, design, args.chains, args.chain_list)
+    check_scan(check, design, args.chains, args.chain_list, args.stage)
 
     print("%d failed" % check.failures)
     return 1 if check.failures else 0

@@ -32,8 +32,10 @@ esac
 echo "netlist $netlist, chains $chains"
 
 # CHAINS
-# Order, length and inversion of every chain, traced in the netlist.
-python3 "$here/scan_chains.py" --netlist "$netlist" --chains "$chains" --plusargs "$out/chains.f"
+# Order, length and inversion of every chain, traced in the netlist, and the
+# lockup latch that the bench watches.
+python3 "$here/scan_chains.py" --netlist "$netlist" --chains "$chains" --plusargs "$out/chains.f" ||
+  { echo "SCAN SHIFT FAIL: tracing the chains of $netlist found the errors above" >&2; exit 1; }
 
 # CELL MODELS
 # The kit has models of its RVT cells only. LVT and SLVT cells of the netlist
@@ -58,6 +60,7 @@ while read -r cell; do
 done < "$out/cells.txt"
 
 {
+  cat "$out/chains.f"
   echo "$here/scan_shift_tb.sv"
   echo "$netlist"
   echo "$root/tb/fakeram7_256x256.sv"
@@ -66,9 +69,8 @@ done < "$out/cells.txt"
     echo "-v $file"
   done
   echo "-nospecify"
-  cat "$out/chains.f"
 } > "$out/files.f"
 
 $SIMULATE -f "$out/files.f" --top scan_shift_tb > "$out/scan_shift.log" 2>&1 || true
-grep -E "^(chain|ERROR|SCAN SHIFT)" "$out/scan_shift.log" || true
+grep -E "^(chain|lockup|clocks|ERROR|SCAN SHIFT)" "$out/scan_shift.log" || true
 grep -q "^SCAN SHIFT PASS" "$out/scan_shift.log"

@@ -5,12 +5,19 @@ module scan_shift_tb;
   localparam int EXTRA = 16;
 
   // CLOCKS
-  // The functional clocks keep running through the shift at offsets from tclk.
+  // The port clocks run through the whole test at offsets from tclk, so that
+  // a mux that lets one through in shift moves the chains off the pattern.
+  // tclk stays low until shift is entered.
+  localparam realtime TCLK_HALF = 5.0;
+
   logic pclk5 = 1'b0;
   logic pclk4 = 1'b0;
   logic fclk = 1'b0;
   logic tclk = 1'b0;
+  logic tclk_run = 1'b0;
   logic por_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
@@ -30,8 +37,9 @@ module scan_shift_tb;
   end
 
   initial begin
+    wait (tclk_run);
     #2.77;
-    forever #5.0 tclk = ~tclk;
+    forever #TCLK_HALF tclk = ~tclk;
   end
 
   durban_cmb dut (
@@ -107,8 +115,8 @@ module scan_shift_tb;
     .pf_flush_err  (),
     .por_n         (por_n),
     .tclk          (tclk),
-    .test_mode     (1'b1),
-    .scan_en       (1'b1),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
@@ -146,15 +154,95 @@ module scan_shift_tb;
     end
   end
 
+  // PORT CLOCKS IN SHIFT
+  bit shifting = 1'b0;
+  int pclk5_edges = 0;
+  int pclk4_edges = 0;
+  int fclk_edges = 0;
+  int tclk_edges = 0;
+
+  always @(posedge pclk5) if (shifting) pclk5_edges++;
+  always @(posedge pclk4) if (shifting) pclk4_edges++;
+  always @(posedge fclk) if (shifting) fclk_edges++;
+  always @(posedge tclk) if (shifting) tclk_edges++;
+
+`ifdef LOCKUP_LATCH
+  // LOCKUP LATCH
+  // Halfway through each tclk phase the latch must follow D while its clock
+  // is low, and while it is high hold the bit of the low phase, which the
+  // flop ahead of it has replaced at the rising edge.
+  int latch_checks = 0;
+  int latch_errors = 0;
+  logic latch_bit = 1'bx;
+
+  always @(negedge tclk) begin
+    #(TCLK_HALF / 2);
+    if (shifting) begin
+      latch_checks++;
+      if (dut.`LOCKUP_LATCH.CLK !== 1'b0 || dut.`LOCKUP_LATCH.Q !== dut.`LOCKUP_LATCH.D) begin
+        if (latch_errors < 5) $display("ERROR lockup latch at %0t, tclk low: CLK %b, D %b, Q %b", $time,
+                                       dut.`LOCKUP_LATCH.CLK, dut.`LOCKUP_LATCH.D, dut.`LOCKUP_LATCH.Q);
+        latch_errors++;
+      end
+      latch_bit = dut.`LOCKUP_LATCH.D;
+    end
+  end
+
+  always @(posedge tclk) begin
+    #(TCLK_HALF / 2);
+    if (shifting && latch_bit !== 1'bx) begin
+      latch_checks++;
+      if (dut.`LOCKUP_LATCH.CLK !== 1'b1 || dut.`LOCKUP_LATCH.Q !== latch_bit) begin
+        if (latch_errors < 5) $display("ERROR lockup latch at %0t, tclk high: CLK %b, Q %b, held %b", $time,
+                                       dut.`LOCKUP_LATCH.CLK, dut.`LOCKUP_LATCH.Q, latch_bit);
+        latch_errors++;
+      end
+    end
+  end
+`endif
+
+  // LATE CAPTURING TREE
+  // The root of a tree that a chain passes into is held 1 ns after its
+  // inputs, as a late tree would be. The cell models have no delay, and
+  // without this a crossing with no working latch still passes its bit. The
+  // delay is a transport one, so a port clock leaking through a mux still
+  // reaches the tree.
+`ifdef LATE_HCLK
+  logic hclk_late;
+
+  always @(dut.\u_clock_mux/u_or_hclk .A or dut.\u_clock_mux/u_or_hclk .B or dut.\u_clock_mux/u_or_hclk .C)
+    hclk_late <= #1.0 dut.\u_clock_mux/u_or_hclk .A | dut.\u_clock_mux/u_or_hclk .B | dut.\u_clock_mux/u_or_hclk .C;
+
+  initial force dut.\u_clock_mux/u_or_hclk .Y = hclk_late;
+`endif
+`ifdef LATE_FCLK
+  logic fclk_late;
+
+  always @(dut.\u_fclk_mux/u_or_fclk .A or dut.\u_fclk_mux/u_or_fclk .B)
+    fclk_late <= #1.0 dut.\u_fclk_mux/u_or_fclk .A | dut.\u_fclk_mux/u_or_fclk .B;
+
+  initial force dut.\u_fclk_mux/u_or_fclk .Y = fclk_late;
+`endif
+
   // SHIFT
-  // scan_in changes at the falling edge of tclk, and scan_out is compared at
-  // the falling edge before scan_in moves. Bit n enters at rising edge n and
-  // leaves a chain of length L at falling edge n + L, inverted if the chain is.
+  // Shift is entered as a tester does it: test_mode with tclk low, then
+  // scan_en 8 pclk4 cycles later, once the muxes have shut the port clocks
+  // out. scan_in changes at the falling edge of tclk, and scan_out is
+  // compared at the falling edge before scan_in moves. Bit n enters at rising
+  // edge n and leaves a chain of length L at falling edge n + L, inverted if
+  // the chain is.
   int cycle;
 
   initial begin
     #45.0;
     por_n = 1'b1;
+    repeat (16) @(posedge pclk4);
+    test_mode = 1'b1;
+    repeat (8) @(posedge pclk4);
+    scan_en = 1'b1;
+    tclk_run = 1'b1;
+    @(posedge tclk);
+    shifting = 1'b1;
     repeat (8) @(negedge tclk);
     if (errors == 0) begin
       for (int c = 0; c < CHAINS; c++) begin
@@ -179,6 +267,7 @@ module scan_shift_tb;
         end
       end
     end
+    shifting = 1'b0;
 
     for (int c = 0; c < CHAINS; c++) begin
       if (compared[c] != length[c] + EXTRA || mismatches[c] != 0) begin
@@ -190,6 +279,26 @@ module scan_shift_tb;
                  invert[c] ? "inverted" : "not inverted");
       end
     end
+
+    // The port clocks must have run all through the shift, or it shows nothing.
+    $display("clocks in shift: %0d tclk, %0d pclk5, %0d pclk4, %0d fclk rising edges",
+             tclk_edges, pclk5_edges, pclk4_edges, fclk_edges);
+    if (tclk_edges < 2 * longest || pclk5_edges < 8 * tclk_edges || pclk4_edges < 4 * tclk_edges ||
+        fclk_edges < 6 * tclk_edges) begin
+      $display("ERROR a clock stood still during shift");
+      errors++;
+    end
+
+`ifdef LOCKUP_LATCH
+    if (latch_checks < 2 * longest || latch_errors != 0) begin
+      $display("ERROR lockup latch of chain %0d: %0d of %0d phases wrong", `LOCKUP_CHAIN, latch_errors, latch_checks);
+      errors++;
+    end else begin
+      $display("lockup latch of chain %0d: open while its clock is low, holding while high, %0d phases", `LOCKUP_CHAIN,
+               latch_checks);
+    end
+`endif
+
     if (errors == 0) begin
       $display("SCAN SHIFT PASS");
     end else begin
