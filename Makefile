@@ -88,6 +88,21 @@ ci-function:
 ci-early: $(PNR_DIR)/3_place.odb
 	signoff run signoff/$(TOP).toml --early $(PNR_DIR)/3_place.def --out $(CI_SIGNOFF)/early
 
+# OUTLINE PICTURE AND PIN TABLE
+# Drawn from the routed DEF alone, so a layout copied without its database
+# serves too (make outline-picture PNR_DIR=...).
+PLATFORM_LEFS ?= $(wildcard $(FLOW_HOME)/platforms/asap7/lef/*.lef)
+
+.PHONY: outline-picture pin-table
+outline-picture: $(PNR_DIR)/outline.png
+pin-table: $(PNR_DIR)/pins.csv
+
+$(PNR_DIR)/outline.png: $(PNR_DIR)/final.def flow/outline_picture.py flow/pin_table.py
+	$(PYTHON_EXE) flow/outline_picture.py $< $@ --lef $(PLATFORM_LEFS)
+
+$(PNR_DIR)/pins.csv: $(PNR_DIR)/final.def flow/pin_table.py
+	python3 flow/pin_table.py $< --csv $@ --summary $(PNR_DIR)/pins_summary.rst
+
 .PHONY: clean
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQUIVALENCE_DIR)
