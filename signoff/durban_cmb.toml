@@ -149,13 +149,6 @@ from = ["*"]
 to = ["scan_out"]
 reason = "the ends of the fabric-side scan chains, which only shift mode uses, where every register runs on tclk"
 
-# The mixed scan chain's lockup latch runs on the fclk leaf of the flop ahead
-# of it and feeds only the scan input of an hclk flop.
-[[crossing]]
-scheme = "other"
-from = ["scan_lockup_latch"]
-reason = "lockup latch of the mixed scan chain: in gen5 and gen4 scan_en holds the hclk flop on its functional input, and in shift both trees run on tclk with the latch giving half a period of hold"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo_*.wr_gray", "u_fifo_*.rd_gray", "u_fifo_*.u_wr_request", "u_fifo_*.u_rd_request", "u_fifo_*.u_wr_ack", "u_fifo_*.u_rd_ack", "u_flush.u_fifo_*.wr_gray", "u_flush.u_fifo_*.rd_gray", "u_flush.u_fifo_*.u_wr_request", "u_flush.u_fifo_*.u_rd_request", "u_flush.u_fifo_*.u_wr_ack", "u_flush.u_fifo_*.u_rd_ack"]
