@@ -137,7 +137,7 @@ foreach port $clock_ports {
   if {$reach < $port_sink_reach} {
     continue
   }
-  set buffer [insert_buffer -buffer_cell $clock_port_buffer -load_pins $loads \
+  set buffer [insert_buffer -buffer_cell $sync_clock_buffer -load_pins $loads \
     -location [list $x $y] -buffer_name ${port}_sync_clock_buffer -net_name ${port}_sync_clock]
   if {[catch {$buffer getName}]} {
     set buffer [$block findInst $buffer]
@@ -146,6 +146,17 @@ foreach port $clock_ports {
   $buffer_net setSigType CLOCK
   $buffer_net setNonDefaultRule [$block findNonDefaultRule $clock_ndr]
   puts "$port: [$buffer getName] drives $loads"
+}
+
+# The port nets hold no register clock pin now, so later repair took the
+# fclk one for a data net and put a BUFx3 in its 220 um wire, which added
+# 110 ps to the fclk insertion. They are left to the tree stage.
+foreach port $clock_ports {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set port_net [[[$iterm getInst] findITerm Y] getNet]
+    $port_net setDoNotTouch 1
+    puts "$port: [$port_net getName] is not touched by later repair"
+  }
 }
 
 estimate_parasitics -placement
