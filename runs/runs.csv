@@ -13,3 +13,4 @@ final-1,2026-12-20,c188433,detailed route,0.028,0.000,0.009,0,0,96226,16851.5,ge
 signoff-1,2026-12-20,c188433,sign-off,0.121,0.000,0.013,0,,96226,16851.5,whole run stopped unfinished: 17 checks pass incl. ir (VDD 2.59%); structure and crossings pass after configuration entries; drc routing clocks gatesim not judged
 final-2,2026-12-21,2687233,detailed route,0.012,0.000,0.006,0,0,97289,16728,gen5 slow extracted; gen4 +0.034; hold +0.0064 in shift at the fast corner; insertion hclk 288 ps and fclk 322 ps; skew 46 and 27 ps; crossing FIFO handshake flops reset asynchronously; SRAMs empty in the GDS
 signoff-2,2026-12-21,2687233,sign-off,0.030,0.000,0.006,0,0,97289,16513.1,whole run on final-2 (build/signoff/full-3): 28 checks pass incl. drc lvs routing gatesim crossings slack ir faults; clocks fails on the slew at the two fclk mux synchronizer flops (164.2 ps at TT against 60); mended by the clock ECO stage; whole run on the ECO layout still to be made
+final-3,2026-12-21,65677ee,detailed route,0.018,0.000,0.010,0,0,98664,,gen5 slow extracted; gen4 +0.031; shift +0.440; 16 chains of 1548 or 1549 flops with one mixed chain through a lockup latch; mux flops buffered in the tree stage; fclk insertion 432 ps over the 350 target (a BUFx3 put into the fclk port wire by global-route repair); replaced by final-4
