@@ -148,14 +148,17 @@ foreach port $clock_ports {
   puts "$port: [$buffer getName] drives $loads"
 }
 
-# The port nets hold no register clock pin now, so later repair took the
-# fclk one for a data net and put a BUFx3 in its 220 um wire, which added
-# 110 ps to the fclk insertion. They are left to the tree stage.
+# The port nets hold no register clock pin now, so they are no longer taken
+# for clock nets. Later repair then put a BUFx3 into the 220 um fclk wire
+# (110 ps more fclk insertion), and the router took it off the clock layers
+# (310 ps of slew at the fclk gate). They are marked as clock nets and left
+# to the tree stage.
 foreach port $clock_ports {
   foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
     set port_net [[[$iterm getInst] findITerm Y] getNet]
+    $port_net setSigType CLOCK
     $port_net setDoNotTouch 1
-    puts "$port: [$port_net getName] is not touched by later repair"
+    puts "$port: [$port_net getName] is a clock net that later repair leaves alone"
   }
 }
 
