@@ -4,7 +4,7 @@ CHECKS_DIR := $(BUILD)/checks
 SYNTH_DIR ?= $(BUILD)/synth
 PNR_DIR ?= $(BUILD)/pnr
 
-.PHONY: checks check-commit-latency check-four-state check-doorbell-order check-scan-shift check-cells
+.PHONY: checks check-commit-latency check-four-state check-doorbell-order check-scan-shift check-cells check-mutant-proofs
 checks: check-commit-latency check-four-state check-doorbell-order check-scan-shift check-cells
 
 check-commit-latency:
@@ -35,3 +35,9 @@ check-cells:
 	@test -n "$(CELLS_DEF)" || { echo "CELLS FAIL: no DEF in $(PNR_DIR)"; exit 1; }
 	python3 tests/cases/cells/cells_check.py --netlist $(CELLS_NETLIST) --def $(CELLS_DEF) \
 	  --limits signoff/$(TOP).limits.toml --settings flow/settings.tcl
+
+# SURVIVING MUTANTS
+# Proofs and bench runs behind the verdict on each mutant that the sign-off's
+# draw leaves alive (about 7 minutes, not in checks or CI)
+check-mutant-proofs:
+	OUT=$(CHECKS_DIR)/mutants sh tests/cases/mutants/run.sh
