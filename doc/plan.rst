@@ -9,14 +9,15 @@ subordinate and learns of new entries from a doorbell stream on the east edge.
 On power fail the block writes every dirty byte to the back end through an AXI4
 write manager, also on the east edge. We build it as one flat block in ASAP7 with
 8 SRAM macros, at 1.0 GHz in Gen5, and one layout serves the gen5, gen4 and shift
-modes. We had estimated about 50,000 cells. As built the block synthesizes to
-81,335 cells (run synth-2) and the routed layout holds 96,812 (run route-1).
+modes. We had estimated about 50,000 cells. The planned size is corrected to
+83,313 cells, the final-2 synthesis of the frozen RTL (section Cell count), and
+the routed layout holds 96,812 (run route-1).
 
 What is seen at the ports and registers, with every ordering outcome, is given in
 Durban-CMB interface. This note gives how the block is built and why its sizes
 are what they are. Figures name the run that produced them. Runs named synth-1,
-synth-2, place-1, cts-1 and route-1 are the recorded runs of the layout flow, and
-bench and check figures come from the make targets named with them. The
+synth-2, place-1, cts-1, route-1 and final-2 are the recorded runs of the layout
+flow, and bench and check figures come from the make targets named with them. The
 section Verification gives the commit that each was run on.
 
 Data flow and units
@@ -81,64 +82,80 @@ Cell count
 
 The first synthesis (synth-1) ran with the tracker at its planned 32 entries.
 Its units are set against the estimates below. Run synth-2 repeats the synthesis
-at 16 entries and reports the merge unit and the total only.
+at 16 entries and reports the merge unit and the total only. The last column is
+the synthesis of the frozen RTL in run final-2, also at 16 entries. Its units are
+those of the synthesis report, which counts the tracker and the banks together in
+the merge unit. No column counts the eight macros.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - unit
      - estimate
      - synth-1, depth 32
      - synth-2, depth 16
+     - final-2, depth 16
    * - merge, tracker and control
      - 24,000
      - 31,186
+     -
      -
    * - merge, 4 banks
      - 5,600
      - 13,658
      -
+     -
    * - merge total
      - 29,600
      - 44,844
      - 27,152
+     - 27,076
    * - completion formatter
      - 2,000
      - 12,788
      -
+     - 14,569
    * - flush engine
      - 2,000
      - 11,860
      -
+     - 14,447
    * - ingress
      - 2,500
      - 7,681
      -
+     - 7,648
    * - crossing FIFOs
      - 10,000
      - 13,594
      -
+     - 13,627
    * - AXI subordinate
      - 2,000
      - 2,237
      -
+     - 2,243
    * - register file
      - 1,200
      - 1,575
      -
+     - 1,610
    * - top level, muxes, synchronizers
      - 100
      - 2,125
      -
+     - 2,093
    * - total
      - 49,400
      - 96,704
      - 81,335
+     - 83,313
    * - flops
      - about 23,000
      - 29,813
      - 24,813
+     - 24,826
 
 The parameter TRACKER_DEPTH (16 to 48) moves the size most. A sweep of depths in
 synth-1 gave 81,374 cells at 16, 89,570 at 24, 98,043 at 32 and 118,433 at 48,
@@ -158,6 +175,19 @@ at 3.5 a bit, against 12,788) and the flush data crossing 11 beats of 288 bits
 (about 11,000 cells, against 11,860 for the whole flush engine). The estimates
 had counted storage at under two cells a bit.
 
+Corrected planned size
+~~~~~~~~~~~~~~~~~~~~~~
+
+We correct the planned size to that of the final-2 synthesis: 83,313 cells, of
+which 24,826 are flops, at TRACKER_DEPTH 16. This is 1.67 times the first
+estimate of about 50,000 and stays under the ceiling of 100,000 cells in the
+sign-off limits. The per-bit rate above explains the gap unit by unit. The
+completion formatter (14,569 cells), the flush engine (14,447) and the east
+write crossing (7,431 of the 13,627 in the crossing FIFOs) are mostly storage,
+and the merge unit holds the 16 tracker entries at about 1,040 cells each. The
+layout adds the clock trees, hold buffers and scan, and the routed cell count is
+given with each layout run.
+
 Memory organisation
 -------------------
 
@@ -176,6 +206,10 @@ and no write mask.
   four banks at once (256 cycles), with every ready low.
 - Macro chip enables are held low while scan_en is high, so shift never writes a
   macro.
+- A macro is enabled only in a cycle in which it is accessed, either written or
+  read by its bank. A bank read (a read, a flush read or the first cycle of a
+  partial write) enables both macros of the bank with their write enables low.
+  The power and IR figures count a macro as active only in such cycles.
 
 As a check, 4 banks x 256 words x 32 bytes = 32 KB, and 1,024 lines of 32
 bytes. A full-beat stream keeps each bank busy one cycle in four, which leaves
@@ -668,17 +702,25 @@ the routed layout has 4.3% after the clock trees and repair (route-1).
 Scan
 ----
 
-Every one of the 24,797 functional flops of the placed netlist became a plain
+Every one of the 24,778 functional flops of the placed netlist became a plain
 muxed scan flop, in 16 chains cut by location after the first global placement
-(place-1).
+(final-3). The hclk tree holds 21,280 of them and the fclk tree 3,498, which is
+2.26 chains' worth, so no split that keeps every chain on one tree comes within
+5%. We therefore let one chain cross between the trees, as production blocks
+do, and balance all 16 chains.
 
-- No chain crosses from the hclk tree to the fclk tree. The hclk tree's 21,285
-  flops get 14 chains of 1,520 or 1,521 and the fclk tree's 3,512 flops get 2
-  chains of 1,756.
-- The chains of one tree differ by at most one flop. The two trees' chains are
-  15.5% apart, which is the closest that 16 chains can come while each stays on
-  one tree, so the planned 5% balance holds within each tree only.
-- Shifting the longest chain takes 1,756 x 10 ns = 17.6 us.
+- Every chain holds 1,548 or 1,549 flops, one flop apart.
+- 13 chains stay on the hclk tree and 2 on the fclk tree. The sixteenth is
+  mixed: its first 401 flops are the westmost fclk flops, and its other 1,148
+  are the hclk flops nearest to them.
+- In the mixed chain a lockup latch (scan_lockup_latch, a DLLx1 that is
+  transparent while its clock is low) follows the last fclk flop. It is placed
+  beside that flop and clocked from the same fclk leaf, so the first hclk flop
+  behind it keeps half a tclk period of hold in shift, whatever the skew
+  between the two trees. Shift hold across it is timed at FF in the shift mode.
+- At most one chain may be mixed, and a mixed chain must change tree exactly
+  once, through such a latch. The floorplan and scan check holds this rule.
+- Shifting the longest chain takes 1,549 x 10 ns = 15.5 us.
 - No chain ends on a synchronizer's first stage, and the clock mux and reset
   synchronizer flops are not scanned.
 - scan_en gets a buffer tree, built by the repair of fanout at placement.
@@ -784,6 +826,22 @@ the synthesized and routed netlists from three random starts and all ones
        held
      - pass
 
+Every run also checks the macro enables against the rule in section Memory
+organisation. The models of the macros note each macro's chip and write enables
+at every edge of its clock, and between edges the byte-valid model compares them
+with those of its bank's data macro. An enable without a write must be a bank
+read, which enables both macros, so either both are read or neither is. A run
+fails on the first edge that breaks this, and also when the watch has judged no
+edge in some bank. The bench arms the watch when por_n rises and again when shift
+ends, and each bank lets four edges pass first, because its issue registers hold
+start or shift values until hclk has run. The models reach the bench through a
+package rather than hierarchical names, so the check runs unchanged on the
+netlists. It cannot tell a bank that reads both macros in an idle cycle from a
+real read, because the bank's read request is not seen at the macro pins. With
+the watch all 27 runs of make bench pass, in 26.4 s together, and each judges
+between 702 and 11,112 edges in every bank. The sign-off's gate-level check
+passes all 24 runs with it on the synthesized and routed netlists of final-2.
+
 The project's own checks cover what the ports cannot show or the sign-off does
 not measure. Each is a make target, and each is planted with a fault in the
 sign-off configuration ([[fault]]) that it must catch in every whole run.
@@ -838,3 +896,83 @@ The figures of the own checks come from commit db890f6, and the layout figures
 from run final-2. make ci runs the sign-off's function checks, placement with
 its floorplan check, the constraint check, equivalence, the early sign-off, and
 the commit latency, doorbell order, four-state, clock mux and cell checks.
+
+Mutants
+~~~~~~~
+
+The sign-off's mutant check draws 30 mutants over all modules and 20 more in
+control logic, and runs the bench against each, from a start of all ones where
+the run without a mutant passes from there. With the macro enable watch it
+catches 28 of 30 and 18 of 20, against bars of 85% and 70%. The whole run
+signoff-2 caught 28 of 30 and 17 of 20. No design change was made to remove a
+mutant.
+
+The verdicts on the survivors rest on the proofs and bench runs of
+tests/cases/mutants/run.sh, which takes about 7 minutes and is not part of CI.
+The patches there give each mutant as a change of the RTL, applied to a copy.
+Each proof lets hclk and fclk run or stop at any step and leaves resets and
+traffic free, from power-up with por_n low as the interface asks. Each is also
+run on a broken input, where it must fail, and a cover run shows that the case
+it rests on is reached (the power-on reset released while the west reset is
+held, and traffic passing after an east reset).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 27 16 46
+
+   * - mutant
+     - change in the RTL
+     - verdict
+     - proof or run
+   * - 104 (control)
+     - cmb_bank.sv:124, valid_enable of bank 0 stuck at 1, so the byte-valid
+       macro is enabled in every cycle
+     - caught
+     - The mutant check caught it with test=rate_switch, the first run it
+       tries (384 edges with a macro enabled and no access). With valid_enable
+       tied high in every bank (m104_valid_enable.patch) all 27 runs of make
+       bench fail.
+   * - 100 (control)
+     - cmb_axi_sub.sv:138, aw_waiting_length never loaded, so every write burst
+       takes the start value of the length register
+     - not equivalent, caught from a zero start
+     - From a zero start the length is 0, and 9 of the 12 runs fail with a B
+       sent before the last beat of its burst, which Durban-CMB interface,
+       section AXI4 subordinate, forbids (m100_burst_length.patch, ordering).
+       The mutant check starts from all ones, where the length holds 255 and a
+       burst ends on axs_wlast alone. Only a manager that breaks the WLAST rule
+       would show it there, and the interface does not state that case.
+   * - 94 (control)
+     - cmb_async_fifo.sv:120, rd_request left out of rd_hold in
+       u_flush.u_fifo_result
+     - equivalent
+     - Proof fifo_miter, task result: the mutated FIFO and the original, side by
+       side with the east reset synchronizers and the east read hold, give the
+       same value on every output at every instant. Both sides of this FIFO are reset by
+       por_n and frst_n together, so the read side never has its own request up
+       with nothing else holding it. With the read side reset from hrst_n alone
+       the proof fails at step 30.
+   * - 28 (all)
+     - cmb_async_fifo.sv:80, the write-side request flop of
+       u_flush.u_fifo_address clocked on the falling edge of hclk
+     - not equivalent cycle for cycle, no change at the ports that the
+       interface constrains
+     - The request falls half an hclk cycle early at the end of the reset
+       handshake, and the fabric side can leave its hold one fclk edge sooner
+       (counterexample of fifo_miter, task address). Durban-CMB interface,
+       section Resets, gives only bounds for that time. Proof address_fifo
+       holds for the FIFO and for the mutant: a side leaves its hold only after
+       both sides were held at once, the FIFO holds at most four words, and
+       every word read was written since both sides were last held together,
+       once and in order. A FIFO whose sides clear on their own resets, without the
+       handshake, fails at step 14 with a word read from an empty FIFO.
+   * - 14 (all)
+     - cmb_reset_sync.sv:35, u_reset_h_por.rst_out stuck inactive
+     - equivalent
+     - In the flat design that the mutant check changes, this net feeds only
+       the 24 terms rst_por | rst_west and rst_por | rst_east (12 lines of
+       cmb_merge, cmb_bank and cmb_flush). Every other use of h_rst_por reads
+       the true output of the synchronizer. Proof reset_order: from power-up,
+       h_rst_por is never asserted unless the hclk west and east reset
+       synchronizers are too, so each term equals its other operand. With the
+       west synchronizer fed from hrst_n alone the proof fails at step 0.

@@ -80,15 +80,26 @@ Misses and weak points:
   flops, so its two chains are 15.1% longer than the hclk chains.
 - The cell count is 1.67 times the planned 50,000, within the limits' ceiling
   of 100,000.
-- Five mutants of the sign-off's draw survive the bench. Each was examined and
-  is equivalent at the ports: the hclk power-on reset stuck inactive (every
-  register that takes it also takes an east or west reset that asserts with
-  it), an inverted clock on one FIFO handshake flop (a half-cycle timing change
-  inside the crossing's own uncertainty), the request term of one FIFO's read
-  hold (covered by the other terms when both sides reset together), the AXI
-  write burst length left unloaded from an all-ones start (bursts end on
-  axs_wlast, as every legal manager sends it), and a byte-valid macro enabled
-  in idle cycles (power only).
+- The bench catches 28 of 30 and 18 of 20 mutants of the sign-off's draw. It
+  now checks that a macro is enabled only for an access, which catches mutant
+  104 (a byte-valid macro enabled in idle cycles). Four survivors remain, each
+  with a proof or bench run in `tests/cases/mutants/run.sh` (Durban-CMB plan,
+  section Mutants):
+  - 100, the AXI write burst length never loaded, is not equivalent. From a
+    zero start 9 of the 12 bench runs fail with a B sent before its burst's
+    last beat. The draw starts from all ones, where the length holds 255, and
+    there only a manager that breaks the WLAST rule would show it, a case that
+    the interface does not state.
+  - 94, the request term of the flush response FIFO's read hold, is
+    equivalent. A proof shows the mutated FIFO equal to the original at every
+    output, because both its sides reset together.
+  - 28, one reset handshake flop of the flush address FIFO on the falling edge
+    of hclk, is not equivalent cycle for cycle. The fabric side can leave its
+    reset hold one fclk edge sooner, a time that the interface leaves free, and
+    a proof shows the mutant keeping the FIFO's reset and ordering contract.
+  - 14, the hclk power-on reset stuck inactive where it is ORed with the west
+    or east reset, is equivalent. A proof shows that the power-on reset is
+    never asserted without both.
 - Setup margin is 29.7 ps in gen5 and gen4 and hold margin 6.5 ps at FF in
   sign-off's timing.
 - The clock slew miss at the fclk mux is mended by the ECO stage, but the
