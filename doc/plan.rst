@@ -260,10 +260,10 @@ cycle are queued west first.
   engine uses the banks only while the tracker is empty (zeroing and sweep), so
   its registered requests always issue.
 
-The ordering protocol was model-checked before cmb_merge was written, as given in
-Durban-CMB ordering model. The tracker as built differs from the modelled one in
-the head-only issue and in the scheduler's priority, and the models have not been
-run again with them.
+The ordering protocol was model-checked before cmb_merge was written, and the
+pipeline model was later brought to the tracker as built (per-bank arrival-order
+queues, the scheduler's priority, the snapshot drop one edge after issue), as
+given in Durban-CMB ordering model. The as-built model finds no counterexample.
 
 Pipeline and latency
 --------------------
@@ -888,9 +888,10 @@ sign-off configuration ([[fault]]) that it must catch in every whole run.
    * - equivalence
      - the placed netlist of the flow against the RTL
      - proved in CI, and by the sign-off's equiv and rtl checks on final-2
-   * - model, model-faults
-     - the Murphi models and their two faulty variants
-     - see Durban-CMB ordering model
+   * - model
+     - the message model and the pipeline model of the tracker as built, then
+       15 planted faults that must each stop on their own error
+     - pass in 3 min 49 s on 4 threads, see Durban-CMB ordering model
 
 The figures of the own checks come from commit db890f6, and the layout figures
 from run final-2. make ci runs the sign-off's function checks, placement with

@@ -1,6 +1,7 @@
 MODEL_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
-MODEL_BUILD := build/model
+MODEL_BUILD ?= build/model
 MODEL_TIMEOUT := 300
+MODEL_JOBS := 4
 RUMUR_FLAGS := --threads 4 --pack-state off --set-capacity 268435456
 MODEL_CFLAGS := -O2 -mcx16 -std=gnu11
 
@@ -9,37 +10,83 @@ MODEL_CFLAGS := -O2 -mcx16 -std=gnu11
 MODEL_DEADLOCK_messages := stuck
 MODEL_DEADLOCK_pipeline := off
 
-# generate, compile and run model $(1) from source $(2) with deadlock mode $(3)
-define model_run
-rumur $(RUMUR_FLAGS) --deadlock-detection $(3) --output $(MODEL_BUILD)/$(1).c $(2)
-cc $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$(1) $(MODEL_BUILD)/$(1).c -lpthread
+# PLANTED FAULTS
+# Each fault run must stop with exit code 1 on one of the errors given for it.
+MODEL_FAULT_messages_fault := resume without a fence|after the fence|after the drain
+MODEL_FAULT_pipeline_fault1 := writes of a bank issue in arrival order
+MODEL_FAULT_pipeline_fault2 := a read waits exactly for older writes of its line
+MODEL_FAULT_pipeline_fault3 := doorbell sent before a write of its queue committed
+MODEL_FAULT_pipeline_fault4 := an entry leaves every snapshot before it is allocated again
+MODEL_FAULT_pipeline_fault5 := flush sweeps past a write held at the input
+MODEL_FAULT_pipeline_fault6 := flush operation meets the second cycle of a partial write
+MODEL_FAULT_pipeline_fault7 := a later write never holds back a doorbell
+MODEL_FAULT_pipeline_fault8 := a partial write holds its bank for two cycles
+MODEL_FAULT_pipeline_fault9 := requests wait and nothing moves
+MODEL_FAULT_pipeline_fault10 := a doorbell waits for every earlier write of its queue
+MODEL_FAULT_pipeline_fault11 := read passes a write ordered before it
+MODEL_FAULT_pipeline_fault12 := flushed line misses a write
+MODEL_FAULT_pipeline_fault13 := flushed byte-valid bits wrong
+MODEL_FAULT_pipeline_fault14 := no write lost or duplicated
+
+PIPELINE_FAULTS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14
+MODEL_PASSES := messages pipeline pipeline_shared_bank
+MODEL_FAULTS := messages_fault $(foreach n,$(PIPELINE_FAULTS),pipeline_fault$(n))
+
+# BUILD
+# Generated C is compiled MODEL_JOBS at a time by a make of its own, since the
+# message model alone takes about a minute. Fault runs print no trace, which
+# takes most of that minute to compile.
+define model_binary
+$(MODEL_BUILD)/$(1): $(2) | $(MODEL_BUILD)
+	rumur $(RUMUR_FLAGS) --deadlock-detection $(3) $(4) --output $$@.c $$<
+	cc $(MODEL_CFLAGS) -o $$@ $$@.c -lpthread
 endef
 
-.PHONY: model model-faults model-tool
+$(MODEL_BUILD):
+	mkdir -p $@
+
+$(MODEL_BUILD)/messages_fault.m: $(MODEL_DIR)/messages.m | $(MODEL_BUILD)
+	sed 's/WAIT_FOR_RELEASE: true/WAIT_FOR_RELEASE: false/' $< > $@
+	! cmp -s $< $@
+
+# Three lines with two in bank 0 and one outside the queue, at three requests to stay within the time limit
+$(MODEL_BUILD)/pipeline_shared_bank.m: $(MODEL_DIR)/pipeline.m | $(MODEL_BUILD)
+	sed 's/^  LINES: 2;/  LINES: 3;/; s/^  REQUESTS: 4;/  REQUESTS: 3;/' $< > $@
+	grep -q '^  LINES: 3;' $@
+	grep -q '^  REQUESTS: 3;' $@
+
+$(MODEL_BUILD)/pipeline_fault%.m: $(MODEL_DIR)/pipeline.m | $(MODEL_BUILD)
+	sed 's/^  FAULT: 0;/  FAULT: $*;/' $< > $@
+	! cmp -s $< $@
+
+$(eval $(call model_binary,messages,$(MODEL_DIR)/messages.m,$(MODEL_DEADLOCK_messages)))
+$(eval $(call model_binary,pipeline,$(MODEL_DIR)/pipeline.m,$(MODEL_DEADLOCK_pipeline)))
+$(eval $(call model_binary,pipeline_shared_bank,$(MODEL_BUILD)/pipeline_shared_bank.m,$(MODEL_DEADLOCK_pipeline)))
+$(eval $(call model_binary,messages_fault,$(MODEL_BUILD)/messages_fault.m,$(MODEL_DEADLOCK_messages),--counterexample-trace off))
+$(foreach n,$(PIPELINE_FAULTS),$(eval $(call model_binary,pipeline_fault$(n),$(MODEL_BUILD)/pipeline_fault$(n).m,$(MODEL_DEADLOCK_pipeline),--counterexample-trace off)))
+
+.PHONY: model model-faults model-tool model-binaries
 
 model-tool:
 	@command -v rumur >/dev/null || { echo "model: rumur not found (Debian package rumur)"; exit 1; }
 	@command -v timeout >/dev/null || { echo "model: timeout not found"; exit 1; }
 	mkdir -p $(MODEL_BUILD)
 
-model: model-tool
-	$(call model_run,messages,$(MODEL_DIR)/messages.m,$(MODEL_DEADLOCK_messages))
-	timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/messages > $(MODEL_BUILD)/messages.log || { tail -40 $(MODEL_BUILD)/messages.log; exit 1; }
-	$(call model_run,pipeline,$(MODEL_DIR)/pipeline.m,$(MODEL_DEADLOCK_pipeline))
-	timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/pipeline > $(MODEL_BUILD)/pipeline.log || { tail -40 $(MODEL_BUILD)/pipeline.log; exit 1; }
-	@for name in messages pipeline; do \
-	  grep -q 'No error found' $(MODEL_BUILD)/$$name.log || { echo "model: $$name gave no verdict"; exit 1; }; \
-	  echo "model: $$name passed, $$(grep 'states, ' $(MODEL_BUILD)/$$name.log | sed 's/^[[:space:]]*//')"; \
-	done
+model-binaries: $(addprefix $(MODEL_BUILD)/,$(MODEL_PASSES) $(MODEL_FAULTS))
 
-# Each forced rule is removed in turn, and its model must then fail with the expected message.
+# RUNS
+# run $(1), which must find no error
+model_pass = { timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log || { tail -40 $(MODEL_BUILD)/$(1).log; exit 1; }; grep -q 'No error found' $(MODEL_BUILD)/$(1).log || { echo "model: $(1) gave no verdict"; exit 1; }; echo "model: $(1) passed, $$(grep 'states, ' $(MODEL_BUILD)/$(1).log | sed 's/^[[:space:]]*//')"; };
+
+# run $(1), which must stop with exit code 1 on its planted fault
+model_error = grep -A2 'error trace for the error' $(MODEL_BUILD)/$(1).log | tail -1 | sed 's/^[[:space:]]*//'
+model_fail = { status=0; timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log || status=$$?; test $$status -eq 1 || { echo "model: $(1) did not fail"; exit 1; }; $(call model_error,$(1)) | grep -Eq '$(MODEL_FAULT_$(1))' || { echo "model: $(1) failed on another error: $$($(call model_error,$(1)))"; exit 1; }; echo "model: $(1) failed as planted: $$($(call model_error,$(1)))"; };
+
+model: model-tool
+	$(MAKE) --no-print-directory -j $(MODEL_JOBS) -f $(MODEL_DIR)/model.mk MODEL_BUILD=$(MODEL_BUILD) model-binaries
+	@$(foreach name,$(MODEL_PASSES),$(call model_pass,$(name)))
+	@$(foreach name,$(MODEL_FAULTS),$(call model_fail,$(name)))
+
 model-faults: model-tool
-	sed 's/WAIT_FOR_RELEASE: true/WAIT_FOR_RELEASE: false/' $(MODEL_DIR)/messages.m > $(MODEL_BUILD)/messages_fault.m
-	$(call model_run,messages_fault,$(MODEL_BUILD)/messages_fault.m,$(MODEL_DEADLOCK_messages))
-	timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/messages_fault > $(MODEL_BUILD)/messages_fault.log; test $$? -eq 1
-	grep -Eq 'resume without a fence|after the fence|after the drain' $(MODEL_BUILD)/messages_fault.log
-	sed 's/MASK_ISSUING: true/MASK_ISSUING: false/' $(MODEL_DIR)/pipeline.m > $(MODEL_BUILD)/pipeline_fault.m
-	$(call model_run,pipeline_fault,$(MODEL_BUILD)/pipeline_fault.m,$(MODEL_DEADLOCK_pipeline))
-	timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/pipeline_fault > $(MODEL_BUILD)/pipeline_fault.log; test $$? -eq 1
-	grep -Eq 'waits (only|exactly) for older writes|holds back a doorbell|nothing moves' $(MODEL_BUILD)/pipeline_fault.log
-	@echo "model: both forced rules are needed"
+	$(MAKE) --no-print-directory -j $(MODEL_JOBS) -f $(MODEL_DIR)/model.mk MODEL_BUILD=$(MODEL_BUILD) $(addprefix $(MODEL_BUILD)/,$(MODEL_FAULTS))
+	@$(foreach name,$(MODEL_FAULTS),$(call model_fail,$(name)))

@@ -1,31 +1,33 @@
--- Cycle model of the merge-and-order pipeline at two lines, one queue and three tracker entries
-
 const
   LINES: 2;
   BANKS: 2;
+  QUEUED_LINES: 2;      -- lines below this belong to queue 0, the rest to no queue
   LANES: 2;
-  ENTRIES: 3;
+  SIDE: 2;              -- entries of each side in a bank slice, as at TRACKER_DEPTH 16
+  ENTRIES: BANKS * 2 * SIDE;
   DOORBELLS: 2;
   REQUESTS: 4;
   FLUSHES: 1;
-  MASK_ISSUING: true;   -- a snapshot taken at an issue edge leaves out the issuing entries
+  FAULT: 0;             -- planted fault of a fault run, 0 for none
 
 type
   Line: 0..LINES-1;
   Bank: 0..BANKS-1;
   Lane: 0..LANES-1;
+  Slot: 0..SIDE-1;
+  Place: 0..2*SIDE-1;
+  Entry: 0..ENTRIES-1;
   Value: 0..3;
   Word: array [Lane] of Value;
   Mask: array [Lane] of boolean;
-  Entry: 0..ENTRIES-1;
+  Side: enum {West, East};
   EntrySet: array [Entry] of boolean;
   Order: 0..REQUESTS;
-  Side: enum {West, East};
   Request: enum {Empty, Write, Read, Doorbell};
   Operation: enum {FullWrite, PartialWrite, BankRead, SweepRead, ClearValid};
   Phase: enum {Off, Draining, Sweeping, Answering, Clearing, Done};
-  WestChoice: 0..9;
-  EastChoice: 0..8;
+  WestChoice: 0..4*LINES+1;
+  EastChoice: 0..4*LINES;
 
   Input: record
     request: Request;
@@ -39,10 +41,13 @@ type
     line: Line;
     mask: Mask;
     data: Word;
-    queued: boolean;
-    source: Side;
-    older: EntrySet;       -- pending same-line writes ahead of this one
     order: Order;          -- arrival order, checking only
+  end;
+
+  Slice: record
+    tail: array [Side] of Slot;       -- the head of each side is slot 0, see Turn
+    count: 0..2*SIDE;
+    arrival: array [Place] of Side;   -- source of each pending write, oldest first
   end;
 
   ReadSlot: record
@@ -64,6 +69,7 @@ type
     line: Line;
     mask: Mask;
     data: Word;
+    source: Side;          -- checking only
     order: Order;          -- checking only
     expected: Word;        -- checking only
   end;
@@ -73,6 +79,7 @@ type
     line: Line;
     mask: Mask;
     data: Word;
+    source: Side;          -- checking only
     order: Order;          -- checking only
   end;
 
@@ -80,6 +87,8 @@ var
   west_input: Input;
   east_input: Input;
   tracker: array [Entry] of TrackerEntry;
+  slice: array [Bank] of Slice;
+  issued_before: EntrySet;
   read_slot: array [Side] of ReadSlot;
   doorbell: array [0..DOORBELLS-1] of DoorbellSlot;
   doorbell_count: 0..DOORBELLS;
@@ -90,9 +99,9 @@ var
 
   flush_request: boolean;
   flush_phase: Phase;
-  flush_pending: array [Line] of boolean;
-  flush_swept: 0..LINES;
-  flush_error: boolean;
+  sweep_line: 0..LINES;
+  swept: 0..LINES;
+  clear_pending: array [Line] of boolean;
   group_dirty: boolean;
   flushes: 0..FLUSHES;
 
@@ -113,7 +122,32 @@ end;
 
 function Queued(line: Line): boolean;
 begin
-  return true;
+  return line < QUEUED_LINES;
+end;
+
+function Id(b: Bank; s: Side; i: Slot): Entry;
+begin
+  return (2 * b + (s = West ? 0 : 1)) * SIDE + i;
+end;
+
+function EntryBank(e: Entry): Bank;
+begin
+  return e / (2 * SIDE);
+end;
+
+function EntrySide(e: Entry): Side;
+begin
+  return ((e / SIDE) % 2 = 0 ? West : East);
+end;
+
+function EntrySlot(e: Entry): Slot;
+begin
+  return e % SIDE;
+end;
+
+function Next(i: Slot): Slot;
+begin
+  return (i + 1) % SIDE;
 end;
 
 function MaskOf(kind: 0..2): Mask;
@@ -162,40 +196,151 @@ begin
   return mask;
 end;
 
+function NoEntries(): EntrySet;
+var set: EntrySet;
+begin
+  for e: Entry do set[e] := false; end;
+  return set;
+end;
+
 function Vacant(set: EntrySet): boolean;
 begin
   return forall e: Entry do !set[e] endforall;
 end;
 
-function FreeEntries(): 0..ENTRIES;
-var count: 0..ENTRIES;
+-- PENDING WRITES
+
+-- Is a write ahead of a read of target, or of a doorbell when target is LINES?
+function Ahead(line: Line; source: Side; order: Order; target: 0..LINES; watermark: Order): boolean;
 begin
-  count := 0;
-  for e: Entry do
-    if !tracker[e].valid then count := count + 1; end;
+  if target = LINES then
+    return source = West & Queued(line) & order < watermark;
+  else
+    return line = target & order < watermark;
   end;
-  return count;
 end;
 
-function WestTaken(): boolean;
+function WriteAhead(target: 0..LINES; watermark: Order): boolean;
+begin
+  for e: Entry do
+    if tracker[e].valid then
+      if Ahead(tracker[e].line, EntrySide(e), tracker[e].order, target, watermark) then return true; end;
+    end;
+  end;
+  for b: Bank do
+    if issue[b].valid then
+      if (issue[b].operation = FullWrite | issue[b].operation = PartialWrite)
+         & Ahead(issue[b].line, issue[b].source, issue[b].order, target, watermark) then
+        return true;
+      end;
+    end;
+    if merge[b].valid then
+      if Ahead(merge[b].line, merge[b].source, merge[b].order, target, watermark) then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+-- SCHEDULER DECISIONS
+
+-- Fault 5 closes the tracker to writes from the start of the drain and then waits
+-- only for the tracker, fault 12 waits only for the inputs.
+function Drained(): boolean;
+begin
+  return (FAULT = 12 | forall b: Bank do slice[b].count = 0 endforall)
+       & (FAULT = 5 | west_input.request != Write & west_input.request != Doorbell & east_input.request != Write);
+end;
+
+-- fault 8 gives the bank away in the second cycle of a partial write
+function Busy(b: Bank): boolean;
+begin
+  return issue[b].valid & issue[b].operation = PartialWrite & FAULT != 8;
+end;
+
+-- Under fault 12 the flush engine takes any bank that is not busy.
+function FlushWants(b: Bank): boolean;
+begin
+  if FAULT = 12 & Busy(b) then return false; end;
+  if flush_phase = Sweeping then
+    return sweep_line < LINES & BankOf(sweep_line) = b;
+  elsif flush_phase = Clearing then
+    return exists line: Line do BankOf(line) = b & clear_pending[line] endexists;
+  else
+    return false;
+  end;
+end;
+
+function BankOpen(b: Bank): boolean;
+begin
+  return !Busy(b) & !FlushWants(b);
+end;
+
+-- fault 11 lets an east read go before its snapshot empties
+function ReadWants(s: Side; b: Bank; credit: boolean): boolean;
+begin
+  if !read_slot[s].valid then return false; end;
+  return BankOf(read_slot[s].line) = b & (s = West | credit)
+       & (Vacant(read_slot[s].snapshot) | FAULT = 11 & s = East);
+end;
+
+-- Under fault 9 a read holds off the writes of its bank while it waits.
+function ReadHolds(s: Side; b: Bank; credit: boolean): boolean;
+begin
+  if FAULT = 9 & read_slot[s].valid then
+    return BankOf(read_slot[s].line) = b;
+  end;
+  return ReadWants(s, b, credit);
+end;
+
+function ReadGoes(s: Side; b: Bank; credit: boolean): boolean;
+begin
+  if s = West then
+    return ReadWants(West, b, credit) & BankOpen(b);
+  else
+    return ReadWants(East, b, credit) & BankOpen(b) & !ReadHolds(West, b, credit);
+  end;
+end;
+
+function WriteGoes(b: Bank; credit: boolean): boolean;
+begin
+  return slice[b].count > 0 & BankOpen(b) & !ReadHolds(West, b, credit) & !ReadHolds(East, b, credit);
+end;
+
+function ReadLeaves(s: Side; credit: boolean): boolean;
+begin
+  return exists b: Bank do ReadGoes(s, b, credit) endexists;
+end;
+
+function Room(b: Bank; s: Side; credit: boolean): boolean;
+var tail: Slot;
+begin
+  tail := slice[b].tail[s];
+  if !tracker[Id(b, s, tail)].valid then return true; end;
+  -- fault 4 reuses a slot on the edge that issues it
+  return FAULT = 4 & WriteGoes(b, credit) & slice[b].arrival[0] = s & tail = 0;
+end;
+
+function TrackerBlocked(): boolean;
+begin
+  return flush_phase != Off & (flush_phase != Draining | FAULT = 5);
+end;
+
+function WestTaken(credit: boolean): boolean;
 begin
   switch west_input.request
-    case Write: return FreeEntries() > 0;
-    case Read: return !read_slot[West].valid;
+    case Write: return Room(BankOf(west_input.line), West, credit) & !TrackerBlocked();
+    case Read: return !read_slot[West].valid | ReadLeaves(West, credit);
     case Doorbell: return doorbell_count < DOORBELLS;
   else
     return false;
   end;
 end;
 
-function EastTaken(): boolean;
-var needed: 0..2;
+function EastTaken(credit: boolean): boolean;
 begin
-  needed := 1;
-  if west_input.request = Write & WestTaken() then needed := 2; end;
   switch east_input.request
-    case Write: return FreeEntries() >= needed;
-    case Read: return !read_slot[East].valid;
+    case Write: return Room(BankOf(east_input.line), East, credit) & !TrackerBlocked();
+    case Read: return !read_slot[East].valid | ReadLeaves(East, credit);
   else
     return false;
   end;
@@ -205,13 +350,53 @@ function Quiet(): boolean;
 begin
   return west_input.request = Empty
        & east_input.request = Empty
-       & (forall e: Entry do !tracker[e].valid endforall)
+       & (forall b: Bank do slice[b].count = 0 endforall)
        & (forall s: Side do !read_slot[s].valid endforall)
        & doorbell_count = 0
        & (forall b: Bank do !issue[b].valid & !merge[b].valid endforall)
        & flush_phase = Off
        & !flush_request;
 end;
+
+-- Walks the arrival queue of bank b against the rings of both sides.
+function SliceInOrder(b: Bank): boolean;
+var
+  cursor: array [Side] of Slot;
+  taken: array [Side] of 0..2*SIDE;
+  side: Side;
+  last: Order;
+  e: Entry;
+begin
+  for s: Side do
+    cursor[s] := 0;
+    taken[s] := 0;
+  end;
+  for p: Place do
+    if p < slice[b].count then
+      side := slice[b].arrival[p];
+      if taken[side] = SIDE then return false; end;
+      e := Id(b, side, cursor[side]);
+      if !tracker[e].valid then return false; end;
+      if BankOf(tracker[e].line) != b then return false; end;
+      if p > 0 then
+        if tracker[e].order <= last then return false; end;
+      end;
+      last := tracker[e].order;
+      cursor[side] := Next(cursor[side]);
+      taken[side] := taken[side] + 1;
+    end;
+  end;
+  for s: Side do
+    if slice[b].tail[s] != cursor[s] then return false; end;
+    if taken[s] < SIDE then
+      if tracker[Id(b, s, cursor[s])].valid then return false; end;
+    end;
+    if (exists i: Slot do tracker[Id(b, s, i)].valid endexists) != (taken[s] > 0) then return false; end;
+  end;
+  return true;
+end;
+
+-- STATE CHANGES
 
 procedure Commit(line: Line; mask: Mask; data: Word; order: Order);
 begin
@@ -222,7 +407,58 @@ begin
   commits := commits + 1;
 end;
 
-procedure Load(var input: Input; choice: 0..9);
+procedure Enqueue(b: Bank; s: Side; input: Input; order: Order);
+var tail: Slot;
+begin
+  tail := slice[b].tail[s];
+  alias entry: tracker[Id(b, s, tail)] do
+    entry.valid := true;
+    entry.line := input.line;
+    entry.mask := input.mask;
+    entry.data := input.data;
+    entry.order := order;
+  end;
+  slice[b].tail[s] := Next(tail);
+  slice[b].arrival[slice[b].count] := s;
+  slice[b].count := slice[b].count + 1;
+end;
+
+procedure Accept(input: Input);
+begin
+  next_order := next_order + 1;
+  reference[input.line] := Merged(reference[input.line], input.mask, input.data);
+  dirty[input.line] := Combined(dirty[input.line], input.mask);
+  group_dirty := true;
+end;
+
+procedure TurnSet(var set: EntrySet; b: Bank; s: Side);
+var old: EntrySet;
+begin
+  old := set;
+  for i: Slot do
+    set[Id(b, s, i)] := old[Id(b, s, Next(i))];
+  end;
+end;
+
+-- The ring of a side is kept turned so that its head is slot 0, and every entry set
+-- turns with it. The slots of a side are alike, so this leaves out only states that
+-- differ in where the head pointer stands.
+procedure Turn(b: Bank; s: Side);
+var old: array [Slot] of TrackerEntry;
+begin
+  for i: Slot do old[i] := tracker[Id(b, s, i)]; end;
+  for i: Slot do tracker[Id(b, s, i)] := old[Next(i)]; end;
+  TurnSet(issued_before, b, s);
+  for t: Side do
+    if read_slot[t].valid then TurnSet(read_slot[t].snapshot, b, s); end;
+  end;
+  for d: 0..DOORBELLS-1 do
+    if d < doorbell_count then TurnSet(doorbell[d].snapshot, b, s); end;
+  end;
+  slice[b].tail[s] := (slice[b].tail[s] + SIDE - 1) % SIDE;
+end;
+
+procedure Load(var input: Input; choice: 0..4*LINES+1);
 begin
   undefine input;
   if choice = 0 then
@@ -230,15 +466,15 @@ begin
     return;
   end;
   requests := requests + 1;
-  if choice <= 6 then
+  if choice <= 3 * LINES then
     input.request := Write;
     input.line := (choice - 1) / 3;
     input.mask := MaskOf((choice - 1) % 3);
     input.data := DataOf(writes);
     writes := writes + 1;
-  elsif choice <= 8 then
+  elsif choice <= 4 * LINES then
     input.request := Read;
-    input.line := choice - 7;
+    input.line := choice - 3 * LINES - 1;
   else
     input.request := Doorbell;
   end;
@@ -246,75 +482,67 @@ end;
 
 -- CLOCK EDGE
 
-ruleset west: WestChoice; east: EastChoice; ready: boolean do
+ruleset west: WestChoice; east: EastChoice; ready: boolean; credit: boolean do
 rule "clock"
-  (west = 0 | (requests < REQUESTS & !flush_request & (west_input.request = Empty | WestTaken())))
+  (west = 0 | (requests < REQUESTS & !flush_request & (west_input.request = Empty | WestTaken(credit))))
   & (east = 0 | (requests + (west = 0 ? 1 : 2) <= REQUESTS
-                 & !(flush_request & east <= 6)
-                 & (east_input.request = Empty | EastTaken())))
+                 & !(flush_request & east <= 3 * LINES)
+                 & (east_input.request = Empty | EastTaken(credit))))
   & (!ready | doorbell_count > 0)
+  & (credit | read_slot[East].valid)
 ==>
 var
-  live: EntrySet;
-  issuing: EntrySet;
-  seen: EntrySet;
-  slot_busy: array [Side] of boolean;
-  doorbells_before: 0..DOORBELLS;
-  bank_open: array [Bank] of boolean;
   west_taken: boolean;
   east_taken: boolean;
-  west_entry: Entry;
-  chosen: 0..ENTRIES;
-  reader: 0..2;
-  age: Order;
+  flush_go: array [Bank] of boolean;
+  read_go: array [Bank] of array [Side] of boolean;
+  write_go: array [Bank] of boolean;
+  send: boolean;
   drained: boolean;
-  moved: boolean;
-  phase_before: Phase;
+  valid_before: EntrySet;
   line_before: array [Entry] of Line;
-  queued_before: array [Entry] of boolean;
+  gone: EntrySet;
+  issuing: EntrySet;
+  west_entry: Entry;
+  west_order: Order;
+  held: boolean;
+  moved: boolean;
+  found: boolean;
+  phase_before: Phase;
+  side: Side;
+  turned: array [Bank] of array [Side] of boolean;
 begin
-  west_taken := WestTaken();
-  east_taken := EastTaken();
-  for e: Entry do
-    live[e] := tracker[e].valid;
-    issuing[e] := false;
-    if live[e] then
-      line_before[e] := tracker[e].line;
-      queued_before[e] := tracker[e].queued;
-    end;
-  end;
-  for s: Side do slot_busy[s] := read_slot[s].valid; end;
-  doorbells_before := doorbell_count;
-  phase_before := flush_phase;
+  -- DECISIONS FROM THE REGISTERS
+  west_taken := WestTaken(credit);
+  east_taken := EastTaken(credit);
   for b: Bank do
-    bank_open[b] := !(issue[b].valid & issue[b].operation = PartialWrite);
+    flush_go[b] := FlushWants(b);
+    assert !(flush_go[b] & issue[b].valid & issue[b].operation = PartialWrite)
+      "flush operation meets the second cycle of a partial write";
+    for s: Side do read_go[b][s] := ReadGoes(s, b, credit); end;
+    write_go[b] := WriteGoes(b, credit);
   end;
-  moved := west_taken | east_taken;
-  drained := (forall e: Entry do !live[e] endforall)
-           & west_input.request != Write & west_input.request != Doorbell
-           & east_input.request != Write;
-
-  -- DOORBELL OUTPUT
-  if ready & Vacant(doorbell[0].snapshot) then
-    for e: Entry do
-      assert !(live[e] & tracker[e].queued & tracker[e].order < doorbell[0].watermark)
-        "doorbell sent before a write of its snapshot issued";
-    end;
-    moved := true;
-    for d: 0..DOORBELLS-2 do
-      if d + 1 < doorbell_count then
-        doorbell[d] := doorbell[d + 1];
-      end;
-    end;
-    undefine doorbell[doorbell_count - 1];
-    doorbell_count := doorbell_count - 1;
+  send := ready & doorbell_count > 0;
+  if send then send := Vacant(doorbell[0].snapshot); end;
+  drained := Drained();
+  for e: Entry do
+    valid_before[e] := tracker[e].valid;
+    if tracker[e].valid then line_before[e] := tracker[e].line; end;
   end;
+  gone := issued_before;
+  issuing := NoEntries();
+  for b: Bank do for s: Side do turned[b][s] := false; end; end;
+  phase_before := flush_phase;
+  moved := west_taken | east_taken | send | !Vacant(gone);
 
   -- SRAM
   for b: Bank do
     moved := moved | issue[b].valid | merge[b].valid;
     if merge[b].valid then
       Commit(merge[b].line, merge[b].mask, merge[b].data, merge[b].order);
+      if FAULT = 13 then   -- merge marks every byte valid
+        for lane: Lane do byte_valid[merge[b].line][lane] := true; end;
+      end;
       undefine merge[b];
       merge[b].valid := false;
     end;
@@ -322,20 +550,26 @@ begin
       alias op: issue[b]; line: issue[b].line do
         switch op.operation
           case FullWrite:
-            Commit(line, op.mask, op.data, op.order);
+            if !(FAULT = 14 & op.source = East) then   -- east full write lost
+              Commit(line, op.mask, op.data, op.order);
+            end;
           case PartialWrite:
             merge[b].valid := true;
             merge[b].line := line;
             merge[b].mask := op.mask;
             merge[b].data := op.data;
+            merge[b].source := op.source;
             merge[b].order := op.order;
           case BankRead:
+            assert !WriteAhead(line, op.order) "read passes a write ordered before it";
             assert committed[line] > op.order | memory[line] = op.expected
-              "read misses a write ordered before it";
+              "read returns data other than the writes ordered before it";
           case SweepRead:
             assert memory[line] = reference[line] "flushed line misses a write";
             assert byte_valid[line] = dirty[line] "flushed byte-valid bits wrong";
-            flush_swept := flush_swept + 1;
+            assert west_input.request != Write & east_input.request != Write
+              "flush sweeps past a write held at the input";
+            swept := swept + 1;
           case ClearValid:
             byte_valid[line] := NoMask();
         end;
@@ -345,180 +579,164 @@ begin
     end;
   end;
 
-  -- BANK SCHEDULER
+  -- DOORBELL OUTPUT
+  if send then
+    assert !WriteAhead(LINES, doorbell[0].watermark) "doorbell sent before a write of its queue committed";
+    for d: 0..DOORBELLS-2 do
+      if d + 1 < doorbell_count then
+        doorbell[d] := doorbell[d + 1];
+      end;
+    end;
+    undefine doorbell[doorbell_count - 1];
+    doorbell_count := doorbell_count - 1;
+  end;
+
+  -- BANK ISSUE
   for b: Bank do
-    if bank_open[b] then
-      chosen := ENTRIES;
-      reader := 2;
-      age := REQUESTS;
-      for line: Line do
-        if BankOf(line) = b & flush_phase = Sweeping & flush_pending[line] & !issue[b].valid then
-          issue[b].valid := true;
-          issue[b].operation := SweepRead;
-          issue[b].line := line;
-          flush_pending[line] := false;
-        end;
-      end;
-      if !issue[b].valid then
-        for e: Entry do
-          if live[e] & BankOf(tracker[e].line) = b & Vacant(tracker[e].older) & tracker[e].order < age then
-            chosen := e;
-            age := tracker[e].order;
-          end;
-        end;
-        for s: Side do
-          if slot_busy[s] & BankOf(read_slot[s].line) = b & Vacant(read_slot[s].snapshot)
-             & read_slot[s].watermark <= age then
-            chosen := ENTRIES;
-            reader := (s = West ? 0 : 1);
-            age := read_slot[s].watermark;
-          end;
-        end;
-        if chosen < ENTRIES then
-          alias entry: tracker[chosen] do
-            issue[b].valid := true;
-            issue[b].operation := (Full(entry.mask) ? FullWrite : PartialWrite);
-            issue[b].line := entry.line;
-            issue[b].mask := entry.mask;
-            issue[b].data := entry.data;
-            issue[b].order := entry.order;
-          end;
-          issuing[chosen] := true;
-        elsif reader < 2 then
-          alias slot: read_slot[(reader = 0 ? West : East)] do
-            issue[b].valid := true;
-            issue[b].operation := BankRead;
-            issue[b].line := slot.line;
-            issue[b].order := slot.watermark;
-            issue[b].expected := slot.expected;
-            undefine slot;
-            slot.valid := false;
-          end;
-          slot_busy[(reader = 0 ? West : East)] := false;
-        end;
-      end;
-      if !issue[b].valid then
+    if flush_go[b] then
+      issue[b].valid := true;
+      if flush_phase = Sweeping then
+        issue[b].operation := SweepRead;
+        issue[b].line := sweep_line;
+        sweep_line := sweep_line + 1;
+      else
+        issue[b].operation := ClearValid;
+        found := false;
         for line: Line do
-          if BankOf(line) = b & flush_phase = Clearing & flush_pending[line] & !issue[b].valid then
-            issue[b].valid := true;
-            issue[b].operation := ClearValid;
+          if BankOf(line) = b & clear_pending[line] & !found then
             issue[b].line := line;
-            flush_pending[line] := false;
+            clear_pending[line] := false;
+            found := true;
           end;
         end;
+      end;
+    elsif read_go[b][West] | read_go[b][East] then
+      side := (read_go[b][West] ? West : East);
+      alias read: read_slot[side] do
+        issue[b].valid := true;
+        issue[b].operation := BankRead;
+        issue[b].line := read.line;
+        issue[b].order := read.watermark;
+        issue[b].expected := read.expected;
+        undefine read;
+        read.valid := false;
+      end;
+    elsif write_go[b] then
+      side := slice[b].arrival[0];
+      turned[b][side] := true;
+      alias entry: tracker[Id(b, side, 0)] do
+        issue[b].valid := true;
+        issue[b].operation := (Full(entry.mask) ? FullWrite : PartialWrite);
+        issue[b].line := entry.line;
+        issue[b].mask := entry.mask;
+        issue[b].data := entry.data;
+        issue[b].source := side;
+        issue[b].order := entry.order;
+        undefine entry;
+        entry.valid := false;
+      end;
+      for p: Place do
+        if p + 1 < slice[b].count then
+          slice[b].arrival[p] := slice[b].arrival[p + 1];
+        end;
+      end;
+      undefine slice[b].arrival[slice[b].count - 1];
+      slice[b].count := slice[b].count - 1;
+      issuing[Id(b, side, 0)] := true;
+    end;
+    moved := moved | issue[b].valid;
+  end;
+
+  -- SNAPSHOT UPDATE
+  -- As built, an entry leaves the snapshots one edge after it issues, from the
+  -- registered issue vector. Fault 3 drops it on the issue edge, as first planned.
+  if FAULT = 3 then
+    gone := issuing;
+    for e: Entry do valid_before[e] := valid_before[e] & !issuing[e]; end;
+    issued_before := NoEntries();
+  else
+    issued_before := issuing;
+  end;
+  for s: Side do
+    if read_slot[s].valid then
+      for e: Entry do
+        read_slot[s].snapshot[e] := read_slot[s].snapshot[e] & !gone[e];
       end;
     end;
   end;
-
-  -- FREE AT ISSUE
-  for b: Bank do
-    moved := moved | issue[b].valid;
-  end;
-  for e: Entry do
-    if issuing[e] then
-      undefine tracker[e];
-      tracker[e].valid := false;
-      for f: Entry do
-        if live[f] & !issuing[f] then tracker[f].older[e] := false; end;
-      end;
-      for s: Side do
-        if read_slot[s].valid then read_slot[s].snapshot[e] := false; end;
-      end;
-      for d: 0..DOORBELLS-1 do
-        if d < doorbell_count then doorbell[d].snapshot[e] := false; end;
+  for d: 0..DOORBELLS-1 do
+    if d < doorbell_count then
+      for e: Entry do
+        doorbell[d].snapshot[e] := doorbell[d].snapshot[e] & !gone[e];
       end;
     end;
   end;
 
   -- TRACKER COMPARE AND ALLOCATE
-  for e: Entry do
-    seen[e] := live[e] & !(MASK_ISSUING & issuing[e]);
-  end;
   west_entry := 0;
+  west_order := next_order;
+  held := false;
   if west_taken then
     alias input: west_input do
       switch input.request
         case Write:
-          for e: Entry do
-            if !live[e] then west_entry := e; end;
-          end;
-          alias entry: tracker[west_entry] do
-            entry.valid := true;
-            entry.line := input.line;
-            entry.mask := input.mask;
-            entry.data := input.data;
-            entry.queued := Queued(input.line);
-            entry.source := West;
-            entry.order := next_order;
-            for f: Entry do
-              entry.older[f] := seen[f] & line_before[f] = input.line;
-            end;
-          end;
-          next_order := next_order + 1;
-          reference[input.line] := Merged(reference[input.line], input.mask, input.data);
-          dirty[input.line] := Combined(dirty[input.line], input.mask);
-          group_dirty := true;
+          west_entry := Id(BankOf(input.line), West, slice[BankOf(input.line)].tail[West]);
+          -- fault 1 queues an east write to the same bank on this edge ahead of it
+          held := FAULT = 1 & east_taken & east_input.request = Write & BankOf(east_input.line) = BankOf(input.line);
+          if !held then Enqueue(BankOf(input.line), West, input, west_order); end;
+          Accept(input);
         case Read:
-          alias slot: read_slot[West] do
-            slot.valid := true;
-            slot.line := input.line;
-            slot.expected := reference[input.line];
-            slot.watermark := next_order;
-            for f: Entry do
-              slot.snapshot[f] := seen[f] & line_before[f] = input.line;
+          alias read: read_slot[West] do
+            read.valid := true;
+            read.line := input.line;
+            read.expected := reference[input.line];
+            read.watermark := next_order;
+            for e: Entry do
+              read.snapshot[e] := valid_before[e] & line_before[e] = input.line;
             end;
           end;
         case Doorbell:
-          alias slot: doorbell[doorbell_count] do
-            slot.watermark := next_order;
-            for f: Entry do
-              slot.snapshot[f] := seen[f] & queued_before[f];
+          alias bell: doorbell[doorbell_count] do
+            bell.watermark := next_order;
+            for e: Entry do
+              -- fault 7 takes east writes too, fault 10 only the oldest write of each side
+            bell.snapshot[e] := valid_before[e] & (FAULT = 7 | EntrySide(e) = West) & Queued(line_before[e])
+                                & !(FAULT = 10 & EntrySlot(e) != 0);
             end;
           end;
           doorbell_count := doorbell_count + 1;
       end;
     end;
   end;
-  if west_taken & west_input.request = Write then
-    seen[west_entry] := true;
-    line_before[west_entry] := west_input.line;
-  end;
   if east_taken then
     alias input: east_input do
       switch input.request
         case Write:
-          for e: Entry do
-            if !live[e] & !(west_taken & west_input.request = Write & e = west_entry) then
-              chosen := e;
-            end;
-          end;
-          alias entry: tracker[chosen] do
-            entry.valid := true;
-            entry.line := input.line;
-            entry.mask := input.mask;
-            entry.data := input.data;
-            entry.queued := false;
-            entry.source := East;
-            entry.order := next_order;
-            for f: Entry do
-              entry.older[f] := f != chosen & seen[f] & line_before[f] = input.line;
-            end;
-          end;
-          next_order := next_order + 1;
-          reference[input.line] := Merged(reference[input.line], input.mask, input.data);
-          dirty[input.line] := Combined(dirty[input.line], input.mask);
-          group_dirty := true;
+          Enqueue(BankOf(input.line), East, input, next_order);
+          if held then Enqueue(BankOf(west_input.line), West, west_input, west_order); end;
+          Accept(input);
         case Read:
-          alias slot: read_slot[East] do
-            slot.valid := true;
-            slot.line := input.line;
-            slot.expected := reference[input.line];
-            slot.watermark := next_order;
-            for f: Entry do
-              slot.snapshot[f] := seen[f] & line_before[f] = input.line;
+          alias read: read_slot[East] do
+            read.valid := true;
+            read.line := input.line;
+            read.expected := reference[input.line];
+            read.watermark := next_order;
+            for e: Entry do
+              read.snapshot[e] := valid_before[e] & line_before[e] = input.line;
+            end;
+            -- A west write to the line on the same edge is older. Fault 2 leaves it out.
+            if west_taken & west_input.request = Write & west_input.line = input.line & FAULT != 2 then
+              read.snapshot[west_entry] := true;
             end;
           end;
       end;
+    end;
+  end;
+
+  -- HEAD TO SLOT 0
+  for b: Bank do
+    for s: Side do
+      if turned[b][s] then Turn(b, s); end;
     end;
   end;
 
@@ -529,6 +747,8 @@ begin
   if east != 0 then Load(east_input, east); end;
 
   -- FLUSH ENGINE
+  -- fault 6 lets the drain count the entries that issue on this edge as gone
+  if FAULT = 6 then drained := Drained(); end;
   switch flush_phase
     case Off:
       if flush_request then flush_phase := Draining; end;
@@ -536,21 +756,21 @@ begin
       if drained then
         if group_dirty then
           flush_phase := Sweeping;
-          flush_swept := 0;
-          for line: Line do flush_pending[line] := true; end;
+          sweep_line := 0;
+          swept := 0;
         else
           flush_phase := Done;
         end;
       end;
     case Sweeping:
-      if flush_swept = LINES then flush_phase := Answering; end;
+      if swept = LINES then flush_phase := Answering; end;
     case Clearing:
-      if forall line: Line do !flush_pending[line] endforall then flush_phase := Done; end;
+      if forall line: Line do !clear_pending[line] endforall then flush_phase := Done; end;
   end;
   moved := moved | flush_phase != phase_before;
 
   -- PROGRESS
-  if west = 0 & east = 0 & (ready | doorbells_before = 0) & !moved & !Quiet()
+  if west = 0 & east = 0 & (ready | doorbell_count = 0) & credit & !moved & !Quiet()
      & flush_phase != Answering & flush_phase != Done then
     error "requests wait and nothing moves";
   end;
@@ -573,7 +793,8 @@ rule "power fail request falls"
 begin
   flush_request := false;
   flush_phase := Off;
-  flush_error := false;
+  sweep_line := 0;
+  swept := 0;
 end;
 
 ruleset okay: boolean do
@@ -583,13 +804,12 @@ rule "back end answers"
 begin
   if okay then
     for line: Line do
-      flush_pending[line] := true;
+      clear_pending[line] := true;
       dirty[line] := NoMask();
     end;
     group_dirty := false;
     flush_phase := Clearing;
   else
-    flush_error := true;
     flush_phase := Done;
   end;
 end;
@@ -607,6 +827,12 @@ begin
     undefine tracker[e];
     tracker[e].valid := false;
   end;
+  for b: Bank do
+    undefine slice[b];
+    for s: Side do slice[b].tail[s] := 0; end;
+    slice[b].count := 0;
+  end;
+  issued_before := NoEntries();
   for s: Side do
     undefine read_slot[s];
     read_slot[s].valid := false;
@@ -627,12 +853,12 @@ begin
     byte_valid[line] := NoMask();
     dirty[line] := NoMask();
     committed[line] := 0;
-    flush_pending[line] := false;
+    clear_pending[line] := false;
   end;
   flush_request := false;
   flush_phase := Off;
-  flush_swept := 0;
-  flush_error := false;
+  sweep_line := 0;
+  swept := 0;
   group_dirty := false;
   flushes := 0;
   requests := 0;
@@ -643,30 +869,33 @@ end;
 
 -- PROPERTIES
 
-invariant "one owner per line"
-  forall e: Entry do forall f: Entry do
-    tracker[e].valid & tracker[f].valid & e != f & tracker[e].line = tracker[f].line
-    -> tracker[e].older[f] = (tracker[f].order < tracker[e].order)
-  endforall endforall;
-
-invariant "a write waits only for older writes of its line"
-  forall e: Entry do forall f: Entry do
-    tracker[e].valid & tracker[e].older[f]
-    -> tracker[f].valid & tracker[f].line = tracker[e].line & tracker[f].order < tracker[e].order
-  endforall endforall;
+invariant "writes of a bank issue in arrival order"
+  forall b: Bank do SliceInOrder(b) endforall;
 
 invariant "a read waits exactly for older writes of its line"
-  forall s: Side do forall f: Entry do
+  forall s: Side do forall e: Entry do
     read_slot[s].valid
-    -> read_slot[s].snapshot[f]
-       = (tracker[f].valid & tracker[f].line = read_slot[s].line & tracker[f].order < read_slot[s].watermark)
+    -> ((read_slot[s].snapshot[e] & !issued_before[e])
+        -> tracker[e].valid & tracker[e].line = read_slot[s].line & tracker[e].order < read_slot[s].watermark)
+       & ((tracker[e].valid & tracker[e].line = read_slot[s].line & tracker[e].order < read_slot[s].watermark)
+          -> read_slot[s].snapshot[e])
   endforall endforall;
 
 invariant "a later write never holds back a doorbell"
-  forall d: 0..DOORBELLS-1 do forall f: Entry do
-    d < doorbell_count & doorbell[d].snapshot[f]
-    -> tracker[f].valid & tracker[f].queued & tracker[f].order < doorbell[d].watermark
+  forall d: 0..DOORBELLS-1 do forall e: Entry do
+    (d < doorbell_count & doorbell[d].snapshot[e] & !issued_before[e])
+    -> tracker[e].valid & EntrySide(e) = West & Queued(tracker[e].line) & tracker[e].order < doorbell[d].watermark
   endforall endforall;
+
+invariant "a doorbell waits for every earlier write of its queue"
+  forall d: 0..DOORBELLS-1 do forall e: Entry do
+    (d < doorbell_count & tracker[e].valid & EntrySide(e) = West & Queued(tracker[e].line)
+     & tracker[e].order < doorbell[d].watermark)
+    -> doorbell[d].snapshot[e]
+  endforall endforall;
+
+invariant "an entry leaves every snapshot before it is allocated again"
+  forall e: Entry do issued_before[e] -> !tracker[e].valid endforall;
 
 invariant "a partial write holds its bank for two cycles"
   forall b: Bank do !(issue[b].valid & merge[b].valid) endforall;
