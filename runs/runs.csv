@@ -14,3 +14,5 @@ signoff-1,2026-12-20,c188433,sign-off,0.121,0.000,0.013,0,,96226,16851.5,whole r
 final-2,2026-12-21,2687233,detailed route,0.012,0.000,0.006,0,0,97289,16728,gen5 slow extracted; gen4 +0.034; hold +0.0064 in shift at the fast corner; insertion hclk 288 ps and fclk 322 ps; skew 46 and 27 ps; crossing FIFO handshake flops reset asynchronously; SRAMs empty in the GDS
 signoff-2,2026-12-21,2687233,sign-off,0.030,0.000,0.006,0,0,97289,16513.1,whole run on final-2 (build/signoff/full-3): 28 checks pass incl. drc lvs routing gatesim crossings slack ir faults; clocks fails on the slew at the two fclk mux synchronizer flops (164.2 ps at TT against 60); mended by the clock ECO stage; whole run on the ECO layout still to be made
 final-3,2026-12-21,65677ee,detailed route,0.018,0.000,0.010,0,0,98664,,gen5 slow extracted; gen4 +0.031; shift +0.440; 16 chains of 1548 or 1549 flops with one mixed chain through a lockup latch; mux flops buffered in the tree stage; fclk insertion 432 ps over the 350 target (a BUFx3 put into the fclk port wire by global-route repair); replaced by final-4
+final-4,2026-12-21,0df9267,detailed route,0.009,0.000,0.010,0,0,,,tree stage rebuilt on final-3's placement; port nets kept from repair but written as signal nets and routed off the clock layers; fclk insertion 373 ps over the 350 target; replaced by final-5
+final-5,2026-12-21,55218ab,detailed route,0.021,0.000,0.007,0,0,98180,,gen5 slow extracted; gen4 +0.048; shift +0.434; hold +0.0074 at the fast corner; insertion hclk 300 ps and fclk 317 ps; skew 54 and 34 ps; 16 chains of 1548 or 1549 flops with one mixed chain through a lockup latch; mux flops buffered in the tree stage; SLVT 2.96%
