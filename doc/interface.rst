@@ -760,8 +760,12 @@ set changes nothing and leaves its group clean, so a flush sends no burst for it
 - B responses leave in the order of the write addresses, and R bursts in the
   order of the read addresses, whatever the IDs. B and R are independent of each
   other.
-- A burst's B is sent once its last beat has entered the tracker, never before
-  axs_wlast has been transferred.
+- A write burst ends on the beat that carries axs_wlast or on beat
+  axs_awlen + 1, whichever comes first, and its B is sent once that beat has
+  entered the tracker. After an early axs_wlast the burst's remaining lines are
+  not written. A burst whose axs_wlast is still low on beat axs_awlen + 1 ends
+  there all the same, and the beat after it belongs to the next write address.
+  Either way the B carries the response that the burst's address decides.
 - The subordinate may hold axs_wready low until the burst's address has been
   accepted.
 - axs_awready and axs_wready stay low during a flush, as given below. Reads are

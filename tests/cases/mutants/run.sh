@@ -80,22 +80,28 @@ if echo "$parts" | grep -q proofs; then
 fi
 
 # BENCHES
-# The bench on a patched copy of the RTL must fail in the runs named.
+# The bench on a patched copy of the RTL must fail in the runs named, from a
+# zero start or from the start given third (1 to 4 or ones).
 bench_fails() {
   name=$1
   runs=$2
+  start=${3:-}
   patched_rtl "$name" "$name.patch"
   files=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
   rtl=""
   for file in $files; do
     rtl="$rtl $out/$name/$file"
   done
-  (cd "$root" && RTL_FILES="$rtl" BUILD_DIR="$out/$name/bench" ONLY="$runs" sh tb/run.sh > "$out/$name/bench.log" 2>&1)
+  (cd "$root" && RTL_FILES="$rtl" BUILD_DIR="$out/$name/bench" ONLY="$runs" RANDOM_STARTS="${start:-1 2 3 4 ones}" sh tb/run.sh > "$out/$name/bench.log" 2>&1)
   for run in $runs; do
-    if grep -q "^FAIL $run:" "$out/$name/bench.log"; then
-      echo "$name: $(grep -m 1 "^FAIL $run:" "$out/$name/bench.log" | cut -c 1-200)"
+    label=$run
+    if [ -n "$start" ]; then
+      label="$run (start $start)"
+    fi
+    if grep -q "^FAIL $label:" "$out/$name/bench.log"; then
+      echo "$name: $(grep -m 1 "^FAIL $label:" "$out/$name/bench.log" | cut -c 1-200)"
     else
-      fail "$name: run $run did not fail, see $out/$name/bench.log"
+      fail "$name: run $label did not fail, see $out/$name/bench.log"
     fi
   done
 }
@@ -103,6 +109,7 @@ bench_fails() {
 if echo "$parts" | grep -q benches; then
   bench_fails m104_valid_enable "workload por"
   bench_fails m100_burst_length "ordering"
+  bench_fails m100_burst_length "errors_config" ones
 fi
 
 if [ $failed -eq 0 ]; then
