@@ -13,8 +13,9 @@ Runs named test=... are runs of the top-level testbench, and make targets are th
 project's own checks. "Pass" means the run or check was made on commit db890f6,
 whose RTL is the frozen RTL of commit 2687233, and passed. The bench runs were
 also passed by the sign-off's bench check on the same RTL and bench (signoff-2).
-"Planned" means the test is not in the committed bench or flow, and "open"
-means the figure needs the routed sign-off run and no run record gives it yet.
+Layout figures come from final-5, the layout that is being signed off, on which
+the project's own checks were run again. Sign-off figures come from signoff-2,
+the whole sign-off run on the earlier layout final-2, and are marked as such.
 
 .. list-table::
    :header-rows: 1
@@ -93,20 +94,20 @@ means the figure needs the routed sign-off run and no run record gives it yet.
      - high
      - tclk enters through an AND2 into one OR3 after the two ICGs. Mux and tree
        in SLVT.
-     - trial tree 343 ps. After the tree (cts-1, make cts with its clock tree
-       check) 332.3 ps in gen5 and 333.2 ps in gen4, on estimated wires. Routed
-       and extracted (final-1, make route_check) 296.8 ps in gen5 and 295.5 ps
-       in gen4, pass
+     - trial tree 343 ps after the first placement. Routed and extracted
+       (final-5, clock tree check of make route_check) 300.1 ps in gen5 and
+       300.5 ps in gen4, pass
    * - R9
      - Case analysis that held the selected ICG's enable at 1 left every hclk
        register untimed, because the timer passes no edge through such an ASAP7
        ICG. Setup and the 50 ps SRAM hold were then never repaired.
      - high
      - Only the deselected side is held at 0, and the selected enable stays free.
-     - gen5 and gen4 timed at both corners after the tree and after routing
-       (cts-1, route-1, final-1), with the SRAM pins among the timed hold
-       endpoints. make place-check, run in CI, fails on an unclocked register
-       or an unconstrained endpoint in gen5 and gen4, pass
+     - gen5 and gen4 timed at both corners on the routed and extracted layout
+       (final-5), with the SRAM pins among the timed hold endpoints. Setup
+       +21.2 ps in gen5 and +47.7 ps in gen4 at the slow corner, hold +7.4 ps
+       at the fast corner. make place-check, run in CI, fails on an unclocked
+       register or an unconstrained endpoint in gen5 and gen4, pass
    * - R10
      - The macro row filled the south band, so the completion pins and formatter
        faced bank 0's 10 um channel (620 to 740 um2 of logic in 840 um2), and
@@ -115,24 +116,26 @@ means the figure needs the routed sign-off run and no run record gives it yet.
      - Byte-valid macros stacked in pairs, leaving a logic column at each end.
        Pins face logic only, and buses cross on M6 over the macros and in the
        northern band.
-     - floorplan check of place-1, pass. Global route with no overflow and
-       detailed route with no violation (route-1), with a congestion map and a
-       layout picture
+     - floorplan and scan check of final-5 at the route stage, pass. Its
+       global route leaves one gcell edge one track over the adjusted capacity,
+       with tracks free, and its detailed route ends with no violation. The
+       run keeps a congestion map of the placement and a layout picture
    * - R11
      - The IR budget was taken as 3% of 0.70 V (21 mV). The requirement stands at
        SS, 0.63 V, so the limit is 18.9 mV, and the eight macros draw 50.8 mA
        there.
      - medium
      - The power corner is SS and the grid is sized to 18.9 mV.
-     - static IR drop at SS in the sign-off run (signoff-1): VDD 16.3 mV
-       (2.59%), VSS 13.9 mV (2.20%), against 18.9 mV, pass
+     - static IR drop at SS of 16.4 mV (2.60%) on VDD and 12.8 mV (2.03%) on
+       VSS against 18.9 mV (signoff-2 on final-2), pass
    * - R12
      - A cell area of 8,500 um2 was below the plan's own 19,200 scan flops
        (7,000 um2) plus 28,000 other cells, so the outline was 5 to 15% too small.
      - medium
      - The outline is derived from the synthesized netlist with scan flops.
-     - synth-1 and synth-2 give the cells. place-1 derives a core of 289.44 x
-       180.90 um at 53.3% from the netlist, done
+     - synth-1 and synth-2 give the first counts, and the frozen RTL
+       synthesizes to 83,313 cells (final-5). The floorplan of final-5 derives
+       a core of 289.44 x 180.90 um at 53.3% from that netlist, done
    * - R13
      - hrst_n cleared the flush base address, so a flush during or after a host
        reset wrote the memory to the wrong place in the back end.
@@ -177,9 +180,9 @@ means the figure needs the routed sign-off run and no run record gives it yet.
      - medium
      - The ICG enables of pclk5, pclk4 and fclk are forced low while test_mode is
        1.
-     - make check-scan-shift on the routed layout of route-1, every chain
+     - make check-scan-shift on the routed layout of final-5, all 16 chains
        shifted with the three functional clocks running, pass. make
-       check-clock-mux, clocks off in test mode, pass
+       check-clock-mux, clocks off in test mode, pass (final-5)
    * - R19
      - A write, read or doorbell that met the tracker on the edge that issued an
        older entry kept that entry in its wait set. A later write then held it
@@ -218,8 +221,8 @@ means the figure needs the routed sign-off run and no run record gives it yet.
        side's request.
      - make bench runs por, latency_gen4 and flush_gen4 from four random starts
        and all ones, pass (the former FIFO fails test=por from 4 of 10 random
-       starts). Gate-level bench of the sign-off run on final-2 from three
-       random starts and all ones, 24 of 24, pass (signoff-2)
+       starts). Gate-level bench of the sign-off run from three random starts
+       and all ones, 24 of 24, pass (signoff-2 on final-2)
 
 Apart from the rows, the review found these parts sound. They hold as built.
 
@@ -234,7 +237,7 @@ Apart from the rows, the review found these parts sound. They hold as built.
    * - full and partial write commit
      - 4 and 5 cycles
      - 4 and 5 of 5 and 6
-     - make check-commit-latency
+     - make check-commit-latency (final-5)
    * - read latency
      - 7 cycles
      - 8 of 8
@@ -246,16 +249,20 @@ Apart from the rows, the review found these parts sound. They hold as built.
    * - rate switch
      - about 11 ns
      - 7.542 ns of 16
-     - make check-clock-mux
+     - make check-clock-mux (final-5)
    * - fclk insertion
      - about 300 ps
-     - 326.2 ps of 350
-     - cts-1
+     - 317.1 ps of 350
+     - final-5, clock tree check
    * - partial beat and port paths, gen5
      - met
-     - setup +55.7 ps
-     - route-1, extracted
+     - setup +401.3 ps or more from every macro output, +21.2 ps for the
+       block
+     - final-5, extracted, slow corner
 
-The read takes its whole limit as built, and the fclk insertion keeps 23.8 ps
-rather than the estimated 50 ps. The routed layout still misses hold at the fast
-corner by up to 16.8 ps at the SRAM pins (route-1), which no row above covers.
+The read takes its whole limit as built, and the fclk insertion keeps 32.9 ps
+rather than the estimated 50 ps. The first timing of the routed layout in
+route-1 missed hold at the fast corner at the SRAM pins. A hold repair on the
+routed layout mended that in the same run, and every layout since meets hold.
+final-5 meets it at every endpoint in every mode, with +7.4 ps at the fast
+corner on a path from bank 1 into its tracker slice.

@@ -9,16 +9,17 @@ reset pins are on the north edge. These notes give what the chip has to provide
 and set around the block. The ports and the behaviour at them are specified in
 Durban-CMB interface, which we do not repeat here.
 
-Figures name the run they come from. final-2 is the routed layout of the
-frozen RTL and signoff-2 is the whole sign-off run on it. The block is not
-signed off yet, because signoff-2 failed its clocks check on the slew at two
-flops of the fclk mux (see Clocks).
+Figures name the run they come from. final-5 is the routed layout of the
+frozen RTL that is being signed off. signoff-2 is the whole sign-off run on the
+earlier layout final-2, and a figure from it names both runs. The block is not
+signed off yet. signoff-2 failed its clocks check on the slew at two flops of
+the fclk mux, which final-5 mends (see Clocks).
 
 Outline and pins
 ----------------
 
 The die is 293.76 x 185.22 um and the core 289.44 x 180.90 um, 2.16 um inside
-the die on all four sides (final-2). The origin is the lower left corner of the
+the die on all four sides (final-5). The origin is the lower left corner of the
 die, and the positions below count from it. Signal pins are on the west, east
 and north edges. The south edge has no pins.
 
@@ -51,7 +52,7 @@ the south end of the east edge.
 
 The table and the full list of 1,809 signal pins with the supply straps
 (``doc/pins.csv``) are written by ``flow/pin_table.py`` from the routed DEF of
-final-2 (``make pin-table``).
+final-5 (``make pin-table``). They are the same as those of final-2.
 
 .. list-table::
    :header-rows: 1
@@ -177,29 +178,29 @@ Clocks
      - source
      - period
      - modes
-     - insertion, largest (final-2)
-     - skew (final-2)
-     - mean arrival at the port registers, SS / TT / FF (signoff-2)
+     - insertion, largest (final-5)
+     - skew (final-5)
+     - mean arrival at the port registers, SS / TT / FF (signoff-2 on final-2)
    * - hclk
      - pclk5 pin through the clock mux
      - 1.0 ns
      - gen5
-     - 288.4 ps
-     - 46.0 ps
+     - 300.1 ps
+     - 53.6 ps
      - 253.5 / 196.6 / 167.4 ps
    * - hclk
      - pclk4 pin through the clock mux
      - 2.0 ns
      - gen4
-     - 288.0 ps
-     - 46.0 ps
+     - 300.5 ps
+     - 53.7 ps
      - 253.3 / 196.6 / 167.6 ps
    * - fclk
      - fclk pin through the fclk mux
      - 1.25 ns
      - gen5, gen4
-     - 321.6 ps
-     - 27.1 ps
+     - 317.1 ps
+     - 34.4 ps
      - 294.2 / 236.1 / 206.7 ps
    * - tclk
      - tclk pin, through both muxes
@@ -207,7 +208,7 @@ Clocks
      - shift
      - not measured
      - not measured
-     - 273.0 ps (hclk tree), 261.5 ps (fclk tree), SS
+     - 273.0 ps (hclk tree), 261.5 ps (fclk tree), SS (signoff-2 on final-2)
 
 The limits are 380 ps of insertion for hclk from the pclk pins, 350 ps for fclk,
 and 80 ps of skew in each domain, so that the block's clock arrival matches the
@@ -215,7 +216,7 @@ PCIe controller and the fabric. Insertion and skew come from the clock tree
 check on the routed layout at the slow corner, in gen5 and gen4 only. The mean
 arrival at the port registers is the sign-off's figure, and the port budgets
 below count from it. No port register lies more than 15.6 ps from the mean on
-hclk, or 7.4 ps on fclk (signoff-2, worst of SS, TT and FF).
+hclk, or 7.4 ps on fclk (signoff-2 on final-2, worst of SS, TT and FF).
 
 - pclk5 (1.0 GHz) and pclk4 (500 MHz) come from the PCIe controller and must run
   together whenever the block is out of reset. rate_gen5 selects one of them,
@@ -224,10 +225,16 @@ hclk, or 7.4 ps on fclk (signoff-2, worst of SS, TT and FF).
 - tclk (100 MHz) comes from the tester and is used only in scan shift.
 - Each of pclk5, pclk4 and fclk drives one clock buffer at its pin.
 
-signoff-2 found 164.2 ps of clock slew at TT on the two synchronizer flops of
-the fclk mux, against 60 ps. The flow's clock ECO stage now buffers them. On
-final-2 with the ECO the fclk insertion is 325 ps and its skew 34 ps, and the
-whole sign-off run on that layout has not been made yet.
+In final-2 the two synchronizer flops of the fclk mux hung on the 220 um wire
+from the fclk port buffer, and signoff-2 read 164.2 ps of clock slew at their
+pins at TT, against 60 ps. The tree stage now gives the synchronizer flops of
+each clock mux a buffer of their own beside them, and marks the port nets as
+clock nets, which keeps them on the clock layers. In final-5 these flops read
+7.7 to 12.5 ps at TT, and no register clock pin reads more than 30.7 ps. The
+fclk clock gate stays at the end of the port wire, where it reads 135.1 ps,
+because a buffer ahead of it would add about 50 ps to the fclk insertion. These
+TT slews were read in a timing session with the TT libraries and the flow's
+extracted wires, outside the flow.
 
 Port budgets, drivers and loads
 -------------------------------
@@ -279,9 +286,11 @@ Inside the block this leaves 570 ps on the west paths in Gen5 (1,000 ps less 400
 ps outside and 30 ps of uncertainty) and 587.5 ps on the east paths. The west
 and east ports are all registered at the pins, pf_flush_req included.
 pf_flush_req is timed as an fclk input like the other east inputs, although the
-power monitor may drive it asynchronously. The worst setup path of the block in
-gen5 and gen4 starts at axs_bready (+29.7 ps at SS, signoff-2), so the fabric
-must keep that pin within its 625 ps.
+power monitor may drive it asynchronously. In sign-off timing the worst setup
+path of the block in gen5 and gen4 starts at axs_bready (+29.7 ps at SS,
+signoff-2 on final-2), so the fabric must keep that pin within its 625 ps. In
+the flow's timing of final-5 the worst east port path is the axm_bready output,
+with +47.7 ps at SS.
 
 Resets and mode changes
 -----------------------
@@ -381,29 +390,30 @@ points.
      - run
    * - power of the Gen5 workload at SS
      - 94.2 mW, 54.8 mW of it in the macros
-     - signoff-2
+     - signoff-2 on final-2
    * - supply current at 0.63 V
      - about 150 mA
      - from the power above
    * - static drop, VDD
      - 16.4 mV (2.60%)
-     - signoff-2
+     - signoff-2 on final-2
    * - static drop, VSS
      - 12.8 mV (2.03%)
-     - signoff-2
+     - signoff-2 on final-2
 
 The limit is 3% of 0.63 V, 18.9 mV per rail, at SS, 0.63 V and 100 C. The block
 is signed off as one level and takes the whole limit from its feed points. Any
 drop in the chip's supply path up to those points adds to the block's, so the
-chip's share is the rest, about 2.5 mV on VDD and 6.1 mV on VSS at signoff-2.
-The power figure and the drop rest on the SRAM models and are estimates (see
-SRAM macros).
+chip's share is the rest, about 2.5 mV on VDD and 6.1 mV on VSS (signoff-2 on
+final-2). The power figure and the drop rest on the SRAM models and are
+estimates (see SRAM macros).
 
 Routing layers and keep-outs
 ----------------------------
 
 - Signals are held to M1 to M7. The router used M2 to M7 and left M1 to the
-  cells (signoff-2, no signal wire on M1, M8 or M9).
+  cells, with only vias to the cell pins there, and no signal wire is on M1,
+  M8 or M9 (final-5).
 - Clock nets run on M5 and M6 at twice the width and spacing.
 - The supply grid has M1 rails with M2 followpins, M5, M6 and M7 straps and the
   M8 and M9 mesh. A macro grid on M5 ties into each macro's M4 rails.
@@ -468,7 +478,7 @@ SRAM macros
      - N
 
 The data macros are 33.25 x 84 um and the byte-valid macros 8.36 x 42 um, with
-their pins on the west edge on M4 (final-2). The models that the platform gives
+their pins on the west edge on M4 (final-5). The models that the platform gives
 for them are black boxes:
 
 - Their timing views have one typical corner, so the constraints take twice the
@@ -479,7 +489,7 @@ for them are black boxes:
   above are estimates.
 - The GDS holds them as empty cells named after their masters, because the
   platform has no layout for them. DRC and LVS took them as black boxes by their
-  LEF pins (signoff-2).
+  LEF pins (signoff-2 on final-2).
 
 These figures must be made again with the views of the real memories.
 
@@ -546,10 +556,10 @@ Scan
   only tclk clocks the registers, the functional clocks are gated off inside and
   the SRAMs are not written.
 - There are 16 chains, scan_in[n] to scan_out[n], of 1,548 or 1,549 flops
-  each (final-3). A load of the longest chain takes 15.5 us at tclk.
+  each (final-5). A load of the longest chain takes 15.5 us at tclk.
 - 13 chains hold hclk flops only and 2 hold fclk flops only. One chain is mixed:
   it starts with 401 fclk flops and ends with 1,148 hclk flops (chain 2 in
-  final-3), and a lockup latch (scan_lockup_latch, transparent while its clock
+  final-5), and a lockup latch (scan_lockup_latch, transparent while its clock
   is low) sits between the two segments. The latch is clocked from the leaf of
   the last fclk flop, so the first hclk flop keeps half a tclk period of hold in
   shift. The test program needs no change for it, because the latch adds no

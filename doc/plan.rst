@@ -10,15 +10,17 @@ On power fail the block writes every dirty byte to the back end through an AXI4
 write manager, also on the east edge. We build it as one flat block in ASAP7 with
 8 SRAM macros, at 1.0 GHz in Gen5, and one layout serves the gen5, gen4 and shift
 modes. We had estimated about 50,000 cells. The planned size is corrected to
-83,313 cells, the final-2 synthesis of the frozen RTL (section Cell count), and
-the routed layout holds 96,812 (run route-1).
+83,313 cells, the synthesis of the frozen RTL (section Cell count), and the
+routed layout holds 98,180 (run final-5).
 
 What is seen at the ports and registers, with every ordering outcome, is given in
 Durban-CMB interface. This note gives how the block is built and why its sizes
 are what they are. Figures name the run that produced them. Runs named synth-1,
-synth-2, place-1, cts-1, route-1 and final-2 are the recorded runs of the layout
-flow, and bench and check figures come from the make targets named with them. The
-section Verification gives the commit that each was run on.
+synth-2, place-1, cts-1 and route-1 are the first recorded runs of the layout
+flow. final-5 is the layout of the frozen RTL that is being signed off, and
+signoff-2 is the whole sign-off run on the earlier layout final-2. Bench and
+check figures come from the make targets named with them, and the section
+Verification gives the commit that each was run on.
 
 Data flow and units
 -------------------
@@ -83,9 +85,10 @@ Cell count
 The first synthesis (synth-1) ran with the tracker at its planned 32 entries.
 Its units are set against the estimates below. Run synth-2 repeats the synthesis
 at 16 entries and reports the merge unit and the total only. The last column is
-the synthesis of the frozen RTL in run final-2, also at 16 entries. Its units are
-those of the synthesis report, which counts the tracker and the banks together in
-the merge unit. No column counts the eight macros.
+the synthesis of the frozen RTL that final-5 is laid out from, also at 16
+entries, and final-2 gave the same counts. Its units are those of the synthesis
+report, which counts the tracker and the banks together in the merge unit. No
+column counts the eight macros.
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +98,7 @@ the merge unit. No column counts the eight macros.
      - estimate
      - synth-1, depth 32
      - synth-2, depth 16
-     - final-2, depth 16
+     - final-5, depth 16
    * - merge, tracker and control
      - 24,000
      - 31,186
@@ -178,15 +181,15 @@ had counted storage at under two cells a bit.
 Corrected planned size
 ~~~~~~~~~~~~~~~~~~~~~~
 
-We correct the planned size to that of the final-2 synthesis: 83,313 cells, of
-which 24,826 are flops, at TRACKER_DEPTH 16. This is 1.67 times the first
-estimate of about 50,000 and stays under the ceiling of 100,000 cells in the
-sign-off limits. The per-bit rate above explains the gap unit by unit. The
-completion formatter (14,569 cells), the flush engine (14,447) and the east
-write crossing (7,431 of the 13,627 in the crossing FIFOs) are mostly storage,
-and the merge unit holds the 16 tracker entries at about 1,040 cells each. The
-layout adds the clock trees, hold buffers and scan, and the routed cell count is
-given with each layout run.
+We correct the planned size to that of the synthesis of the frozen RTL
+(final-5), 83,313 cells, of which 24,826 are flops, at TRACKER_DEPTH 16. This is
+1.67 times the first estimate of about 50,000 and stays under the ceiling of
+100,000 cells in the sign-off limits. The per-bit rate above explains the gap
+unit by unit. The completion formatter (14,569 cells), the flush engine (14,447)
+and the east write crossing (7,431 of the 13,627 in the crossing FIFOs) are
+mostly storage, and the merge unit holds the 16 tracker entries at about 1,040
+cells each. The layout adds the clock trees, hold buffers and scan, which take
+final-5 to 98,180 cells without taps or fill.
 
 Memory organisation
 -------------------
@@ -325,10 +328,9 @@ does not shorten it. It only makes an empty flush short.
 pf_flush_req is registered on fclk at the east pins and then synchronized into
 hclk by two flops. Its port budget is counted from the mean fclk arrival, which
 put the pin's signal at about 940 ps against the 1,000 ps bound of the crossing
-(cts-1), so a synchronizer stage right at the pin could not be met. The layout
-runs place-1 to route-1 were made from a netlist synthesized before this
-register was added. East writes are blocked earlier, by pf_flush_req synchronized
-straight into fclk.
+(cts-1), so a synchronizer stage right at the pin could not be met. Every
+layout from final-1 on has this register. East writes are blocked earlier, by
+pf_flush_req synchronized straight into fclk.
 
 After the block the flush engine drains. It waits until the ingress posted path,
 the east write FIFO and the tracker have been idle for twelve cycles in a row,
@@ -437,9 +439,10 @@ tree, both in SLVT, because the insertion budget is tight.
 A rate switch takes traffic paused. The running side's enable falls within 3 of
 its cycles and the ICG stops the clock after a whole pulse. The other side sees
 that within 3 of its cycles and starts. The estimate was about 11 ns against 8
-pclk4 cycles (16 ns). The clock mux bench (make check-clock-mux) switched 16
-times and measured at most 7.542 ns to Gen4 and 6.219 ns to Gen5, with no hclk
-pulse high or low for less than 0.500 ns against the 0.45 ns requirement.
+pclk4 cycles (16 ns). The clock mux bench (make check-clock-mux, final-5)
+switched 16 times and measured at most 7.542 ns to Gen4 and 6.219 ns to Gen5,
+with no hclk pulse high or low for less than 0.500 ns against the 0.45 ns
+requirement.
 
 Modes and constraints
 ~~~~~~~~~~~~~~~~~~~~~
@@ -477,45 +480,45 @@ Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
 The plan split the hclk insertion into 150 ps from the pclk pins to the tree
-root and 230 ps of tree. Run cts-1 built both trees on the repaired placement,
-and the clock tree check measured insertion from the ports and skew between
-registers that share a path, at the slow corner with 5% derates, on estimated
-wires.
+root and 230 ps of tree. The clock tree check measures insertion from the ports
+and skew between registers that share a path, at the slow corner with 5%
+derates. The trial tree ran on estimated wires after the first placement, and
+the figures as built are those of the routed and extracted layout of final-5.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - figure (cts-1)
+   * - figure
      - limit
      - trial tree
-     - as built
+     - as built (final-5)
    * - hclk insertion, gen5
      - 380 ps
      - 343 ps
-     - 332.3 ps
+     - 300.1 ps
    * - hclk insertion, gen4
      - 380 ps
      -
-     - 333.2 ps
-   * - hclk skew
+     - 300.5 ps
+   * - hclk skew, gen5 and gen4
      - 80 ps
      - 58 ps
-     - 43.3 ps
+     - 53.6 and 53.7 ps
    * - fclk insertion
      - 350 ps
      - 224 ps
-     - 326.2 ps
+     - 317.1 ps
    * - fclk skew
      - 80 ps
      - 39 ps
-     - 27.9 ps
+     - 34.4 ps
 
-The tree builder reports 185.1 to 195.7 ps of latency inside the hclk tree
-(21,291 sinks, 781 buffers) and 138.6 to 148.4 ps inside the fclk tree (3,516
-sinks, 115 buffers). The fclk insertion keeps 23.8 ps in hand, not the 50 ps
-that the plan estimated. The figures of the routed layout are left to the
-sign-off run.
+The tree builder of final-5 reports 189.5 to 200.2 ps of latency inside the hclk
+tree (21,302 sinks, 779 buffers) and 172.9 to 179.2 ps inside the fclk tree
+(3,519 sinks, 171 buffers). The fclk insertion keeps 32.9 ps in hand, not the
+50 ps that the plan estimated, because the fclk mux stands at the centre of its
+sinks, about 220 um of port wire from the fclk pin.
 
 Resets
 ------
@@ -585,8 +588,9 @@ the area of its scan twin:
 
   core area = (cell area with scan flops + macro area) / 0.53, width = 1.6 x height
 
-For the netlist placed in place-1 the floorplan stage counted 15,128.8 um2 of
-cells with scan flops and 12,576.5 um2 of macros, so the core needs 52,274 um2.
+For the netlist of the frozen RTL the floorplan stage counted 15,127.6 um2 of
+cells with scan flops and 12,576.5 um2 of macros (final-5), so the core needs
+52,272 um2.
 Rounded up to whole rows of 0.27 um and sites of 0.054 um this gives 670 rows of
 5,360 sites.
 
@@ -596,7 +600,7 @@ Rounded up to whole rows of 0.27 um and sites of 0.054 um this gives 670 rows of
 
    * - figure
      - first estimate
-     - as built (place-1)
+     - as built (final-5)
    * - core
      - 265 x 166 um
      - 289.44 x 180.90 um
@@ -606,9 +610,9 @@ Rounded up to whole rows of 0.27 um and sites of 0.054 um this gives 670 rows of
    * - starting utilization
      - 53%
      - 53.3%
-   * - placed utilization
+   * - routed utilization, cells, taps and macros
      -
-     - 55.0%
+     - 55.99%
 
 Macros
 ~~~~~~
@@ -662,8 +666,8 @@ Routing
 The macros block M1 to M4. Over them only M6 runs west to east (M5 and M7 run
 north to south), 84 / 0.064 = 1,312 tracks. The 256-bit buses cross mainly in the
 northern band (96.9 um gives about 2,000 M4 and 1,500 M6 tracks) and use M6 over
-the macros for the rest. Signals use M2 to M7, and the supply mesh alone uses M8
-and M9 (route-1).
+the macros for the rest. Signal wires use M2 to M7, with only vias to the cell
+pins on M1, and the supply mesh alone uses M8 and M9 (final-5).
 
 Power grid
 ----------
@@ -678,33 +682,50 @@ The static drop limit is 3% of 0.63 V = 18.9 mV per rail, at SS, 0.63 V and
 100 C, with the workload run's activity for the logic. The block is one level,
 so it takes the whole limit measured from its feed points. The macros draw
 4 x 6 mW + 4 x 2 mW = 32 mW, which is 32 / 0.63 = 50.8 mA. We planned about 6 mV
-for the mesh, 6 mV for the straps and 6.9 mV for rails and followpins. No IR run
-has been recorded yet, so the split is unchecked.
+for the mesh, 6 mV for the straps and 6.9 mV for rails and followpins. The
+sign-off's IR check read a worst drop of 16.4 mV (2.60%) on VDD and 12.8 mV
+(2.03%) on VSS (signoff-2 on final-2). Its summary gives the worst drop per
+rail, and the share of each layer has not been worked out, so the split itself
+is unchecked.
 
 Clock trees
 -----------
 
 Both trees are built on M5 and M6 with a double-width, double-spacing rule, in
-SLVT buffers, from the OR3 of the hclk mux and the OR2 of the fclk mux (cts-1).
+SLVT buffers, from the OR3 of the hclk mux and the OR2 of the fclk mux (final-5).
 The SRAM clock pins are taken off before the tree is built. Each is then given a
 BUFx12f of its own beside the pin, fed from the level above the leaves, because
 on a leaf net the macro's 25 fF clock pin made it the latest sink. Registers on
 port paths are kept close to the mean arrival so that the port budgets above
 hold.
 
+The tree builder starts at the mux output and leaves the wire from each clock
+pin to its mux alone, so the tree stage looks after that wire itself.
+
+- The synchronizer flops of a clock mux that stands more than 50 um from its
+  port buffer get a BUFx4f beside them, fed from the port wire. In final-5
+  that is all three muxes, at 100 um for pclk5 and pclk4 and 219 um for fclk.
+  In final-2 the two fclk mux flops hung straight on the port wire, and
+  signoff-2 read 164.2 ps of clock slew at their pins at TT, against 60 ps.
+- The three port nets are marked as clock nets, so that later repair puts no
+  buffer into them and the router keeps them on M5 and M6 with the clock rule.
+- The fclk clock gate stays on the port wire, because a buffer ahead of it
+  would add about 50 ps to the fclk insertion.
+
 Threshold voltages
 ------------------
 
 Cells use RVT and LVT. SLVT is used on clock cells and on the paths that need it,
-at most 32% of cells. Synthesis prices SLVT up and ends at 0.3% (synth-2), and
-the routed layout has 4.3% after the clock trees and repair (route-1).
+at most 32% of cells. Synthesis prices SLVT up and ends at 0.28% (232 of 83,313
+cells), and the routed layout has 2.96% (2,911 of 98,180) after the clock trees
+and repair (final-5).
 
 Scan
 ----
 
 Every one of the 24,778 functional flops of the placed netlist became a plain
 muxed scan flop, in 16 chains cut by location after the first global placement
-(final-3). The hclk tree holds 21,280 of them and the fclk tree 3,498, which is
+(final-5). The hclk tree holds 21,280 of them and the fclk tree 3,498, which is
 2.26 chains' worth, so no split that keeps every chain on one tree comes within
 5%. We therefore let one chain cross between the trees, as production blocks
 do, and balance all 16 chains.
@@ -730,36 +751,44 @@ do, and balance all 16 chains.
 Layout as built
 ---------------
 
-The routed layout (route-1) ends with no global route overflow and no router
-violation. Each mode and corner was timed on extracted wires in a session of its
-own.
+final-5 is the frozen RTL laid out by the flow of commit 55218ab, with the
+synthesis and placement of final-3 and everything from the clock trees on
+rebuilt. Its detailed route ends with no violation and no antenna violation.
+Each mode and corner was timed on extracted wires in a session of its own.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - figure (route-1)
+   * - figure (final-5)
      - value
      - limit
    * - cells, no taps, fill or decap
-     - 96,812
+     - 98,180
      - 100,000
    * - setup WNS, gen5 slow
-     - +55.7 ps
+     - +21.2 ps
      - 0
    * - setup WNS, gen4 slow
-     - +157.4 ps
+     - +47.7 ps
+     - 0
+   * - setup WNS, shift slow
+     - +433.6 ps
      - 0
    * - hold WNS, fast corner, every mode
-     - -16.8 ps
+     - +7.4 ps
      - 0
-   * - hold WNS, shift slow
-     - -9.1 ps
+   * - hold WNS, slow corner, every mode
+     - +23.1 ps
      - 0
 
-The hold misses are 49 endpoints at the fast corner, nearly all SRAM address,
-data and enable pins against the macro's 50 ps hold time, and one scan input of
-the east write FIFO in shift at the slow corner. They are open.
+No path misses setup or hold in any mode or corner. The worst setup path in
+gen5 runs from the read pointer of the east write FIFO into a tracker data
+register, and in gen4 from the fabric reset synchronizer to the axm_bready
+port. The worst hold path at the fast corner runs from bank 1 into its tracker
+slice. The SRAM pins, which missed hold in the first timing of route-1, have
+met it in every layout since the hold repair on the routed layout was added in
+that run.
 
 Verification
 ------------
@@ -772,7 +801,7 @@ through power-on reset keeps its start state (R21). On commit db890f6, whose RTL
 is that of the frozen commit 2687233, all 27 runs pass in 24.5 s together. The
 sign-off's bench check runs the twelve on the RTL, and its gate-level check on
 the synthesized and routed netlists from three random starts and all ones
-(signoff-2).
+(signoff-2 on final-2).
 
 .. list-table::
    :header-rows: 1
@@ -840,7 +869,8 @@ netlists. It cannot tell a bank that reads both macros in an idle cycle from a
 real read, because the bank's read request is not seen at the macro pins. With
 the watch all 27 runs of make bench pass, in 26.4 s together, and each judges
 between 702 and 11,112 edges in every bank. The sign-off's gate-level check
-passes all 24 runs with it on the synthesized and routed netlists of final-2.
+passes all 24 runs with it on the synthesized and routed netlists (signoff-2
+on final-2).
 
 The project's own checks cover what the ports cannot show or the sign-off does
 not measure. Each is a make target, and each is planted with a fault in the
@@ -873,43 +903,46 @@ sign-off configuration ([[fault]]) that it must catch in every whole run.
    * - check-scan-shift
      - order, length and inversion of all 16 chains in the latest layout, then
        a shift through every chain with pclk5, pclk4 and fclk running
-     - pass on the routed layout of final-2
+     - pass on the routed layout of final-5, 1,548 or 1,549 flops a chain
    * - check-cells
      - cells against the 100,000 ceiling, SLVT share against 32%, utilization
        of the layout
-     - pass on final-2, 2.07% SLVT, 55.97%
+     - pass on final-5, 98,180 cells, 2.96% SLVT, 55.99%
    * - floorplan_check (make place, make route_check)
      - utilization, keep-outs, pin sides and layers, macro orientation and
-       stacking, scan swap, scan chains and their balance per tree
-     - pass on final-2, chains 15.1% apart across the trees (open)
+       stacking, scan swap, scan chains, their balance and the one mixed chain
+     - pass on final-5, 16 chains 0.1% apart, one mixed
    * - clock_tree_check (make cts, make route_check)
      - insertion from the ports and skew per domain, gen5 and gen4
-     - pass on final-2, 288 and 322 ps, 46 and 27 ps
+     - pass on final-5, 300.5 and 317.1 ps, 53.7 and 34.4 ps
    * - equivalence
      - the placed netlist of the flow against the RTL
-     - proved in CI, and by the sign-off's equiv and rtl checks on final-2
+     - proved in CI, and by the sign-off's equiv and rtl checks (signoff-2 on
+       final-2)
    * - model
      - the message model and the pipeline model of the tracker as built, then
        15 planted faults that must each stop on their own error
      - pass in 3 min 49 s on 4 threads, see Durban-CMB ordering model
 
-The figures of the own checks come from commit db890f6, and the layout figures
-from run final-2. make ci runs the sign-off's function checks, placement with
-its floorplan check, the constraint check, equivalence, the early sign-off, and
-the commit latency, doorbell order, four-state, clock mux and cell checks.
+The own checks and their figures come from a clean checkout of commit 1620403
+run on the layout of final-5 (make checks check-clock-mux), and the floorplan
+and clock tree checks from the route stage of final-5. make ci runs the
+sign-off's function checks, placement with its floorplan check, the constraint
+check, equivalence, the early sign-off, and the commit latency, doorbell order,
+four-state, clock mux and cell checks.
 
 Mutants
 ~~~~~~~
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 more in
 control logic, and runs the bench against each, from a start of all ones where
-the run without a mutant passes from there. With the macro enable watch it
-catches 28 of 30 and 18 of 20, against bars of 85% and 70%. The whole run
-signoff-2 caught 28 of 30 and 17 of 20. No design change was made to remove a
-mutant.
+the run without a mutant passes from there. With the macro enable watch and
+the write bursts without WLAST it catches 28 of 30 and 19 of 20 on the final-4
+netlist, against bars of 85% and 70%. The whole run signoff-2 caught 28 of 30
+and 17 of 20. No design change was made to remove a mutant.
 
 The verdicts on the survivors rest on the proofs and bench runs of
-tests/cases/mutants/run.sh, which takes about 7 minutes and is not part of CI.
+tests/cases/mutants/run.sh, which takes about 9 minutes and is not part of CI.
 The patches there give each mutant as a change of the RTL, applied to a copy.
 Each proof lets hclk and fclk run or stop at any step and leaves resets and
 traffic free, from power-up with por_n low as the interface asks. Each is also
@@ -936,13 +969,15 @@ held, and traffic passing after an east reset).
    * - 100 (control)
      - cmb_axi_sub.sv:138, aw_waiting_length never loaded, so every write burst
        takes the start value of the length register
-     - not equivalent, caught from a zero start
-     - From a zero start the length is 0, and 9 of the 12 runs fail with a B
-       sent before the last beat of its burst, which Durban-CMB interface,
-       section AXI4 subordinate, forbids (m100_burst_length.patch, ordering).
-       The mutant check starts from all ones, where the length holds 255 and a
-       burst ends on axs_wlast alone. Only a manager that breaks the WLAST rule
-       would show it there, and the interface does not state that case.
+     - caught
+     - From all ones the length holds 255, so a burst ends on axs_wlast alone.
+       Durban-CMB interface, section AXI4 subordinate, ends a burst on beat
+       axs_awlen + 1 when axs_wlast is still low, and test=errors_config sends
+       a 4-beat burst that way. The mutant check caught 100 there on the
+       final-4 netlist, with no B for the burst after 2,000 ns. On the patched
+       RTL (m100_burst_length.patch) errors_config fails from all ones, and
+       ordering from a zero start, where the length is 0 and a B leaves before
+       the last beat of its burst.
    * - 94 (control)
      - cmb_async_fifo.sv:120, rd_request left out of rd_hold in
        u_flush.u_fifo_result

@@ -80,16 +80,13 @@ Misses and weak points:
   flops, so its two chains are 15.1% longer than the hclk chains.
 - The cell count is 1.67 times the planned 50,000, within the limits' ceiling
   of 100,000.
-- The bench catches 28 of 30 and 18 of 20 mutants of the sign-off's draw. It
-  now checks that a macro is enabled only for an access, which catches mutant
-  104 (a byte-valid macro enabled in idle cycles). Four survivors remain, each
-  with a proof or bench run in `tests/cases/mutants/run.sh` (Durban-CMB plan,
-  section Mutants):
-  - 100, the AXI write burst length never loaded, is not equivalent. From a
-    zero start 9 of the 12 bench runs fail with a B sent before its burst's
-    last beat. The draw starts from all ones, where the length holds 255, and
-    there only a manager that breaks the WLAST rule would show it, a case that
-    the interface does not state.
+- The bench catches 28 of 30 and 19 of 20 mutants of the sign-off's draw. It
+  checks that a macro is enabled only for an access, which catches mutant 104
+  (a byte-valid macro enabled in idle cycles), and it sends write bursts with
+  WLAST left low on the last beat, which catches mutant 100 (the AXI write
+  burst length never loaded, so from the draw's all-ones start a burst ends on
+  WLAST alone). Three survivors remain, each with a proof in
+  `tests/cases/mutants/run.sh` (Durban-CMB plan, section Mutants):
   - 94, the request term of the flush response FIFO's read hold, is
     equivalent. A proof shows the mutated FIFO equal to the original at every
     output, because both its sides reset together.
