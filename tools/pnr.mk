@@ -95,17 +95,42 @@ route_check: $(PNR_DIR)/final.odb
 	python3 checks/clock_tree_check.py --parasitics routing --work $(PNR_DIR)/clock_tree_check_final $(PNR_DIR)/final.def
 
 # HAND-OFF VIEWS
-# One session a corner. The slow one also writes the abstract, netlist,
-# GDS, constraints and the SPEF that the fast one reads, so they run in turn.
+# The parasitics come from OpenROAD's extraction in openroad, from the DEF, as
+# sign-off extracts them. laypnr's own extraction gave 207.6 pF of wire on
+# final-2 against 194.4 pF (nets 12.7% apart at the median), and the hand-off
+# SPEF must be the one that sign-off times. The other views are written in
+# laypnr: the constraints of each mode with both corners loaded, one timing
+# model for each rate mode and corner, and the abstract, netlist and GDS.
 VIEWS_DIR = $(PNR_DIR)/views
+VIEW_MODES := gen5 gen4 shift
+MODEL_MODES := gen5 gen4
+EXTRACT_TOOL := openroad -no_init -threads $(THREADS) -exit
+VIEW_CONSTRAINTS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+VIEW_MODELS := $(foreach mode,$(MODEL_MODES),$(foreach corner,slow fast,$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
 
 .PHONY: views
-views: $(VIEWS_DIR)/$(TOP)_gen5_fast.lib
-
-$(VIEWS_DIR)/$(TOP)_gen5_fast.lib: $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds flow/views.tcl $(PNR_SETTINGS) $(wildcard constraints/*.sdc)
-	mkdir -p $(VIEWS_DIR)
-	LAYOUT_CORNER=slow $(PNR_ENV) $(PNR_TOOL) -log $(PNR_DIR)/views_slow.log flow/views.tcl
-	LAYOUT_CORNER=fast $(PNR_ENV) $(PNR_TOOL) -log $(PNR_DIR)/views_fast.log flow/views.tcl
-	ls -l $(VIEWS_DIR)/$(TOP).* $(VIEWS_DIR)/*.lib $(VIEWS_DIR)/constraints
+views: $(VIEWS_DIR)/$(TOP).lef $(VIEW_CONSTRAINTS) $(VIEW_MODELS)
+	ls -l $(VIEWS_DIR)/$(TOP).* $(VIEWS_DIR)/$(TOP)_*
 	grep -m1 -E '^ *SIZE ' $(VIEWS_DIR)/$(TOP).lef
 	echo "LEF pins: $$(grep -c -E '^ *PIN ' $(VIEWS_DIR)/$(TOP).lef)"
+
+$(VIEWS_DIR)/$(TOP)_slow.spef: $(PNR_DIR)/final.odb flow/extract.tcl $(PNR_SETTINGS)
+	mkdir -p $(VIEWS_DIR)
+	LAYOUT_RESULTS=$(PNR_DIR) $(EXTRACT_TOOL) -log $(PNR_DIR)/views_extract.log flow/extract.tcl > /dev/null
+
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/$(TOP)_slow.spef flow/views.tcl $(PNR_SETTINGS) $(wildcard constraints/*.sdc)
+	LAYOUT_VIEW=constraints LAYOUT_MODE=$* $(PNR_ENV) $(PNR_TOOL) -log $(PNR_DIR)/views_$*.log flow/views.tcl > /dev/null
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEW_CONSTRAINTS) flow/views.tcl $(PNR_SETTINGS)
+	LAYOUT_VIEW=model LAYOUT_MODE=$(word 1,$(subst _, ,$*)) LAYOUT_CORNER=$(word 2,$(subst _, ,$*)) $(PNR_ENV) \
+	  $(PNR_TOOL) -log $(PNR_DIR)/views_$*.log flow/views.tcl > /dev/null
+
+$(VIEWS_DIR)/$(TOP).lef: $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds flow/views.tcl $(PNR_SETTINGS)
+	mkdir -p $(VIEWS_DIR)
+	LAYOUT_VIEW=abstract $(PNR_ENV) $(PNR_TOOL) -log $(PNR_DIR)/views_abstract.log flow/views.tcl > /dev/null
+
+# The committed copies that sign-off holds equal to these
+.PHONY: views-update
+views-update: views
+	mkdir -p views
+	cp $(VIEWS_DIR)/$(TOP).lef $(VIEW_CONSTRAINTS) $(VIEW_MODELS) views/
