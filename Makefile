@@ -73,6 +73,35 @@ place-check: $(PNR_DIR)/$(CHECK_STAGE).odb
 check-clock-mux:
 	SIMULATE="$(SIMULATE)" sh tests/cases/clock_mux/run.sh
 
+# HAND-OFF VIEW CHECKS
+# Each mode's hand-off constraints are read with the hand-off netlist and
+# SPEF in a fresh timer, one session for each corner, and must give the worst
+# setup and hold slack of the sign-off run in VIEWS_SIGNOFF within 1 ps. That
+# run must be of the same layout. The timing models' port arcs are held to
+# the port budgets of the limits.
+VIEWS_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+VIEWS_CHECK_DIR := $(PNR_DIR)/views_check
+
+.PHONY: check-views check-view-slack check-model-arcs
+check-views: check-view-slack check-model-arcs
+
+check-view-slack: $(VIEWS_DIR)/$(TOP).lef $(VIEW_CONSTRAINTS)
+	mkdir -p $(VIEWS_CHECK_DIR)
+	rm -f $(VIEWS_CHECK_DIR)/*.tsv
+	for mode in $(VIEW_MODES); do \
+	  pids=""; \
+	  for corner in slow typical fast; do \
+	    VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_RESULT=$(VIEWS_CHECK_DIR)/$${mode}_$$corner.tsv \
+	      sta -no_init -no_splash -threads 2 -exit flow/views_check.tcl > $(VIEWS_CHECK_DIR)/$${mode}_$$corner.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || echo "a timer session of $$mode failed"; done; \
+	done
+	python3 checks/views_slack.py --signoff $(VIEWS_SIGNOFF) --results $(VIEWS_CHECK_DIR) --modes "$(VIEW_MODES)"
+
+check-model-arcs: $(VIEW_MODELS)
+	python3 checks/model_arcs.py --views $(VIEWS_DIR) --limits signoff/$(TOP).limits.toml --modes "$(MODEL_MODES)"
+
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed; the last line counts them.
 CI_SIGNOFF := $(BUILD)/signoff/ci
