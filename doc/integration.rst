@@ -572,6 +572,68 @@ Scan
 Timing models
 -------------
 
-This section is filled from the run of the hand-off views. It will give what the
-block's Liberty models carry for each mode and corner, and how they were
-checked against the block's timing.
+``make views`` writes the hand-off views of the routed layout, and ``views/``
+holds the committed copies of the abstract, the constraints and the models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - view
+     - contents
+   * - durban_cmb.lef
+     - abstract with the pins and the obstructions on M1 to M7
+   * - durban_cmb_gen5.sdc, _gen4.sdc, _shift.sdc
+     - one stand-alone constraints file per mode, in ps, written by the timer
+   * - durban_cmb_gen5_slow.lib, _fast.lib, gen4 alike
+     - one Liberty model per rate mode at SS and FF
+   * - durban_cmb.v, durban_cmb_slow.spef, _fast.spef, durban_cmb.gds
+     - netlist without fillers, parasitics and layout, built by make and not
+       committed
+
+Each Liberty model is one cell, durban_cmb, timed from the routed layout with
+its extracted parasitics, for one rate mode at SS or FF. It carries setup and
+hold arcs from every input to the clock port that times it (pclk5 in gen5 and
+pclk4 in gen4 for the west and test ports, because hclk is made inside the
+block, and fclk for the east ports), late and early clock-to-output arcs for
+every output, the insertion delay of each clock port, the minimum period and
+pulse width, and the pin capacitances and limits. Shift mode has no model. It
+is timed from durban_cmb_shift.sdc with the netlist and SPEF.
+
+The port budgets count from the mean clock arrival at the block's registers,
+and the arcs count from the clock pin. On final-5 the reference registers of
+the hand-off constraints see hclk at 240 to 279 ps and fclk at 267 to 310 ps
+at SS, and 160 to 184 ps and 188 to 215 ps at FF. The model has no clock
+reconvergence credit between a port register and that reference, so port
+paths timed from it come out a few ps worse than in the block's sign-off.
+
+The models do not carry these:
+
+- The crossing bounds. The set_max_delay -ignore_clock_latency and
+  set_false_path -hold exceptions between hclk and fclk and between pclk5 and
+  pclk4 use -to, which the model writer leaves out. These paths are closed
+  inside the block. At the ports they touch scan_en and the scan ports of the
+  chains that start or end on fclk flops (scan_in[2], scan_in[10],
+  scan_in[13], scan_out[10] and scan_out[13] on final-5). These are timed on
+  hclk in gen5 and gen4, and the model gives them setup and hold arcs to fclk.
+  The chip should set those arcs false in the functional modes, where scan_en
+  is 0.
+- The rate select. Each model is one rate, with the other gate held off. The
+  switch itself, through rate_gen5 and the clock mux, is in neither model, and
+  rate_gen5 carries only setup arcs to pclk5 and pclk4.
+- The resets. por_n, hrst_n and frst_n carry setup arcs to the clocks of their
+  synchronizers' first stages and no hold, recovery or removal arcs. The chip
+  should bound rate_gen5 and the three resets as the block does, with 1 ns of
+  wire delay and no hold check, rather than time them against these arcs.
+
+The hand-off constraints refer each port delay to one register per clock, the
+one nearest the mean arrival at both corners. OCV analysis, recovery and
+removal checks and gated-clock checks must be switched on in the reader's
+timer, since an SDC does not set them.
+
+Two checks hold the views to the block's sign-off. ``make check-view-slack``
+reads each mode's hand-off constraints with the hand-off netlist and SPEF in a
+fresh timer session for every corner, and must match the sign-off's worst
+setup and hold slack within 1 ps and every endpoint within 2 ps.
+``make check-model-arcs`` holds every port arc of the models to the port
+budgets (west 40% of the hclk period, east 625 ps on fclk).

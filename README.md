@@ -121,10 +121,14 @@ and the project's own checks. Other targets:
 | `make place`, `make cts`, `make route`, `make layout` | floorplan, placement with scan chains, clock trees, routing, GDS (`build/pnr/`) |
 | `make equivalence` | proves the last netlist of the flow equal to the RTL |
 | `make bench` | the twelve runs of the top-level testbench, and three of them again from random register starts |
-| `make checks` | write-to-commit latency, doorbell order, four-state, scan shift and cell checks |
+| `make checks` | write-to-commit latency, doorbell order, four-state, scan shift (every chain, through the lockup latch) and cell checks |
 | `make check-clock-mux` | the clock mux bench (pulse width and restart time) |
 | `make model` | the Murphi models of the ordering protocol (needs rumur; not in CI) |
-| `make views` | hand-off views of the routed block: GDS, abstract LEF, netlist, SPEF, Liberty (gen5, SS and FF), SDC |
+| `make views` | hand-off views of the routed block: GDS, abstract LEF, netlist, SPEF at SS and FF, Liberty for gen5 and gen4 at SS and FF, one SDC per mode |
+| `make check-views` | the hand-off SDCs against the sign-off's slack (`VIEWS_SIGNOFF=` a sign-off run of the same layout) and the models' port arcs against the budgets |
+| `make views-update` | copies the LEF, Liberty models and SDCs into `views/` for commit |
+| `make pin-table`, `make outline-picture` | the pin list of the routed DEF and the outline picture of this page |
+| `make check-mutant-proofs` | the proofs and mutated-RTL bench runs behind the verdict on each surviving mutant |
 | `make signoff` | the whole flow from a clean checkout, then the sign-off command and the project's checks |
 
 The flow needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`),
