@@ -46,12 +46,17 @@ bench:
 early: $(PNR_DIR)/3_place.odb
 	signoff run signoff/$(TOP).toml --early $(PNR_DIR)/3_place.def
 
-# The whole flow to GDS, then the sign-off command and the project's own checks
+# The whole flow to GDS and the hand-off views, then the sign-off command
+# with the release bars, and the project's own checks. The views are built
+# first, because the sign-off holds the committed copies equal to them.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?= --release --record
+SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 
-signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.png
-	signoff run signoff/$(TOP).toml -D synthesis=$(SYNTH_DIR) -D layout=$(PNR_DIR) -j $(SIGNOFF_JOBS)
-	$(MAKE) route_check checks check-clock-mux
+signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.png views
+	signoff run signoff/$(TOP).toml -D synthesis=$(SYNTH_DIR) -D layout=$(PNR_DIR) -j $(SIGNOFF_JOBS) \
+	  $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
+	$(MAKE) route_check checks check-clock-mux check-views VIEWS_SIGNOFF=$(SIGNOFF_OUT)
 
 # CONSTRAINT AND LAYOUT CHECK OF THE PLACEMENT
 # Fails on an unclocked register, an unconstrained endpoint, a constraint that
