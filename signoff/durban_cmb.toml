@@ -177,6 +177,21 @@ from = ["u_fifo_*.storage", "u_flush.u_fifo_*.storage"]
 reason = "FIFO words, read only from slots that the synchronized write pointer shows written"
 
 
+# HAND-OFF VIEWS
+# make views writes these from the routed layout, and views/ holds the copies
+# that are committed for integration.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "$layout/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "$layout/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "$layout/views/*.sdc"
+
 # FAULTS
 [[fault]]
 name = "four_state_wlast_reset"
