@@ -9,84 +9,90 @@ writes every dirty byte to the back end over an AXI4 write manager. It is one
 flat block in ASAP7 at 1.0 GHz with eight SRAM macros, and one layout serves the
 gen5, gen4 and shift modes.
 
-![Routed layout](doc/images/layout.png)
+![Outline of the block](doc/images/outline.png)
 
-The picture is drawn by `flow/picture.tcl` from the routed DEF of run final-2
-(`runs/final-2.rst`) and reduced in size.
+The outline is drawn from the routed DEF of run final-5 by
+`flow/outline_picture.py` (`make outline-picture`). The die is 293.76 x 185.22
+um. The four data macros (D0 to D3, fakeram7_256x256) and the stacked
+byte-valid macros (V0 to V3, fakeram7_256x32) stand along the south edge, and
+standard cells fill the rest of the core. The marks on the edges are the pins:
+the PCIe request and completion streams with the rate clocks on the west, the
+AXI and doorbell ports on the east, and the test pins on the north. The full
+routed layout is in `doc/images/layout.png`, and the pins and the other
+figures for chip integration are in the integration notes
+(`doc/integration.rst`).
+
+## Targets and results
+
+Measured on the frozen RTL (commit 2687233) and its layout final-5
+(`runs/final-5.rst`, flow of commit 55218ab). Bench figures come from the
+sign-off bench check and `make bench`, the rest from the runs named.
+
+| target (specification) | limit | result | run |
+|---|---|---|---|
+| full-beat throughput, Gen5, east reading at the fclk rate | at least 32.0 GB/s | 32.0 GB/s | bench, test=workload |
+| read request to first completion beat | at most 8 hclk | 8 hclk | bench, test=latency_gen5 and latency_gen4 |
+| full-beat write to commit | at most 5 hclk | 4 hclk | `make check-commit-latency` (final-5 checks) |
+| partial-beat write to commit | at most 6 hclk | 5 hclk | `make check-commit-latency` (final-5 checks) |
+| doorbell held until its queue's writes commit | every doorbell | 560 of 560 | `make check-doorbell-order` (final-5 checks) |
+| doorbell, Gen5 | at most 11.0 ns | 9.22 ns | bench, test=latency_gen5 |
+| doorbell, Gen4 | at most 17.0 ns | 12.24 ns | bench, test=latency_gen4 |
+| power-fail flush of 32 KB, Gen5 | at most 2,500 ns | 1,324.9 ns | bench, test=flush_gen5 |
+| power-fail flush of 32 KB, Gen4 | at most 2,500 ns | 2,124.9 ns | bench, test=flush_gen4 |
+| rate switch, shortest hclk pulse | at least 450 ps | 500 ps | `make check-clock-mux` (final-5 checks) |
+| rate switch, hclk running again | within 8 pclk4 cycles (16 ns) | 7.54 ns (to Gen4), 6.22 ns (to Gen5) | `make check-clock-mux` (final-5 checks) |
+| setup at SS with 5% OCV, gen5 / gen4 / shift | no negative slack | +37.6 / +62.8 / +587.1 ps (flow: +21.2 / +47.7 / +433.6) | signoff-3 (final-5) |
+| hold at SS, TT and FF, every mode | no negative slack | +7.1 ps at FF (flow: +7.4) | signoff-3 (final-5) |
+| register clock pin slew at TT | at most 60 ps | 30.0 ps | signoff-3, clocks |
+| hclk insertion through the mux | at most 380 ps | 300.1 ps | final-5, clock tree check |
+| fclk insertion | at most 350 ps | 317.1 ps | final-5, clock tree check |
+| skew, hclk / fclk | at most 80 ps | 53.6 / 34.4 ps | final-5, clock tree check |
+| SLVT share | at most 32% of cells | 2.96% | final-5, `make check-cells` |
+| starting utilization, outline | 53%, 1.6 to 1 | 53.3%, 293.76 x 185.22 um (1.59) | final-5 |
+| signal layers | M1 to M7 | M1 to M7 | final-5, floorplan check |
+| scan chains balanced | within 5% | 16 chains of 1,548 or 1,549 flops (0.1%), one mixed chain through a lockup latch | final-5, floorplan and scan check |
+| planned size | about 50,000 cells (estimate), corrected to 83,313 | 83,313 cells after synthesis, 98,180 in the layout | final-5 (Durban-CMB plan, section Corrected planned size) |
+| static IR drop per rail at SS | at most 3% (18.9 mV) | VDD 2.61% (16.4 mV), VSS 2.26% | signoff-3 |
+| power of the workload at SS | | 93.9 mW | signoff-3 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff-3 (`runs/signoff-3.rst`) |
 
 ## Status
 
-The block is **not signed off yet**. The RTL is frozen at commit 2687233. Its
-layout (run final-2) meets setup and hold in every mode at SS, TT and FF, and
-the whole sign-off run on it (`runs/signoff-2.rst`) passed 28 checks, DRC, LVS,
-routing, gate-level simulation, crossings, slack, IR drop and the planted
-faults among them, and failed one: clocks, on the clock pins of the fclk mux's
-two synchronizer flops (164 ps of slew at TT against 60 ps). The clock ECO
-stage that the flow now ends with buffers those two flops. On final-2 with the
-ECO, sign-off's equiv, lvs, electrical and slack checks pass (eco-1, in
-`runs/signoff-2.rst`), its clocks check had not finished when this was
-written, and the whole run on that layout is still to be made. The open items stand in `signoff/pending` with their figures, and the
-misses of the project's own targets are listed below the table.
+The block is **signed off** in gen5, gen4 and shift. The whole sign-off run
+on final-5 (signoff-3, from a clean checkout of commit 1620403) ended in
+SIGNOFF PASS with 29 checks passed and `signoff/pending` empty, and
+`make checks check-clock-mux` passed on the same layout. The function checks
+were run again after the last bench change (commit 4f56691) and passed, and
+the hand-off views in `views/` are held equal to the ones `make views` builds
+from final-5. The release run of `make signoff` from a clean clone has not
+been made yet, so no version number is given.
 
-### RTL freeze
-
-No RTL change is planned after commit 2687233. A later change needs a new
-layout and a whole sign-off run. The outline that the 53% starting
-utilization gave, for the limits' goals:
+The RTL is frozen at commit 2687233. The outline that the 53% starting
+utilization gave:
 
 | figure | value |
 |---|---|
 | die | 293.76 x 185.22 um, 54,410.2 um2 |
 | core | 289.44 x 180.90 um, 52,359.7 um2 |
 | utilization at the floorplan | 53.3% (cells with scan flops and macros) |
-| utilization of the routed layout | 55.97% (cells, taps and macros) |
+| utilization of the routed layout | 55.99% (cells, taps and macros, final-5) |
 
-## Targets and results
+The planned size was an estimate of about 50,000 cells. As built a stored bit
+takes about 3.5 cells and a tracker entry about 1,040 at the lowest accepted
+depth of 16, so the planned size is corrected to the synthesis of the frozen
+RTL, 83,313 cells, within the limits' ceiling of 100,000 (Durban-CMB plan,
+section Corrected planned size).
 
-Measured on the frozen RTL and the layout built from it (`runs/final-2.rst`).
-Bench figures come from the sign-off bench check and `make bench` (commit
-db890f6), the rest from the runs named.
+## Misses and weak points
 
-| target (specification) | limit | result | run |
-|---|---|---|---|
-| full-beat throughput, Gen5, east reading at the fclk rate | at least 32.0 GB/s | 32.0 GB/s | bench, test=workload |
-| read request to first completion beat | at most 8 hclk | 8 hclk | bench, test=latency_gen5 and latency_gen4 |
-| full-beat write to commit | at most 5 hclk | 4 hclk | `make check-commit-latency` |
-| partial-beat write to commit | at most 6 hclk | 5 hclk | `make check-commit-latency` |
-| doorbell held until its queue's writes commit | every doorbell | 560 of 560 | `make check-doorbell-order` |
-| doorbell, Gen5 | at most 11.0 ns | 9.22 ns | bench, test=latency_gen5 |
-| doorbell, Gen4 | at most 17.0 ns | 12.24 ns | bench, test=latency_gen4 |
-| power-fail flush of 32 KB, Gen5 | at most 2,500 ns | 1,324.9 ns | bench, test=flush_gen5 |
-| power-fail flush of 32 KB, Gen4 | at most 2,500 ns | 2,124.9 ns | bench, test=flush_gen4 |
-| rate switch, shortest hclk pulse | at least 450 ps | 500 ps | `make check-clock-mux` |
-| rate switch, hclk running again | within 8 pclk4 cycles (16 ns) | 7.54 ns (to Gen4), 6.22 ns (to Gen5) | `make check-clock-mux` |
-| setup at SS with 5% OCV, gen5 / gen4 / shift | no negative slack | +29.7 / +29.7 / +490.5 ps (flow: +12.1 / +33.6 / +477.7) | signoff-2 (final-2) |
-| hold at SS, TT and FF, every mode | no negative slack | +6.5 ps (flow: +6.4) | signoff-2 (final-2) |
-| hclk insertion through the mux | at most 380 ps | 288 ps | final-2, clock tree check |
-| fclk insertion | at most 350 ps | 322 ps (325 ps with the clock ECO) | final-2, clock tree check |
-| skew, hclk / fclk | at most 80 ps | 46 / 27 ps (46 / 34 ps with the clock ECO) | final-2, clock tree check |
-| SLVT share | at most 32% of cells | 2.07% | final-2, `make check-cells` |
-| starting utilization, outline | 53%, 1.6 to 1 | 53.3%, 293.76 x 185.22 um (1.59) | final-2 |
-| signal layers | M1 to M7 | M1 to M7 | final-2, floorplan check |
-| scan chains balanced | within 5% | 15.1% apart across the two trees (equal inside each) | final-2 (miss, see `signoff/pending`) |
-| planned size | about 50,000 cells | 83,313 cells after synthesis | final-2 (miss, see `signoff/pending`) |
-| static IR drop per rail at SS | at most 3% (18.9 mV) | VDD 2.60% (16.4 mV), VSS 2.03% | signoff-2 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, clocks fails on 2 flops (3 items) | signoff-2 |
-
-Misses and weak points:
-
-- The 16 scan chains cannot be balanced within 5% while no chain crosses
-  between the hclk and fclk trees: the fclk tree holds 2.26 chains' worth of
-  flops, so its two chains are 15.1% longer than the hclk chains.
-- The cell count is 1.67 times the planned 50,000, within the limits' ceiling
-  of 100,000.
-- The bench catches 28 of 30 and 19 of 20 mutants of the sign-off's draw. It
-  checks that a macro is enabled only for an access, which catches mutant 104
-  (a byte-valid macro enabled in idle cycles), and it sends write bursts with
-  WLAST left low on the last beat, which catches mutant 100 (the AXI write
-  burst length never loaded, so from the draw's all-ones start a burst ends on
-  WLAST alone). Three survivors remain, each with a proof in
-  `tests/cases/mutants/run.sh` (Durban-CMB plan, section Mutants):
+- The bench catches 28 of 30 and 19 of 20 mutants of the sign-off's draw
+  (func-4, commit 4f56691). It checks that a macro is enabled only for an
+  access, which catches mutant 104 (a byte-valid macro enabled in idle
+  cycles), and it sends write bursts with WLAST left low on the last beat,
+  which catches mutant 100 (the AXI write burst length never loaded, so from
+  the draw's all-ones start a burst ends on WLAST alone). Three survivors
+  remain, each with a proof in `tests/cases/mutants/run.sh`
+  (`make check-mutant-proofs`; Durban-CMB plan, section Mutants):
   - 94, the request term of the flush response FIFO's read hold, is
     equivalent. A proof shows the mutated FIFO equal to the original at every
     output, because both its sides reset together.
@@ -97,12 +103,24 @@ Misses and weak points:
   - 14, the hclk power-on reset stuck inactive where it is ORed with the west
     or east reset, is equivalent. A proof shows that the power-on reset is
     never asserted without both.
-- Setup margin is 29.7 ps in gen5 and gen4 and hold margin 6.5 ps at FF in
-  sign-off's timing.
-- The clock slew miss at the fclk mux is mended by the ECO stage, but the
-  whole sign-off run on the rebuilt layout has not been made.
+- The macro-enable watch sees the macro pins only, so a bank that reads both
+  of its macros in an idle cycle would pass it.
+- Hold margin is 7.1 ps at FF in sign-off's timing (signoff-3).
+- The fclk clock gate still sits at the end of the 220 um fclk port wire and
+  sees 135 ps of slew at TT (final-5, read in a scratch timing session). No
+  limit binds a clock gate's pin, and a buffer ahead of it would add about
+  50 ps of fclk insertion.
+- The clock tree check at the tree stage reads fclk insertion from placement
+  estimates, which came out 76 ps above the routed figure on final-2 (397.6
+  against 321.6 ps), so `make cts` fails that check while the routed layout
+  passes it.
 - The DRC deck runs on a sample of the die's windows (114 of 570), as the
   sign-off draws them.
+- The crossings check does not search scan paths, so the lockup latch's
+  crossing rests on the shift-mode timing and the scan shift simulation.
+- Make rebuilds by file dates, not content: a fresh clone's sources are newer
+  than an older build, so stages are rebuilt in new folders (see
+  `tools/README.rst`).
 
 ## Building and testing
 
