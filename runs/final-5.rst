@@ -89,3 +89,8 @@ has 5,020 ps, half the tclk period::
 
 The sign-off's slack check times the same paths in every mode and corner
 (signoff-3).
+
+Pictures of the placement and of the routed layout, drawn by
+``flow/picture.tcl`` from final-5's ``3_place.def`` and ``final.def`` and
+reduced to 640 pixels, are committed as ``doc/images/placement.png`` and
+``doc/images/layout.png``.
