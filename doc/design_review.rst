@@ -11,11 +11,12 @@ and row R21 comes from the gate-level bench of the first sign-off run.
 
 Runs named test=... are runs of the top-level testbench, and make targets are the
 project's own checks. "Pass" means the run or check was made on commit db890f6,
-whose RTL is the frozen RTL of commit 2687233, and passed. The bench runs were
-also passed by the sign-off's bench check on the same RTL and bench (signoff-2).
-Layout figures come from final-5, the layout that is being signed off, on which
-the project's own checks were run again. Sign-off figures come from signoff-2,
-the whole sign-off run on the earlier layout final-2, and are marked as such.
+whose RTL is the frozen RTL of commit 2687233, and passed. The bench runs also
+passed the sign-off's bench check on the same RTL (signoff-3). Layout figures
+come from final-5, on which the project's own checks were run again. The block
+is signed off by signoff-3, the whole sign-off run on final-5 from a clean
+checkout of commit 1620403, which ended SIGNOFF PASS. Sign-off figures come from
+that run and are marked as such. No release run has been made.
 
 .. list-table::
    :header-rows: 1
@@ -126,8 +127,8 @@ the whole sign-off run on the earlier layout final-2, and are marked as such.
        there.
      - medium
      - The power corner is SS and the grid is sized to 18.9 mV.
-     - static IR drop at SS of 16.4 mV (2.60%) on VDD and 12.8 mV (2.03%) on
-       VSS against 18.9 mV (signoff-2 on final-2), pass
+     - static IR drop at SS of 16.4 mV (2.61%) on VDD and 14.3 mV (2.26%) on
+       VSS against 18.9 mV (signoff-3), pass
    * - R12
      - A cell area of 8,500 um2 was below the plan's own 19,200 scan flops
        (7,000 um2) plus 28,000 other cells, so the outline was 5 to 15% too small.
@@ -222,7 +223,7 @@ the whole sign-off run on the earlier layout final-2, and are marked as such.
      - make bench runs por, latency_gen4 and flush_gen4 from four random starts
        and all ones, pass (the former FIFO fails test=por from 4 of 10 random
        starts). Gate-level bench of the sign-off run from three random starts
-       and all ones, 24 of 24, pass (signoff-2 on final-2)
+       and all ones, 24 of 24, pass (signoff-3)
 
 Apart from the rows, the review found these parts sound. They hold as built.
 

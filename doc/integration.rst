@@ -10,10 +10,11 @@ and set around the block. The ports and the behaviour at them are specified in
 Durban-CMB interface, which we do not repeat here.
 
 Figures name the run they come from. final-5 is the routed layout of the
-frozen RTL that is being signed off. signoff-2 is the whole sign-off run on the
-earlier layout final-2, and a figure from it names both runs. The block is not
-signed off yet. signoff-2 failed its clocks check on the slew at two flops of
-the fclk mux, which final-5 mends (see Clocks).
+frozen RTL. The block is signed off by signoff-3, the whole sign-off run on
+final-5 from a clean checkout of commit 1620403, which ended SIGNOFF PASS. No
+release run has been made. The earlier run signoff-2 on the layout final-2
+failed its clocks check on the slew at two flops of the fclk mux, which final-5
+mends (see Clocks).
 
 Outline and pins
 ----------------
@@ -180,43 +181,43 @@ Clocks
      - modes
      - insertion, largest (final-5)
      - skew (final-5)
-     - mean arrival at the port registers, SS / TT / FF (signoff-2 on final-2)
+     - mean arrival at the port registers, SS / TT / FF (signoff-3)
    * - hclk
      - pclk5 pin through the clock mux
      - 1.0 ns
      - gen5
      - 300.1 ps
      - 53.6 ps
-     - 253.5 / 196.6 / 167.4 ps
+     - 259.6 / 201.5 / 171.7 ps
    * - hclk
      - pclk4 pin through the clock mux
      - 2.0 ns
      - gen4
      - 300.5 ps
      - 53.7 ps
-     - 253.3 / 196.6 / 167.6 ps
+     - 260.2 / 202.0 / 172.2 ps
    * - fclk
      - fclk pin through the fclk mux
      - 1.25 ns
      - gen5, gen4
      - 317.1 ps
      - 34.4 ps
-     - 294.2 / 236.1 / 206.7 ps
+     - 288.4 / 230.7 / 201.4 ps
    * - tclk
      - tclk pin, through both muxes
      - 10 ns
      - shift
      - not measured
      - not measured
-     - 273.0 ps (hclk tree), 261.5 ps (fclk tree), SS (signoff-2 on final-2)
+     - 277.4 ps (hclk tree), 259.5 ps (fclk tree), SS (signoff-3)
 
 The limits are 380 ps of insertion for hclk from the pclk pins, 350 ps for fclk,
 and 80 ps of skew in each domain, so that the block's clock arrival matches the
 PCIe controller and the fabric. Insertion and skew come from the clock tree
 check on the routed layout at the slow corner, in gen5 and gen4 only. The mean
 arrival at the port registers is the sign-off's figure, and the port budgets
-below count from it. No port register lies more than 15.6 ps from the mean on
-hclk, or 7.4 ps on fclk (signoff-2 on final-2, worst of SS, TT and FF).
+below count from it. No port register lies more than 21.1 ps from the mean on
+hclk, or 10.3 ps on fclk (signoff-3, worst of SS, TT and FF).
 
 - pclk5 (1.0 GHz) and pclk4 (500 MHz) come from the PCIe controller and must run
   together whenever the block is out of reset. rate_gen5 selects one of them,
@@ -286,11 +287,12 @@ Inside the block this leaves 570 ps on the west paths in Gen5 (1,000 ps less 400
 ps outside and 30 ps of uncertainty) and 587.5 ps on the east paths. The west
 and east ports are all registered at the pins, pf_flush_req included.
 pf_flush_req is timed as an fclk input like the other east inputs, although the
-power monitor may drive it asynchronously. In sign-off timing the worst setup
-path of the block in gen5 and gen4 starts at axs_bready (+29.7 ps at SS,
-signoff-2 on final-2), so the fabric must keep that pin within its 625 ps. In
-the flow's timing of final-5 the worst east port path is the axm_bready output,
-with +47.7 ps at SS.
+power monitor may drive it asynchronously. In sign-off timing at SS the worst
+setup path of the block in gen4 starts at axs_bready, with +62.8 ps. The same
+path reads +62.8 ps in gen5, where the worst path lies inside the block, at
+a slack of +37.6 ps (signoff-3). The fabric must keep axs_bready within its
+625 ps. In the flow's timing of final-5 the worst east port path is the
+axm_bready output, with +47.7 ps at SS.
 
 Resets and mode changes
 -----------------------
@@ -389,23 +391,23 @@ points.
      - value
      - run
    * - power of the Gen5 workload at SS
-     - 94.2 mW, 54.8 mW of it in the macros
-     - signoff-2 on final-2
+     - 93.9 mW, 54.8 mW of it in the macros
+     - signoff-3
    * - supply current at 0.63 V
      - about 150 mA
      - from the power above
    * - static drop, VDD
-     - 16.4 mV (2.60%)
-     - signoff-2 on final-2
+     - 16.4 mV (2.61%)
+     - signoff-3
    * - static drop, VSS
-     - 12.8 mV (2.03%)
-     - signoff-2 on final-2
+     - 14.3 mV (2.26%)
+     - signoff-3
 
 The limit is 3% of 0.63 V, 18.9 mV per rail, at SS, 0.63 V and 100 C. The block
 is signed off as one level and takes the whole limit from its feed points. Any
 drop in the chip's supply path up to those points adds to the block's, so the
-chip's share is the rest, about 2.5 mV on VDD and 6.1 mV on VSS (signoff-2 on
-final-2). The power figure and the drop rest on the SRAM models and are
+chip's share is the rest, about 2.5 mV on VDD and 4.6 mV on VSS (signoff-3).
+The power figure and the drop rest on the SRAM models and are
 estimates (see SRAM macros).
 
 Routing layers and keep-outs
@@ -489,7 +491,7 @@ for them are black boxes:
   above are estimates.
 - The GDS holds them as empty cells named after their masters, because the
   platform has no layout for them. DRC and LVS took them as black boxes by their
-  LEF pins (signoff-2 on final-2).
+  LEF pins (signoff-3).
 
 These figures must be made again with the views of the real memories.
 
@@ -546,7 +548,7 @@ The power monitor drives pf_flush_req and reads pf_flush_done and pf_flush_err.
   pf_flush_req falls.
 - A fully dirty memory flushes within 2.5 us in either rate mode, with a back
   end that is always ready. The bench measured 2,124.9 ns in Gen4 and 1,324.9
-  ns in Gen5 (signoff-2). The hold-up time of the supply must cover this, plus
+  ns in Gen5 (signoff-3). The hold-up time of the supply must cover this, plus
   the back end's commit.
 
 Scan

@@ -17,8 +17,9 @@ What is seen at the ports and registers, with every ordering outcome, is given i
 Durban-CMB interface. This note gives how the block is built and why its sizes
 are what they are. Figures name the run that produced them. Runs named synth-1,
 synth-2, place-1, cts-1 and route-1 are the first recorded runs of the layout
-flow. final-5 is the layout of the frozen RTL that is being signed off, and
-signoff-2 is the whole sign-off run on the earlier layout final-2. Bench and
+flow. final-5 is the layout of the frozen RTL. The block is signed off by
+signoff-3, the whole sign-off run on final-5 from a clean checkout of commit
+1620403, which ended SIGNOFF PASS. No release run has been made. Bench and
 check figures come from the make targets named with them, and the section
 Verification gives the commit that each was run on.
 
@@ -683,8 +684,8 @@ The static drop limit is 3% of 0.63 V = 18.9 mV per rail, at SS, 0.63 V and
 so it takes the whole limit measured from its feed points. The macros draw
 4 x 6 mW + 4 x 2 mW = 32 mW, which is 32 / 0.63 = 50.8 mA. We planned about 6 mV
 for the mesh, 6 mV for the straps and 6.9 mV for rails and followpins. The
-sign-off's IR check read a worst drop of 16.4 mV (2.60%) on VDD and 12.8 mV
-(2.03%) on VSS (signoff-2 on final-2). Its summary gives the worst drop per
+sign-off's IR check read a worst drop of 16.4 mV (2.61%) on VDD and 14.3 mV
+(2.26%) on VSS (signoff-3). Its summary gives the worst drop per
 rail, and the share of each layer has not been worked out, so the split itself
 is unchecked.
 
@@ -801,7 +802,7 @@ through power-on reset keeps its start state (R21). On commit db890f6, whose RTL
 is that of the frozen commit 2687233, all 27 runs pass in 24.5 s together. The
 sign-off's bench check runs the twelve on the RTL, and its gate-level check on
 the synthesized and routed netlists from three random starts and all ones
-(signoff-2 on final-2).
+(signoff-3).
 
 .. list-table::
    :header-rows: 1
@@ -869,8 +870,8 @@ netlists. It cannot tell a bank that reads both macros in an idle cycle from a
 real read, because the bank's read request is not seen at the macro pins. With
 the watch all 27 runs of make bench pass, in 26.4 s together, and each judges
 between 702 and 11,112 edges in every bank. The sign-off's gate-level check
-passes all 24 runs with it on the synthesized and routed netlists (signoff-2
-on final-2).
+passes all 24 runs with it on the synthesized and routed netlists
+(signoff-3).
 
 The project's own checks cover what the ports cannot show or the sign-off does
 not measure. Each is a make target, and each is planted with a fault in the
@@ -917,8 +918,7 @@ sign-off configuration ([[fault]]) that it must catch in every whole run.
      - pass on final-5, 300.5 and 317.1 ps, 53.7 and 34.4 ps
    * - equivalence
      - the placed netlist of the flow against the RTL
-     - proved in CI, and by the sign-off's equiv and rtl checks (signoff-2 on
-       final-2)
+     - proved in CI, and by the sign-off's equiv and rtl checks (signoff-3)
    * - model
      - the message model and the pipeline model of the tracker as built, then
        15 planted faults that must each stop on their own error
@@ -936,10 +936,12 @@ Mutants
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 more in
 control logic, and runs the bench against each, from a start of all ones where
-the run without a mutant passes from there. With the macro enable watch and
-the write bursts without WLAST it catches 28 of 30 and 19 of 20 on the final-4
-netlist, against bars of 85% and 70%. The whole run signoff-2 caught 28 of 30
-and 17 of 20. No design change was made to remove a mutant.
+the run without a mutant passes from there. The whole run signoff-3 caught 28
+of 30 and 18 of 20, against bars of 85% and 70%, and left 14, 28, 94 and 100.
+Its bench had the macro enable watch but not yet the write bursts without
+WLAST. With both, the function checks run again on commit 4f56691 (func-4)
+catch 28 of 30 and 19 of 20 and leave 14, 28 and 94. No design change was made
+to remove a mutant.
 
 The verdicts on the survivors rest on the proofs and bench runs of
 tests/cases/mutants/run.sh, which takes about 9 minutes and is not part of CI.
