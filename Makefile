@@ -49,8 +49,11 @@ early: $(PNR_DIR)/3_place.odb
 # The whole flow to GDS and the hand-off views, then the sign-off command
 # with the release bars, and the project's own checks. The views are built
 # first, because the sign-off holds the committed copies equal to them.
+# Without --record the sign-off's record check holds the run's main figures
+# within 2% of runs/signoff.csv. After a change that moves them, run with
+# SIGNOFF_FLAGS="--release --record" and commit the new runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_FLAGS ?= --release --record
+SIGNOFF_FLAGS ?= --release
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 
 signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.png views
