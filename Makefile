@@ -111,9 +111,11 @@ check-model-arcs: $(VIEW_MODELS)
 	python3 checks/model_arcs.py --views $(VIEWS_DIR) --limits signoff/$(TOP).limits.toml --modes "$(MODEL_MODES)"
 
 # CONTINUOUS INTEGRATION
-# Each step runs even when an earlier one failed; the last line counts them.
+# Two lanes run side by side: the sign-off's function checks, and the layout
+# steps followed by the own checks. Each step runs even when an earlier one
+# failed; the last line counts them.
 CI_SIGNOFF := $(BUILD)/signoff/ci
-CI_STEPS := ci-function place place-check equivalence ci-early check-commit-latency check-doorbell-order check-four-state check-clock-mux check-cells
+CI_STEPS := ci-function place,place-check,equivalence,ci-early,check-commit-latency,check-doorbell-order,check-four-state,check-clock-mux,check-cells
 
 .PHONY: ci ci-function ci-early
 ci:
