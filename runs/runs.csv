@@ -17,3 +17,4 @@ final-3,2026-12-21,65677ee,detailed route,0.018,0.000,0.010,0,0,98664,,gen5 slow
 final-4,2026-12-21,0df9267,detailed route,0.009,0.000,0.010,0,0,,,tree stage rebuilt on final-3's placement; port nets kept from repair but written as signal nets and routed off the clock layers; fclk insertion 373 ps over the 350 target; replaced by final-5
 final-5,2026-12-21,55218ab,detailed route,0.021,0.000,0.007,0,0,98180,,gen5 slow extracted; gen4 +0.048; shift +0.434; hold +0.0074 at the fast corner; insertion hclk 300 ps and fclk 317 ps; skew 54 and 34 ps; 16 chains of 1548 or 1549 flops with one mixed chain through a lockup latch; mux flops buffered in the tree stage; SLVT 2.96%
 signoff-3,2026-12-21,1620403,sign-off,0.038,0.000,0.007,0,0,98180,16522,whole run on final-5 (build/signoff/full-4): SIGNOFF PASS with 29 checks; clock slew 30.0 ps at TT; IR VDD 2.61% VSS 2.26%; power 93.9 mW; mutants 28/30 and 18/20 (19/20 in func-4 at 4f56691); views held equal by rebuilt (8 of 8) after commit 06dd963
+release-1.0,2026-12-21,032807c,release,0.038,0.000,0.007,0,0,98180,16522,make signoff from a clean clone (3 h 2 min): every stage rebuilt and identical to final-5; SIGNOFF PASS with 31 checks under --release (rebuilt 8 of 8 and record 21 of 21 judged); mutants 28/30 and 19/20; make route_check checks check-clock-mux check-views passed
