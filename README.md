@@ -24,48 +24,66 @@ figures for chip integration are in the integration notes
 
 ## Targets and results
 
-Measured on the frozen RTL (commit 2687233) and its layout final-5
-(`runs/final-5.rst`, flow of commit 55218ab). Bench figures come from the
-sign-off bench check and `make bench`, the rest from the runs named.
+Measured in the release run of version 1.0, release-1.0 (`runs/release-1.0.rst`):
+`make signoff` from a clean clone of commit 032807c, which rebuilt the frozen
+RTL (commit 2687233) to a layout identical to final-5 (`runs/final-5.rst`)
+and signed it off. Bench figures come from its sign-off bench check. The clock
+tree figures are those of final-5, and the release run's clock tree check
+passed on the same layout.
 
 | target (specification) | limit | result | run |
 |---|---|---|---|
-| full-beat throughput, Gen5, east reading at the fclk rate | at least 32.0 GB/s | 32.0 GB/s | bench, test=workload |
-| read request to first completion beat | at most 8 hclk | 8 hclk | bench, test=latency_gen5 and latency_gen4 |
-| full-beat write to commit | at most 5 hclk | 4 hclk | `make check-commit-latency` (final-5 checks) |
-| partial-beat write to commit | at most 6 hclk | 5 hclk | `make check-commit-latency` (final-5 checks) |
-| doorbell held until its queue's writes commit | every doorbell | 560 of 560 | `make check-doorbell-order` (final-5 checks) |
-| doorbell, Gen5 | at most 11.0 ns | 9.22 ns | bench, test=latency_gen5 |
-| doorbell, Gen4 | at most 17.0 ns | 12.24 ns | bench, test=latency_gen4 |
-| power-fail flush of 32 KB, Gen5 | at most 2,500 ns | 1,324.9 ns | bench, test=flush_gen5 |
-| power-fail flush of 32 KB, Gen4 | at most 2,500 ns | 2,124.9 ns | bench, test=flush_gen4 |
-| rate switch, shortest hclk pulse | at least 450 ps | 500 ps | `make check-clock-mux` (final-5 checks) |
-| rate switch, hclk running again | within 8 pclk4 cycles (16 ns) | 7.54 ns (to Gen4), 6.22 ns (to Gen5) | `make check-clock-mux` (final-5 checks) |
-| setup at SS with 5% OCV, gen5 / gen4 / shift | no negative slack | +37.6 / +62.8 / +587.1 ps (flow: +21.2 / +47.7 / +433.6) | signoff-3 (final-5) |
-| hold at SS, TT and FF, every mode | no negative slack | +7.1 ps at FF (flow: +7.4) | signoff-3 (final-5) |
-| register clock pin slew at TT | at most 60 ps | 30.0 ps | signoff-3, clocks |
-| hclk insertion through the mux | at most 380 ps | 300.1 ps | final-5, clock tree check |
-| fclk insertion | at most 350 ps | 317.1 ps | final-5, clock tree check |
-| skew, hclk / fclk | at most 80 ps | 53.6 / 34.4 ps | final-5, clock tree check |
-| SLVT share | at most 32% of cells | 2.96% | final-5, `make check-cells` |
+| full-beat throughput, Gen5, east reading at the fclk rate | at least 32.0 GB/s | 32.0 GB/s | release-1.0 bench, test=workload |
+| read request to first completion beat | at most 8 hclk | 8 hclk | release-1.0 bench, test=latency_gen5 and latency_gen4 |
+| full-beat write to commit | at most 5 hclk | 4 hclk | `make check-commit-latency` (release-1.0) |
+| partial-beat write to commit | at most 6 hclk | 5 hclk | `make check-commit-latency` (release-1.0) |
+| doorbell held until its queue's writes commit | every doorbell | 560 of 560 | `make check-doorbell-order` (release-1.0) |
+| doorbell, Gen5 | at most 11.0 ns | 9.22 ns | release-1.0 bench, test=latency_gen5 |
+| doorbell, Gen4 | at most 17.0 ns | 12.24 ns | release-1.0 bench, test=latency_gen4 |
+| power-fail flush of 32 KB, Gen5 | at most 2,500 ns | 1,324.9 ns | release-1.0 bench, test=flush_gen5 |
+| power-fail flush of 32 KB, Gen4 | at most 2,500 ns | 2,124.9 ns | release-1.0 bench, test=flush_gen4 |
+| rate switch, shortest hclk pulse | at least 450 ps | 500 ps | `make check-clock-mux` (release-1.0) |
+| rate switch, hclk running again | within 8 pclk4 cycles (16 ns) | 7.54 ns (to Gen4), 6.22 ns (to Gen5) | `make check-clock-mux` (release-1.0) |
+| setup at SS with 5% OCV, gen5 / gen4 / shift | no negative slack | +37.6 / +62.8 / +587.1 ps (flow: +21.2 / +47.7 / +433.6) | release-1.0 |
+| hold at SS, TT and FF, every mode | no negative slack | +7.1 ps at FF (flow: +7.4) | release-1.0 |
+| register clock pin slew at TT | at most 60 ps | 30.0 ps | release-1.0, clocks |
+| hclk insertion through the mux | at most 380 ps | 300.1 ps | final-5; release-1.0 clock tree check passed |
+| fclk insertion | at most 350 ps | 317.1 ps | final-5; release-1.0 clock tree check passed |
+| skew, hclk / fclk | at most 80 ps | 53.6 / 34.4 ps | final-5; release-1.0 clock tree check passed |
+| SLVT share | at most 32% of cells | 2.96% | release-1.0, `make check-cells` |
 | starting utilization, outline | 53%, 1.6 to 1 | 53.3%, 293.76 x 185.22 um (1.59) | final-5 |
 | signal layers | M1 to M7 | M1 to M7 | final-5, floorplan check |
-| scan chains balanced | within 5% | 16 chains of 1,548 or 1,549 flops (0.1%), one mixed chain through a lockup latch | final-5, floorplan and scan check |
+| scan chains balanced | within 5% | 16 chains of 1,548 or 1,549 flops (0.1%), one mixed chain through a lockup latch | release-1.0, floorplan and scan check |
 | planned size | about 50,000 cells (estimate), corrected to 83,313 | 83,313 cells after synthesis, 98,180 in the layout | final-5 (Durban-CMB plan, section Corrected planned size) |
-| static IR drop per rail at SS | at most 3% (18.9 mV) | VDD 2.61% (16.4 mV), VSS 2.26% | signoff-3 |
-| power of the workload at SS | | 93.9 mW | signoff-3 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff-3 (`runs/signoff-3.rst`) |
+| static IR drop per rail at SS | at most 3% (18.9 mV) | VDD 2.61% (16.4 mV), VSS 2.26% | release-1.0 |
+| power of the workload at SS | | 93.9 mW | release-1.0 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, with the release bars | release-1.0 (`runs/release-1.0.rst`) |
 
-## Status
+## Release 1.0
 
-The block is **signed off** in gen5, gen4 and shift. The whole sign-off run
-on final-5 (signoff-3, from a clean checkout of commit 1620403) ended in
-SIGNOFF PASS with 29 checks passed and `signoff/pending` empty, and
-`make checks check-clock-mux` passed on the same layout. The function checks
-were run again after the last bench change (commit 4f56691) and passed, and
-the hand-off views in `views/` are held equal to the ones `make views` builds
-from final-5. The release run of `make signoff` from a clean clone has not
-been made yet, so no version number is given.
+Version 1.0 is commit 032807c, tagged v1.0. Its release run, release-1.0
+(`runs/release-1.0.rst`), was `make signoff` from a clean clone of that
+commit. It rebuilt synthesis, the layout to GDS and the hand-off views, ran
+the whole sign-off with the release bars, and then ran the project's checks.
+It took 3 h 2 min and ended in **SIGNOFF PASS** with 31 checks passed and
+`signoff/pending` empty. Every project check passed: route_check, commit
+latency, four-state, doorbell order, scan shift, cells, clock mux, and the
+views checks. The sign-off's rebuilt check held the committed views in
+`views/` equal to the ones the run built. Its record check held the run's
+figures within 2% of `runs/signoff.csv`. The rebuilt layout is identical to
+final-5, so the layout figures of final-5 and signoff-3 stand for release 1.0.
+
+Later commits change only the records, the documents and the CI runner.
+The CI runner now runs the sign-off's function checks beside the layout steps
+(commit f9867ee). On a clean clone it took 18 minutes, run beside the
+release run.
+
+Closed: the RTL, the bench and its figures, the layout in gen5, gen4 and
+shift, the hand-off views with their checks, the integration notes and the
+ordering models as built. Open: nothing is listed in `signoff/pending`. The
+items that the release run did not run, and the weak points below, still
+stand as written. [tools/README.rst](tools/README.rst) lists the tools that
+run each step, with their versions.
 
 The RTL is frozen at commit 2687233. The outline that the 53% starting
 utilization gave:
@@ -86,7 +104,7 @@ section Corrected planned size).
 ## Misses and weak points
 
 - The bench catches 28 of 30 and 19 of 20 mutants of the sign-off's draw
-  (func-4, commit 4f56691). It checks that a macro is enabled only for an
+  (release-1.0, as in func-4 at commit 4f56691). It checks that a macro is enabled only for an
   access, which catches mutant 104 (a byte-valid macro enabled in idle
   cycles), and it sends write bursts with WLAST left low on the last beat,
   which catches mutant 100 (the AXI write burst length never loaded, so from
@@ -105,7 +123,7 @@ section Corrected planned size).
     never asserted without both.
 - The macro-enable watch sees the macro pins only, so a bank that reads both
   of its macros in an idle cycle would pass it.
-- Hold margin is 7.1 ps at FF in sign-off's timing (signoff-3).
+- Hold margin is 7.1 ps at FF in sign-off's timing (release-1.0).
 - The fclk clock gate still sits at the end of the 220 um fclk port wire and
   sees 135 ps of slew at TT (final-5, read in a scratch timing session). No
   limit binds a clock gate's pin, and a buffer ahead of it would add about
@@ -128,8 +146,9 @@ The test command, which continuous integration runs (`.ci/run`), is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks,
-synthesis and placement with the floorplan and scan target check, the
+It runs two lanes side by side. The first runs the sign-off command's lock,
+design, bench, coverage and mutant checks. The second runs synthesis and
+placement with the floorplan and scan target check, the constraint check, the
 equivalence proof of the placed netlist, the early sign-off on the placed DEF,
 and the project's own checks. Other targets:
 
@@ -147,7 +166,7 @@ and the project's own checks. Other targets:
 | `make views-update` | copies the LEF, Liberty models and SDCs into `views/` for commit |
 | `make pin-table`, `make outline-picture` | the pin list of the routed DEF and the outline picture of this page |
 | `make check-mutant-proofs` | the proofs and mutated-RTL bench runs behind the verdict on each surviving mutant |
-| `make signoff` | the whole flow from a clean checkout, then the sign-off command and the project's checks |
+| `make signoff` | the release run: the whole flow and the views from a clean checkout, then the sign-off command with the release bars, the project's checks and the views checks |
 
 The flow needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`),
 OpenROAD, KLayout, Verilator and Python 3, the tools named in
