@@ -16,7 +16,10 @@ passed the sign-off's bench check on the same RTL (signoff-3). Layout figures
 come from final-5, on which the project's own checks were run again. The block
 is signed off by signoff-3, the whole sign-off run on final-5 from a clean
 checkout of commit 1620403, which ended SIGNOFF PASS. Sign-off figures come from
-that run and are marked as such. No release run has been made.
+that run and are marked as such. The release run of release 1.0
+(release-1.0, commit 032807c) rebuilt every stage from a clean clone to a
+layout identical to final-5, ended SIGNOFF PASS with the release bars, and
+gave the same figures, with the control mutants at 19 of 20.
 
 .. list-table::
    :header-rows: 1

@@ -11,8 +11,11 @@ Durban-CMB interface, which we do not repeat here.
 
 Figures name the run they come from. final-5 is the routed layout of the
 frozen RTL. The block is signed off by signoff-3, the whole sign-off run on
-final-5 from a clean checkout of commit 1620403, which ended SIGNOFF PASS. No
-release run has been made. The earlier run signoff-2 on the layout final-2
+final-5 from a clean checkout of commit 1620403, which ended SIGNOFF PASS.
+These notes describe release 1.0, commit 032807c. Its release run, release-1.0,
+rebuilt every stage from a clean clone to a layout identical to final-5, built
+the views in the views folder from it, and ended SIGNOFF PASS with the release
+bars. The earlier run signoff-2 on the layout final-2
 failed its clocks check on the slew at two flops of the fclk mux, which final-5
 mends (see Clocks).
 

@@ -19,7 +19,10 @@ are what they are. Figures name the run that produced them. Runs named synth-1,
 synth-2, place-1, cts-1 and route-1 are the first recorded runs of the layout
 flow. final-5 is the layout of the frozen RTL. The block is signed off by
 signoff-3, the whole sign-off run on final-5 from a clean checkout of commit
-1620403, which ended SIGNOFF PASS. No release run has been made. Bench and
+1620403, which ended SIGNOFF PASS. Release 1.0 is commit 032807c. Its release
+run, release-1.0, rebuilt every stage from a clean clone to a layout identical
+to final-5 and ended SIGNOFF PASS with the release bars, so the figures of
+final-5 and signoff-3 stand for it. Bench and
 check figures come from the make targets named with them, and the section
 Verification gives the commit that each was run on.
 
