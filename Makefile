@@ -13,6 +13,15 @@ SYNTH_DIR := $(BUILD)/synth
 PNR_DIR := $(BUILD)/pnr
 EQUIVALENCE_DIR := $(BUILD)/equivalence
 
+# CONTENT STAMPS
+# A stage depends on a hash of each source, build/content/PATH.sha256, and
+# not on the source, so a checkout that is newer than a restored build folder
+# rebuilds nothing. $(call content,FILES) gives the stamps and adds the files
+# to those that are hashed when make starts.
+CONTENT_DIR := $(BUILD)/content
+CONTENT_SOURCES :=
+content = $(eval CONTENT_SOURCES += $(1))$(patsubst %,$(CONTENT_DIR)/%.sha256,$(1))
+
 # TOOLS AND LAYOUT RULES
 include tools/tools.mk
 include tools/pnr.mk
@@ -23,7 +32,7 @@ include tests/cases/checks.mk
 .PHONY: synth
 synth: $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_DIR)/$(TOP).v: $(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk design.json
+$(SYNTH_DIR)/$(TOP).v: $(call content,$(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk design.json)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE) $(SYNTH_DIR) constraints/gen5.sdc "$(PARAMETERS)" $(RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/units.rpt
@@ -136,12 +145,35 @@ PLATFORM_LEFS ?= $(wildcard $(FLOW_HOME)/platforms/asap7/lef/*.lef)
 outline-picture: $(PNR_DIR)/outline.png
 pin-table: $(PNR_DIR)/pins.csv
 
-$(PNR_DIR)/outline.png: $(PNR_DIR)/final.def flow/outline_picture.py flow/pin_table.py
+$(PNR_DIR)/outline.png: $(PNR_DIR)/final.def $(call content,flow/outline_picture.py flow/pin_table.py)
 	$(PYTHON_EXE) flow/outline_picture.py $< $@ --lef $(PLATFORM_LEFS)
 
-$(PNR_DIR)/pins.csv: $(PNR_DIR)/final.def flow/pin_table.py
+$(PNR_DIR)/pins.csv: $(PNR_DIR)/final.def $(call content,flow/pin_table.py)
 	python3 flow/pin_table.py $< --csv $@ --summary $(PNR_DIR)/pins_summary.rst
 
 .PHONY: clean
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQUIVALENCE_DIR)
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQUIVALENCE_DIR) $(CONTENT_DIR)
+
+# SOURCE HASHES
+# Only the stamps whose hash differs from the source are rewritten, so they
+# are the only ones dated after the stages that read them. A missing stamp
+# takes its source's date, so that a build folder made before the stamps is
+# judged once by dates and not rebuilt whole. A missing source is listed as
+# changed, so that its stamp rule fails.
+CONTENT_SOURCES := $(sort $(CONTENT_SOURCES))
+CONTENT_CHANGED := $(shell for file in $(CONTENT_SOURCES); do [ -f $$file ] || echo $$file; done; \
+  { sha256sum $(CONTENT_SOURCES) 2> /dev/null || true; } | while read -r sum file; do \
+  stored=; { read -r stored < $(CONTENT_DIR)/$$file.sha256; } 2> /dev/null || true; \
+  [ "$$stored" = "$$sum" ] || echo $$file; \
+  done)
+
+.PHONY: content-changed
+content-changed:
+$(patsubst %,$(CONTENT_DIR)/%.sha256,$(CONTENT_CHANGED)): content-changed
+
+$(CONTENT_DIR)/%.sha256:
+	@mkdir -p $(@D)
+	@sum=$$(sha256sum < $* | cut -d ' ' -f 1); \
+	if [ ! -f $@ ]; then echo $$sum > $@; touch -r $* $@; \
+	elif [ "$$(cat $@)" != "$$sum" ]; then echo "$*: content changed"; echo $$sum > $@; fi

@@ -136,9 +136,11 @@ section Corrected planned size).
   sign-off draws them.
 - The crossings check does not search scan paths, so the lockup latch's
   crossing rests on the shift-mode timing and the scan shift simulation.
-- Make rebuilds by file dates, not content: a fresh clone's sources are newer
-  than an older build, so stages are rebuilt in new folders (see
-  `tools/README.rst`).
+- Make rebuilds a stage when the content of one of its sources changes, as
+  recorded by a hash under `build/content/`, or when a stage before it is
+  newer, so the file dates of a fresh clone do not matter. A restored build
+  folder must keep its dates (`cp -a`, `tar`), and make does not follow the
+  tools, the platform files under `$FLOW_HOME` or the environment.
 
 ## Building and testing
 
