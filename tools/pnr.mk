@@ -17,6 +17,12 @@ PNR_ENV := LAYOUT_NETLIST=$(SYNTH_DIR)/$(TOP).v LAYOUT_RESULTS=$(PNR_DIR) LAYOUT
 PNR_MODES := gen5 gen4
 PNR_SETTINGS := flow/settings.tcl
 
+# STAGE INPUTS
+# Every stage that runs with PNR_ENV sources the settings and, through them,
+# the hooks.
+PNR_INPUTS := $(PNR_SETTINGS) tools/layout_hooks.tcl
+TIMED_INPUTS := $(PNR_INPUTS) flow/report_timing.tcl $(wildcard constraints/*.sdc)
+
 # Timing reports of one stage in each mode at both corners, one session
 # each, side by side: $(call report_modes,STAGE,MODES)
 REPORT_TOOL := laypnr -no_init -threads 1 -exit
@@ -38,23 +44,26 @@ route: $(PNR_DIR)/final.odb route_check
 gds: $(PNR_DIR)/final.gds $(PNR_DIR)/final.png
 layout: gds
 
-$(PNR_DIR)/2_floorplan.odb: $(SYNTH_DIR)/$(TOP).v $(PNR_SETTINGS) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
+$(PNR_DIR)/2_floorplan.odb: $(SYNTH_DIR)/$(TOP).v \
+  $(call content,$(PNR_INPUTS) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl)
 	mkdir -p $(PNR_DIR)
 	$(PNR_ENV) $(PNR_TOOL) -log $(PNR_DIR)/2_floorplan.log flow/floorplan.tcl
 
-$(PNR_DIR)/3_place.odb: $(PNR_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl tools/layout_hooks.tcl $(wildcard constraints/*.sdc)
+$(PNR_DIR)/3_place.odb: $(PNR_DIR)/2_floorplan.odb \
+  $(call content,$(TIMED_INPUTS) flow/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl)
 	$(PNR_ENV) $(PNR_TOOL) -log $(PNR_DIR)/3_place.log flow/place.tcl
 	$(call report_modes,3_place,$(PNR_MODES))
 	LAYOUT_PICTURE_DEF=$(PNR_DIR)/3_place.def LAYOUT_PICTURE=$(PNR_DIR)/3_place.png $(PNR_ENV) \
 	  $(PICTURE_TOOL) flow/picture.tcl > $(PNR_DIR)/3_place_picture.log 2>&1
 	python3 flow/congestion_map.py $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place_congestion.rpt $(PNR_DIR)/3_place_congestion.png
 
-$(PNR_DIR)/4_cts_trial.odb: $(PNR_DIR)/3_place.odb flow/cts_trial.tcl
+$(PNR_DIR)/4_cts_trial.odb: $(PNR_DIR)/3_place.odb $(call content,$(TIMED_INPUTS) flow/cts_trial.tcl)
 	$(PNR_ENV) $(PNR_TOOL) -log $(PNR_DIR)/4_cts_trial.log flow/cts_trial.tcl
 	$(call report_modes,4_cts_trial,$(PNR_MODES))
 
 # Tree and gen5 repair, then hold in shift and gen4 on the same tree
-$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.odb flow/cts.tcl flow/scan_stitch.tcl flow/repair_hold.tcl tools/layout_hooks.tcl
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.odb \
+  $(call content,$(TIMED_INPUTS) flow/cts.tcl flow/scan_stitch.tcl flow/repair_hold.tcl flow/clock_root.tcl)
 	$(PNR_ENV) $(PNR_TOOL) -log $(PNR_DIR)/4_1_cts.log flow/cts.tcl
 	LAYOUT_MODE=shift LAYOUT_FROM=4_1_cts LAYOUT_TO=4_2_cts_shift $(PNR_ENV) $(PNR_TOOL) \
 	  -log $(PNR_DIR)/4_2_cts_shift.log flow/repair_hold.tcl
@@ -62,13 +71,13 @@ $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.odb flow/cts.tcl flow/scan_stitch.tcl f
 	  -log $(PNR_DIR)/4_cts.log flow/repair_hold.tcl
 	$(call report_modes,4_cts,$(PNR_MODES) shift)
 
-$(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/4_cts.odb flow/global_route.tcl
+$(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/4_cts.odb $(call content,$(TIMED_INPUTS) flow/global_route.tcl)
 	$(PNR_ENV) $(PNR_TOOL) -log $(PNR_DIR)/5_1_grt.log flow/global_route.tcl
 	$(call report_modes,5_1_grt,$(PNR_MODES) shift)
 
 # Detailed route, then hold on extracted wires at the fast corner in gen5
 # and in shift
-$(PNR_DIR)/final.odb: $(PNR_DIR)/5_1_grt.odb flow/detail_route.tcl flow/route_hold.tcl tools/layout_hooks.tcl
+$(PNR_DIR)/final.odb: $(PNR_DIR)/5_1_grt.odb $(call content,$(TIMED_INPUTS) flow/detail_route.tcl flow/route_hold.tcl)
 	$(PNR_ENV) $(ROUTE_TOOL) -log $(PNR_DIR)/5_2_route.log flow/detail_route.tcl
 	LAYOUT_MODE=gen5 LAYOUT_CORNER=fast LAYOUT_FROM=5_2_route LAYOUT_TO=5_3_hold $(PNR_ENV) $(ROUTE_TOOL) \
 	  -log $(PNR_DIR)/5_3_hold.log flow/route_hold.tcl
@@ -76,10 +85,10 @@ $(PNR_DIR)/final.odb: $(PNR_DIR)/5_1_grt.odb flow/detail_route.tcl flow/route_ho
 	  -log $(PNR_DIR)/final.log flow/route_hold.tcl
 	$(call report_modes,final,$(PNR_MODES) shift)
 
-$(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/gds_merge.py
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb $(call content,flow/gds_merge.py)
 	$(PYTHON_EXE) flow/gds_merge.py $(PNR_DIR)/final.def $@ > $(PNR_DIR)/final_gds.log 2>&1
 
-$(PNR_DIR)/final.png: $(PNR_DIR)/final.odb flow/picture.tcl
+$(PNR_DIR)/final.png: $(PNR_DIR)/final.odb $(call content,$(PNR_INPUTS) flow/picture.tcl)
 	LAYOUT_PICTURE_DEF=$(PNR_DIR)/final.def LAYOUT_PICTURE=$@ $(PNR_ENV) \
 	  $(PICTURE_TOOL) flow/picture.tcl > $(PNR_DIR)/final_picture.log 2>&1
 
@@ -114,18 +123,18 @@ views: $(VIEWS_DIR)/$(TOP).lef $(VIEW_CONSTRAINTS) $(VIEW_MODELS)
 	grep -m1 -E '^ *SIZE ' $(VIEWS_DIR)/$(TOP).lef
 	echo "LEF pins: $$(grep -c -E '^ *PIN ' $(VIEWS_DIR)/$(TOP).lef)"
 
-$(VIEWS_DIR)/$(TOP)_slow.spef: $(PNR_DIR)/final.odb flow/extract.tcl $(PNR_SETTINGS)
+$(VIEWS_DIR)/$(TOP)_slow.spef: $(PNR_DIR)/final.odb $(call content,$(PNR_SETTINGS) flow/extract.tcl)
 	mkdir -p $(VIEWS_DIR)
 	LAYOUT_RESULTS=$(PNR_DIR) $(EXTRACT_TOOL) -log $(PNR_DIR)/views_extract.log flow/extract.tcl > /dev/null
 
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/$(TOP)_slow.spef flow/views.tcl $(PNR_SETTINGS) $(wildcard constraints/*.sdc)
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/$(TOP)_slow.spef $(call content,$(PNR_INPUTS) flow/views.tcl $(wildcard constraints/*.sdc))
 	LAYOUT_VIEW=constraints LAYOUT_MODE=$* $(PNR_ENV) $(PNR_TOOL) -log $(PNR_DIR)/views_$*.log flow/views.tcl > /dev/null
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEW_CONSTRAINTS) flow/views.tcl $(PNR_SETTINGS)
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEW_CONSTRAINTS) $(call content,$(PNR_INPUTS) flow/views.tcl)
 	LAYOUT_VIEW=model LAYOUT_MODE=$(word 1,$(subst _, ,$*)) LAYOUT_CORNER=$(word 2,$(subst _, ,$*)) $(PNR_ENV) \
 	  $(PNR_TOOL) -log $(PNR_DIR)/views_$*.log flow/views.tcl > /dev/null
 
-$(VIEWS_DIR)/$(TOP).lef: $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds flow/views.tcl $(PNR_SETTINGS)
+$(VIEWS_DIR)/$(TOP).lef: $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds $(call content,$(PNR_INPUTS) flow/views.tcl)
 	mkdir -p $(VIEWS_DIR)
 	LAYOUT_VIEW=abstract $(PNR_ENV) $(PNR_TOOL) -log $(PNR_DIR)/views_abstract.log flow/views.tcl > /dev/null
 
