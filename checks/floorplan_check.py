@@ -23,6 +23,10 @@ NORTH_GROUPS = {
 }
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
+SPARE_NAME = re.compile(r"^spare_(\d{2})_(\d{2})_([a-z0-9]+)_(\d+)$")
+SPARE_SETTINGS = ["spare_columns", "spare_rows", "spare_cells", "spare_tie_cell", "spare_ties", "spare_reach"]
+ROW_POINT_STEP = 1.0                        # um between sampled row points
+
 
 def read_settings(path):
     settings = {}
@@ -47,6 +51,29 @@ def read_lef_sizes(paths):
                 elif macro and len(words) >= 4 and words[0] == "SIZE":
                     sizes[macro] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def read_lef_pins(paths):
+    directions = {}
+    for path in paths:
+        macro = None
+        pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro, pin = words[1], None
+                    directions[macro] = {}
+                elif macro and len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif pin and len(words) >= 2 and words[0] == "DIRECTION":
+                    directions[macro][pin] = words[1]
+                elif pin and len(words) >= 2 and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                    directions[macro].pop(pin, None)
+                    pin = None
+                elif pin and words == ["END", pin]:
+                    pin = None
+    return directions
 
 
 def unescape(name):
@@ -287,6 +314,197 @@ def check_layers(check, design, settings):
     check.expect(not high_pins, "no signal port above M7")
     high_wires = [n for n, layers in design["wire_layers"].items() if any(layer_index(l) > layer_index("M7") for l in layers)]
     check.expect(not high_wires, "no signal wire above M7 (%d routed nets)" % len(design["wire_layers"]))
+
+
+def spare_kind(master):
+    return re.sub(r"_ASAP7_75t_\w+$", "", master).lower()
+
+
+def read_spare_settings(settings):
+    columns = int(settings["spare_columns"])
+    rows = int(settings["spare_rows"])
+    words = settings["spare_cells"].split()
+    if not words or len(words) % 2:
+        raise ValueError("spare_cells must hold pairs of master and count")
+    kinds = {}
+    for master, count in zip(words[0::2], words[1::2]):
+        kind = spare_kind(master)
+        if kind in kinds or kind == "tie":
+            raise ValueError("spare kind %s is given twice" % kind)
+        kinds[kind] = (master, int(count))
+    kinds["tie"] = (settings["spare_tie_cell"], int(settings["spare_ties"]))
+    if columns < 1 or rows < 1 or any(count < 1 for _, count in kinds.values()):
+        raise ValueError("spare grid and counts must be positive")
+    return columns, rows, kinds, float(settings["spare_reach"])
+
+
+def cell_centre(location, size):
+    x, y, orient, _ = location
+    width, height = size
+    if orient in ROTATED:
+        width, height = height, width
+    return x + width / 2.0, y + height / 2.0
+
+
+def farthest_on_row(y, xs, clusters):
+    """Largest distance from points (x, y), x ascending, to the nearest
+    cluster. The squared distance to each cluster is x^2 plus a line in x,
+    so the nearest cluster follows the lower envelope of those lines."""
+    lines = sorted((cx, cx * cx + (y - cy) ** 2, key) for key, (cx, cy) in clusters.items())
+    hull = []
+    for cx, intercept, key in lines:
+        slope = -2.0 * cx
+        if hull and hull[-1][0] == slope:
+            continue
+        while len(hull) >= 2:
+            (m1, b1, _), (m2, b2, _) = hull[-2], hull[-1]
+            if (intercept - b1) * (m1 - m2) <= (b2 - b1) * (m1 - slope):
+                hull.pop()
+            else:
+                break
+        hull.append((slope, intercept, key))
+    worst = (-1.0, None, None)
+    index = 0
+    for x in xs:
+        while index + 1 < len(hull) and hull[index + 1][0] * x + hull[index + 1][1] <= hull[index][0] * x + hull[index][1]:
+            index += 1
+        slope, intercept, key = hull[index]
+        distance = max(0.0, x * x + slope * x + intercept) ** 0.5
+        if distance > worst[0]:
+            worst = (distance, x, key)
+    return worst
+
+
+def check_spares(check, design, sizes, directions, settings):
+    missing = [k for k in SPARE_SETTINGS if k not in settings]
+    if not check.expect(not missing, "settings hold the spare cell grid%s" % (": missing " + ", ".join(missing) if missing else "")):
+        return
+    try:
+        columns, rows, kinds, reach = read_spare_settings(settings)
+    except ValueError as error:
+        check.expect(False, "spare cell settings read: %s" % error)
+        return
+    unknown = sorted({master for master, _ in kinds.values() if master not in sizes or master not in directions})
+    if not check.expect(not unknown, "every spare master has a LEF view%s" % (": missing " + ", ".join(unknown) if unknown else "")):
+        return
+    components = design["components"]
+
+    # COUNTS
+    expected = {"spare_%02d_%02d_%s_%d" % (column, row, kind, index)
+                for column in range(columns) for row in range(rows)
+                for kind, (_, count) in kinds.items() for index in range(count)}
+    found = {name for name in components if name.startswith("spare_")}
+    counts = dict.fromkeys(kinds, 0)
+    for name in found & expected:
+        counts[SPARE_NAME.match(name).group(3)] += 1
+    short = ["%s %d of %d" % (kind, counts[kind], count * columns * rows)
+             for kind, (_, count) in kinds.items() if counts[kind] != count * columns * rows]
+    absent = sorted(expected - found)
+    stray = sorted(found - expected)
+    gates = sum(count for kind, (_, count) in kinds.items() if kind != "tie") * columns * rows
+    detail = []
+    if short:
+        detail.append(", ".join(short))
+    if absent:
+        detail.append("%d missing, first %s" % (len(absent), absent[0]))
+    if stray:
+        detail.append("%d outside the scheme, first %s" % (len(stray), stray[0]))
+    check.expect(not detail, "%d spare gates of %d kinds and %d tie cells in %d x %d clusters%s" %
+                 (gates, len(kinds) - 1, kinds["tie"][1] * columns * rows, columns, rows,
+                  ": " + "; ".join(detail) if detail else ""))
+
+    # PLACEMENT AND MASTERS
+    spares = sorted(found & expected)
+    unplaced = [n for n in spares if components[n][1] is None or components[n][1][3] not in ("PLACED", "FIXED")]
+    wrong = ["%s is %s" % (n, components[n][0]) for n in spares if components[n][0] != kinds[SPARE_NAME.match(n).group(3)][0]]
+    check.expect(spares and not unplaced and not wrong, "%d spare cells placed, each on the master its name gives%s" %
+                 (len(spares), "".join([": %d unplaced, first %s" % (len(unplaced), unplaced[0]) if unplaced else "",
+                                         "; " + ", ".join(wrong[:3]) if wrong else ""])))
+
+    # REACH
+    # A cluster stands at the mean of its cells' centres. Row points are
+    # taken along the middle of every row, off the macros.
+    members = {}
+    for name in spares:
+        master, location = components[name]
+        if location is not None and master in sizes:
+            match = SPARE_NAME.match(name)
+            members.setdefault("%s_%s" % (match.group(1), match.group(2)), []).append(cell_centre(location, sizes[master]))
+    clusters = {key: (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+                for key, points in members.items()}
+    macros = []
+    for name, (master, location) in components.items():
+        if master in (settings["data_macro"], settings["valid_macro"]) and location is not None:
+            x, y, orient, _ = location
+            width, height = sizes[master]
+            if orient in ROTATED:
+                width, height = height, width
+            macros.append((x, y, x + width, y + height))
+    row_height = float(settings["row_height"])
+    worst = (-1.0, None, None, None)
+    points = 0
+    if clusters:
+        for x_low, y_low, x_high, _ in design["rows"]:
+            y = y_low + row_height / 2.0
+            steps = max(1, int(round((x_high - x_low) / ROW_POINT_STEP)))
+            xs = [x_low + (x_high - x_low) * k / steps for k in range(steps + 1)]
+            blocking = [box for box in macros if box[1] < y < box[3]]
+            if blocking:
+                xs = [x for x in xs if not any(box[0] < x < box[2] for box in blocking)]
+            if not xs:
+                continue
+            points += len(xs)
+            distance, x, key = farthest_on_row(y, xs, clusters)
+            if distance > worst[0]:
+                worst = (distance, x, y, key)
+    if worst[3] is None:
+        check.expect(False, "every row point within %.1f um of a spare cluster: %d clusters, %d row points" %
+                     (reach, len(clusters), points))
+    else:
+        check.expect(worst[0] <= reach, "every row point within %.1f um of a spare cluster: farthest %.1f um at (%.1f, %.1f) from cluster %s" %
+                     (reach, worst[0], worst[1], worst[2], worst[3]))
+        print("      %d clusters, %d row points sampled" % (len(clusters), points))
+
+    # TIES
+    # Every input of a spare gate sits on a net that a tie cell of its own
+    # cluster drives alone, and no output of a spare gate reaches a load.
+    net_of_pin = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            net_of_pin[(instance, pin)] = net
+    nets = design["nets"]
+
+    def drives(instance, pin):
+        if instance == "PIN":
+            return True
+        master = components.get(instance, ("", None))[0]
+        return directions.get(master, {}).get(pin) in ("OUTPUT", "INOUT")
+
+    faults = []
+    ties = 0
+    for name in spares:
+        match = SPARE_NAME.match(name)
+        cluster, kind = (match.group(1), match.group(2)), match.group(3)
+        master = components[name][0]
+        for pin, direction in sorted(directions.get(master, {}).items()):
+            net = net_of_pin.get((name, pin))
+            if direction == "OUTPUT":
+                if kind == "tie":
+                    if net != "%s_lo" % name:
+                        faults.append("%s/%s on %s" % (name, pin, net))
+                elif net is not None and len(nets[net]) > 1:
+                    faults.append("%s/%s drives %s" % (name, pin, net))
+                continue
+            if kind == "tie":
+                continue
+            drivers = [(i, p) for i, p in nets.get(net, []) if drives(i, p)]
+            tie = SPARE_NAME.match(drivers[0][0]) if len(drivers) == 1 else None
+            if tie and tie.group(3) == "tie" and (tie.group(1), tie.group(2)) == cluster:
+                ties += 1
+            else:
+                faults.append("%s/%s on %s" % (name, pin, net))
+    check.expect(spares and not faults, "%d spare gate inputs tied to their own cluster's tie cells, no spare output loaded%s" %
+                 (ties, ": %d faults, %s" % (len(faults), ", ".join(faults[:3])) if faults else ""))
 
 
 def check_scan(check, design, chains, chain_list, stage):
@@ -573,6 +791,7 @@ def main():
     lefs = [os.path.join(lef_dir, f) for f in os.listdir(lef_dir) if f.startswith("asap7sc7p5t_28_")]
     lefs += [os.path.join(lef_dir, settings[k] + ".lef") for k in ("data_macro", "valid_macro")]
     sizes = read_lef_sizes(lefs)
+    directions = read_lef_pins(lefs)
     design = read_def(args.def_file)
 
     print("OUTLINE")
@@ -587,6 +806,9 @@ def main():
     check_layers(check, design, settings)
     print("SCAN")
     check_scan(check, design, args.chains, args.chain_list, args.stage)
+    if args.stage != "floorplan":
+        print("SPARE CELLS")
+        check_spares(check, design, sizes, directions, settings)
 
     print("%d failed" % check.failures)
     return 1 if check.failures else 0

@@ -24,6 +24,10 @@ stitch_scan_chains [ord::get_db_block] $scan_chains $hclk_root_cell $fclk_root_c
 write_db $results_dir/3_1_global.odb
 write_def $results_dir/3_1_global.def
 
+# SPARE CELLS
+source [file join [file dirname [info script]] spare_cells.tcl]
+place_spare_cells [ord::get_db_block]
+
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own at its pin. buffer_ports
 # leaves the clock ports out, so those get one by hand, in SLVT like the
