@@ -10,6 +10,19 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# CLOCK ROOTS
+source [file join [file dirname [info script]] clock_root.tcl]
+move_clock_mux $block u_clock_mux {pclk5 pclk4} $hclk_root_cell
+move_clock_mux $block u_fclk_mux {fclk} $fclk_root_cell
+buffer_test_clock $block u_clock_mux
+buffer_test_clock $block u_fclk_mux
+set test_clock_nets [drive_test_clock $block]
+detailed_placement
+
+# The moved muxes' test_mode and por_n wires have grown long
+estimate_parasitics -placement
+repair_design
+
 # SRAM CLOCKS
 # The tree builder would give the macros a tree of their own, clocked well
 # ahead of the registers, so their clock pins are taken off until the
@@ -98,61 +111,12 @@ if {$latch ne "NULL"} {
   puts "lockup latch clocked by [$leaf getName], the leaf of $launch"
 }
 
-# PORT CLOCK SINKS
-# The clock muxes' synchronizer flops hang on the buffered port nets ahead
-# of the tree roots, where the tree builder leaves them. Flops that stand far
-# from the port buffer get a buffer of their own beside them. The fclk mux
-# stands near the middle of its sinks, and on its long port wire its two
-# flops saw 164 ps of slew at TT against 60. The clock gates stay on the
-# port wire, since a buffer ahead of one adds to the whole tree's insertion.
-set units [$block getDbUnitsPerMicron]
-foreach port $clock_ports {
-  set driver ""
-  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
-    set driver [$iterm getInst]
-  }
-  set port_net [[$driver findITerm Y] getNet]
-  lassign [location $driver] driver_x driver_y
-  set loads {}
-  set sum_x 0
-  set sum_y 0
-  foreach iterm [$port_net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match DFF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
-    lassign [location $inst] x y
-    set sum_x [expr {$sum_x + $x / 2.0}]
-    set sum_y [expr {$sum_y + $y / 2.0}]
-  }
-  if {![llength $loads]} {
-    puts "$port: no flops on [$port_net getName]"
-    continue
-  }
-  set x [expr {$sum_x / [llength $loads] / $units}]
-  set y [expr {$sum_y / [llength $loads] / $units}]
-  set reach [expr {abs($x - $driver_x / 2.0 / $units) + abs($y - $driver_y / 2.0 / $units)}]
-  puts [format "%s: %d flops on %s, %.1f um from the port buffer" $port [llength $loads] [$port_net getName] $reach]
-  if {$reach < $port_sink_reach} {
-    continue
-  }
-  set buffer [insert_buffer -buffer_cell $sync_clock_buffer -load_pins $loads \
-    -location [list $x $y] -buffer_name ${port}_sync_clock_buffer -net_name ${port}_sync_clock]
-  if {[catch {$buffer getName}]} {
-    set buffer [$block findInst $buffer]
-  }
-  set buffer_net [[$buffer findITerm Y] getNet]
-  $buffer_net setSigType CLOCK
-  $buffer_net setNonDefaultRule [$block findNonDefaultRule $clock_ndr]
-  puts "$port: [$buffer getName] drives $loads"
-}
-
-# The port nets hold no register clock pin now, so they are no longer taken
-# for clock nets. Later repair then put a BUFx3 into the 220 um fclk wire
-# (110 ps more fclk insertion), and the router took it off the clock layers
-# (310 ps of slew at the fclk gate). They are marked as clock nets and left
-# to the tree stage.
+# PORT NETS
+# The clock muxes' synchronizer flops and gates hang on the buffered port
+# nets ahead of the tree roots, where the tree builder leaves them. Repair
+# once put a BUFx3 into the fclk port wire (110 ps more fclk insertion), and
+# the router took it off the clock layers, so the nets are marked as clock
+# nets and held.
 foreach port $clock_ports {
   foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
     set port_net [[[$iterm getInst] findITerm Y] getNet]
@@ -160,6 +124,9 @@ foreach port $clock_ports {
     $port_net setDoNotTouch 1
     puts "$port: [$port_net getName] is a clock net that later repair leaves alone"
   }
+}
+foreach net $test_clock_nets {
+  $net setNonDefaultRule [$block findNonDefaultRule $clock_ndr]
 }
 
 estimate_parasitics -placement

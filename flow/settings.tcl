@@ -135,8 +135,9 @@ set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BU
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_ports {pclk5 pclk4 fclk}
 set clock_port_buffer BUFx12f_ASAP7_75t_SL
-set port_sink_reach 50               ;# um from a port buffer to its flops before they get a buffer
-set sync_clock_buffer BUFx4f_ASAP7_75t_SL  ;# drives those flops, with a small load on the port wire
+set clock_root_reach 40              ;# um from the clock port buffers to their mux
+set test_clock_reach 50              ;# um from the tclk buffer to a mux's test clock gate before it gets a buffer
+set test_clock_buffer BUFx4f_ASAP7_75t_SL
 set clock_skew_target 0.060          ;# ns, of the 80 ps limit, leaving room for routing
 set clock_ndr clock_double_width     ;# twice the width and spacing on the clock layers
 set macro_clock_pin clk
