@@ -110,9 +110,9 @@ set max_fanout 32
 # SPARE CELLS
 set spare_columns 10                ;# clusters across the core
 set spare_rows 6                    ;# clusters up the core
-set spare_cells {INVx2_ASAP7_75t_R 3 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 1 AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 2 AO22x1_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1}
+set spare_cells {INVx2_ASAP7_75t_R 5 NAND2x1_ASAP7_75t_R 3 NOR2x1_ASAP7_75t_R 3 AND2x2_ASAP7_75t_R 2 OR2x2_ASAP7_75t_R 2 AO21x1_ASAP7_75t_R 2 AOI21x1_ASAP7_75t_R 2 OAI21x1_ASAP7_75t_R 2 OAI22x1_ASAP7_75t_R 2 AO22x1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1}
 set spare_tie_cell TIELOx1_ASAP7_75t_R
-set spare_ties 2                    ;# tie cells per cluster
+set spare_ties 3                    ;# tie cells per cluster, 20 inputs each
 set spare_reach 25                  ;# um, any row point to its nearest cluster
 
 # SCAN
