@@ -375,6 +375,33 @@ def farthest_on_row(y, xs, clusters):
     return worst
 
 
+# Spare gates that a change at a row point finds within CHANGE_RADIUS, on
+# every sixth row at CHANGE_STEP, for the plan's figures; not judged.
+CHANGE_RADIUS = 30.0
+CHANGE_GATES = 50
+CHANGE_STEP = 3.0
+
+
+def report_change_reach(design, spares, components, sizes, macros, row_height):
+    gates = [cell_centre(components[n][1], sizes[components[n][0]]) for n in spares
+             if SPARE_NAME.match(n).group(3) != "tie" and components[n][1] is not None]
+    counts = []
+    for x_low, y_low, x_high, _ in design["rows"][::6]:
+        y = y_low + row_height / 2.0
+        x = x_low
+        while x < x_high:
+            if not any(box[0] < x < box[2] and box[1] < y < box[3] for box in macros):
+                counts.append(sum(1 for gx, gy in gates if (gx - x) ** 2 + (gy - y) ** 2 <= CHANGE_RADIUS ** 2))
+            x += CHANGE_STEP
+    if not counts:
+        return
+    counts.sort()
+    share = sum(1 for c in counts if c >= CHANGE_GATES) / len(counts)
+    print("      spare gates within %.0f um of a row point: at least %d, %d at the 5th percentile, %d at the median, "
+          "%d or more at %.1f%% of %d points" % (CHANGE_RADIUS, counts[0], counts[len(counts) // 20], counts[len(counts) // 2],
+                                                  CHANGE_GATES, 100.0 * share, len(counts)))
+
+
 def check_spares(check, design, sizes, directions, settings):
     missing = [k for k in SPARE_SETTINGS if k not in settings]
     if not check.expect(not missing, "settings hold the spare cell grid%s" % (": missing " + ", ".join(missing) if missing else "")):
@@ -464,6 +491,7 @@ def check_spares(check, design, sizes, directions, settings):
         check.expect(worst[0] <= reach, "every row point within %.1f um of a spare cluster: farthest %.1f um at (%.1f, %.1f) from cluster %s" %
                      (reach, worst[0], worst[1], worst[2], worst[3]))
         print("      %d clusters, %d row points sampled" % (len(clusters), points))
+        report_change_reach(design, spares, components, sizes, macros, row_height)
 
     # TIES
     # Every input of a spare gate sits on a net that a tie cell of its own
