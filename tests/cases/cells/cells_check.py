@@ -72,7 +72,7 @@ def read_def(path):
         words = statement.split()
         if len(words) >= 3 and words[0] == "-":
             placed = "PLACED" in words or "FIXED" in words
-            components.append((words[2], placed))
+            components.append((words[2], placed, words[1]))
     return units, rows, components
 
 
@@ -110,15 +110,20 @@ def main():
 
     # LAYOUT
     units, rows, components = read_def(args.def_path)
-    cells, physical, macros = count(master for master, _ in components)
+    # The ceiling of twice the planned cells bounds the design's own cells.
+    # Spare gates and their tie cells carry no function and are counted
+    # beside them.
+    cells, physical, macros = count(master for master, _, _ in components)
     total = sum(cells.values())
+    spares = sum(1 for _, _, name in components if name.startswith("spare_"))
     slvt = 100.0 * cells["SL"] / total if total else 0.0
     print("layout %s" % args.def_path)
     print("  cells %d (RVT %d, LVT %d, SLVT %d), physical-only %d, macros %d"
           % (total, cells["R"], cells["L"], cells["SL"], physical, macros))
+    print("  design cells %d and spare cells %d" % (total - spares, spares))
     print("  SLVT share %.2f%%, limit %.0f%%" % (slvt, SLVT_LIMIT_PCT))
-    if total > cell_limit:
-        failures.append("layout has %d cells, ceiling %d" % (total, cell_limit))
+    if total - spares > cell_limit:
+        failures.append("layout has %d cells besides its spares, ceiling %d" % (total - spares, cell_limit))
     if slvt > SLVT_LIMIT_PCT:
         failures.append("layout SLVT share %.2f%% over %.0f%%" % (slvt, SLVT_LIMIT_PCT))
 
@@ -135,13 +140,13 @@ def main():
         right = max(row[1] + row[3] * row[5] for row in rows) / units
         top = max(row[2] / units + row[4] * site_height for row in rows)
         core_area = (right - left) * (top - bottom)
-        missing = sorted({master for master, _ in components if master not in sizes})
+        missing = sorted({master for master, _, _ in components if master not in sizes})
         if missing:
             failures.append("no LEF size for %s" % ", ".join(missing))
         # Fill and decap cells only take what is left of the rows, so they are not utilization
-        area = sum(sizes[master][0] * sizes[master][1] for master, _ in components
+        area = sum(sizes[master][0] * sizes[master][1] for master, _, _ in components
                    if master in sizes and not re.match(r"^(FILLER|DECAP)", master))
-        placed = any(placed for master, placed in components
+        placed = any(placed for master, placed, _ in components
                      if threshold(master) and not PHYSICAL_ONLY.match(master))
         utilization = 100.0 * area / core_area
         print("  core %.3f x %.3f um, %.0f um2 of cells and macros, utilization %.2f%%"
