@@ -39,10 +39,14 @@ MODES = {
     "gen4": {"port": "pclk4", "period": 2000, "deselected": "u_icg_pclk5"},
 }
 
+# The platform's via resistances come with the wire values, so the
+# extraction session loads them as the flow's timing sessions do.
 EXTRACTION = """
 source flow/settings.tcl
 read_physical
+read_libraries
 read_def {def_file}
+set_wire_values
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef {spef}
 puts "EXTRACTED"
