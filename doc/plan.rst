@@ -696,7 +696,7 @@ Clock trees
 -----------
 
 Both trees are built on M5 and M6 with a double-width, double-spacing rule, in
-SLVT buffers, from the OR3 of the hclk mux and the OR2 of the fclk mux (final-5).
+SLVT buffers, from the OR3 of the hclk mux and the OR2 of the fclk mux (final-6).
 The SRAM clock pins are taken off before the tree is built. Each is then given a
 BUFx12f of its own beside the pin, fed from the level above the leaves, because
 on a leaf net the macro's 25 fF clock pin made it the latest sink. Registers on
@@ -704,17 +704,31 @@ port paths are kept close to the mean arrival so that the port budgets above
 hold.
 
 The tree builder starts at the mux output and leaves the wire from each clock
-pin to its mux alone, so the tree stage looks after that wire itself.
+pin to its mux alone, so the tree stage places the muxes and looks after
+those wires itself. We hold every clock pin of the two muxes and their gates
+(synchronizer flops, clock gates and the AND and OR gates) to the 60 ps of
+the register clock pins at TT, because the roots are part of the trees.
 
-- The synchronizer flops of a clock mux that stands more than 50 um from its
-  port buffer get a BUFx4f beside them, fed from the port wire. In final-5
-  that is all three muxes, at 100 um for pclk5 and pclk4 and 219 um for fclk.
-  In final-2 the two fclk mux flops hung straight on the port wire, and
-  signoff-2 read 164.2 ps of clock slew at their pins at TT, against 60 ps.
-- The three port nets are marked as clock nets, so that later repair puts no
-  buffer into them and the router keeps them on M5 and M6 with the clock rule.
-- The fclk clock gate stays on the port wire, because a buffer ahead of it
-  would add about 50 ps to the fclk insertion.
+- Before the tree is built, each mux moves onto the line from its port
+  buffers to the mean of its registers, 40 um from the buffers. The placer
+  had drawn both muxes under the tclk and test_mode pins on the north edge,
+  so on final-5 the fclk clock ran 219 um of port wire west to its gate and
+  the tree ran back east to its registers, which centre 67 um from the fclk
+  pin. The gate read 152.8 ps at TT there.
+- The tclk pin's buffer is a BUFx12f in SLVT like the other clock ports, and
+  each mux's test clock gate gets a BUFx4f beside it, since it stands 113 um
+  (hclk) or 216 um (fclk) from the pin. On a signal wire from the usual input
+  buffer, tclk reached the fclk registers at up to 292 ps at FF, and shift
+  hold repair put buffers onto east input paths that then missed gen5 setup
+  by 20 ps (run root-1).
+- The port nets and the tclk nets are marked as clock nets, so that later
+  repair puts no buffer into them and the router keeps them on M5 and M6
+  with the clock rule. The moved muxes' test_mode and por_n wires get
+  repeaters from a design repair before the tree.
+- With short port wires the tree stage's estimate reads the insertion 4 to
+  8 ps above the routed figure, so the clock tree check passes at the tree
+  stage as well as on the routed layout (run root-1). On final-2 the long
+  port wire had put the estimate 76 ps above.
 
 Threshold voltages
 ------------------
@@ -751,6 +765,73 @@ do, and balance all 16 chains.
 - scan_en gets a buffer tree, built by the repair of fanout at placement.
 - In shift the ICG enables of pclk5, pclk4 and fclk are low, so only tclk clocks
   the registers, and macro chip enables are low.
+
+Spare cells
+-----------
+
+The block carries spare gates spread over its core, so that a small
+functional change after the base layers are fixed can be made in metal only.
+We size them for a change of about 50 gates anywhere in the standard-cell area
+with every gate it needs within about 30 um.
+
+The mix follows the combinational cells that the frozen netlist uses most
+outside its storage muxes: inverters (18,097 INVx1), two-input gates (799
+OR2, 520 NAND2, 480 AND2, 328 NOR2), AO21 (1,398), OAI21 (336) and OAI22.
+ASAP7 has no two-input multiplexer cell, so an AO22 with a spare inverter
+serves as one. A cluster holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - cell
+     - count
+     - inputs
+   * - INVx2
+     - 5
+     - 5
+   * - NAND2x1, NOR2x1
+     - 3 each
+     - 12
+   * - AND2x2, OR2x2, AO21x1, AOI21x1, OAI21x1
+     - 2 each
+     - 26
+   * - OAI22x1, AO22x1
+     - 2 each
+     - 16
+   * - BUFx2
+     - 1
+     - 1
+   * - TIELOx1
+     - 3
+     - drives 20 inputs each
+
+- Sixty clusters stand on a grid of 10 columns by 6 rows over the core, each
+  at the centre of its grid cell (28.94 x 30.15 um). A cluster whose point
+  falls on a macro is moved to the nearest free point beside it.
+- The clusters are placed after the first global placement and the scan
+  stitching, before port buffering and repair. Every input is tied low,
+  outputs are left open, and the cells and their tie nets are held from
+  repair (dont_touch). Their names give the cluster and the cell, for example
+  spare_03_01_nand2x1_0 and spare_03_01_tie_0.
+- With 16 gates a cluster, 37% of row points found 50 spare gates within 30 um
+  and the median point 48. With 26 gates the routed layout of final-6 gives at
+  least 26 within 30 um (at the core's corners), 52 at the 5th percentile, 78
+  at the median, and 50 or more at 96.5% of row points. No row point lies
+  farther than 22.1 um from a cluster.
+- The spares add 1,740 cells (1,560 gates and 180 tie cells) and 154.0 um2,
+  0.29% of the core.
+- We carry no spare flops. A spare flop needs a clock, and on a tree leaf it
+  is a sink that the tree balances around, while an unclocked one is an
+  unclocked register in every mode's constraints. It also needs a place in a
+  scan chain, which moves the chains' balance. A change that needs a new
+  register therefore needs new base layers in this block.
+
+The floorplan and scan check holds the count of each kind, the master and
+placement of every spare, the ties, and a largest distance of 25 um from any
+row point to the nearest cluster, at placement, the tree stage and routing.
+It was seen to fail with the clusters of two neighbouring columns removed
+(46.4 um from a row point to the nearest cluster, and 216 cells missing).
 
 Layout as built
 ---------------
