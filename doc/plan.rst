@@ -11,7 +11,8 @@ write manager, also on the east edge. We build it as one flat block in ASAP7 wit
 8 SRAM macros, at 1.0 GHz in Gen5, and one layout serves the gen5, gen4 and shift
 modes. We had estimated about 50,000 cells. The planned size is corrected to
 83,313 cells, the synthesis of the frozen RTL (section Cell count), and the
-routed layout holds 98,180 (run final-5).
+routed layout holds 98,709 cells of the design and 1,740 spare cells (run
+final-6).
 
 What is seen at the ports and registers, with every ordering outcome, is given in
 Durban-CMB interface. This note gives how the block is built and why its sizes
@@ -193,7 +194,8 @@ unit by unit. The completion formatter (14,569 cells), the flush engine (14,447)
 and the east write crossing (7,431 of the 13,627 in the crossing FIFOs) are
 mostly storage, and the merge unit holds the 16 tracker entries at about 1,040
 cells each. The layout adds the clock trees, hold buffers and scan, which take
-final-5 to 98,180 cells without taps or fill.
+final-6 to 98,709 cells without taps, fill or spares. The 1,740 spare cells
+(section Spare cells) come on top, 100,449 cells in all.
 
 Memory organisation
 -------------------
@@ -487,42 +489,50 @@ The plan split the hclk insertion into 150 ps from the pclk pins to the tree
 root and 230 ps of tree. The clock tree check measures insertion from the ports
 and skew between registers that share a path, at the slow corner with 5%
 derates. The trial tree ran on estimated wires after the first placement, and
-the figures as built are those of the routed and extracted layout of final-5.
+the other figures are those of the routed and extracted layouts of final-5
+and final-6.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - figure
      - limit
      - trial tree
-     - as built (final-5)
+     - final-5
+     - as built (final-6)
    * - hclk insertion, gen5
      - 380 ps
      - 343 ps
      - 300.1 ps
+     - 292.9 ps
    * - hclk insertion, gen4
      - 380 ps
      -
      - 300.5 ps
+     - 290.6 ps
    * - hclk skew, gen5 and gen4
      - 80 ps
      - 58 ps
      - 53.6 and 53.7 ps
+     - 49.6 and 49.6 ps
    * - fclk insertion
      - 350 ps
      - 224 ps
      - 317.1 ps
+     - 222.9 ps
    * - fclk skew
      - 80 ps
      - 39 ps
      - 34.4 ps
+     - 31.8 ps
 
-The tree builder of final-5 reports 189.5 to 200.2 ps of latency inside the hclk
-tree (21,302 sinks, 779 buffers) and 172.9 to 179.2 ps inside the fclk tree
-(3,519 sinks, 171 buffers). The fclk insertion keeps 32.9 ps in hand, not the
-50 ps that the plan estimated, because the fclk mux stands at the centre of its
-sinks, about 220 um of port wire from the fclk pin.
+The tree builder of final-6 reports 189.0 to 198.8 ps of latency inside the hclk
+tree (21,302 sinks, 898 buffers) and 133.3 to 141.9 ps inside the fclk tree
+(3,519 sinks, 118 buffers). On final-5 the fclk mux stood under the test pins,
+about 220 um of port wire from the fclk pin, and the fclk insertion kept only
+32.9 ps in hand. With the mux 40 um from its port buffer (section Clock trees)
+it keeps 127.1 ps.
 
 Resets
 ------
@@ -616,7 +626,7 @@ Rounded up to whole rows of 0.27 um and sites of 0.054 um this gives 670 rows of
      - 53.3%
    * - routed utilization, cells, taps and macros
      -
-     - 55.99%
+     - 55.99% (56.34% with spares, final-6)
 
 Macros
 ~~~~~~
@@ -725,18 +735,19 @@ the register clock pins at TT, because the roots are part of the trees.
   repair puts no buffer into them and the router keeps them on M5 and M6
   with the clock rule. The moved muxes' test_mode and por_n wires get
   repeaters from a design repair before the tree.
-- With short port wires the tree stage's estimate reads the insertion 4 to
-  8 ps above the routed figure, so the clock tree check passes at the tree
-  stage as well as on the routed layout (run root-1). On final-2 the long
-  port wire had put the estimate 76 ps above.
+- With short port wires the tree stage's estimate reads the insertion 8 to
+  10 ps above the routed figure (300.9 against 292.9 ps for hclk and 233.2
+  against 222.9 ps for fclk on final-6), so the clock tree check passes at
+  the tree stage as well as on the routed layout. On final-2 the long port
+  wire had put the estimate 76 ps above.
 
 Threshold voltages
 ------------------
 
 Cells use RVT and LVT. SLVT is used on clock cells and on the paths that need it,
 at most 32% of cells. Synthesis prices SLVT up and ends at 0.28% (232 of 83,313
-cells), and the routed layout has 2.96% (2,911 of 98,180) after the clock trees
-and repair (final-5).
+cells), and the routed layout has 2.79% (2,804 of 100,449) after the clock trees
+and repair (final-6).
 
 Scan
 ----
@@ -831,49 +842,68 @@ The floorplan and scan check holds the count of each kind, the master and
 placement of every spare, the ties, and a largest distance of 25 um from any
 row point to the nearest cluster, at placement, the tree stage and routing.
 It was seen to fail with the clusters of two neighbouring columns removed
-(46.4 um from a row point to the nearest cluster, and 216 cells missing).
+on final-6 (348 cells missing, and 46.5 um from a row point to the nearest
+cluster).
 
 Layout as built
 ---------------
 
-final-5 is the frozen RTL laid out by the flow of commit 55218ab, with the
-synthesis and placement of final-3 and everything from the clock trees on
-rebuilt. Its detailed route ends with no violation and no antenna violation.
-Each mode and corner was timed on extracted wires in a session of its own.
+final-6 is the frozen RTL laid out by the flow of commit fb95614 from
+synthesis on. Against final-5 (the flow of commit 55218ab, release 1.0) it
+adds the spare cells and moves the clock roots to their ports. Its detailed
+route ends with no violation and no antenna violation. Each mode and corner
+was timed on extracted wires in a session of its own.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 20 20 20
 
-   * - figure (final-5)
-     - value
+   * - figure
+     - final-5
+     - final-6
      - limit
    * - cells, no taps, fill or decap
      - 98,180
+     - 100,449
+     -
+   * - of which spare cells
+     - 0
+     - 1,740
+     -
+   * - design cells
+     - 98,180
+     - 98,709
      - 100,000
    * - setup WNS, gen5 slow
      - +21.2 ps
+     - +14.2 ps
      - 0
    * - setup WNS, gen4 slow
      - +47.7 ps
+     - +63.5 ps
      - 0
    * - setup WNS, shift slow
      - +433.6 ps
+     - +290.0 ps
      - 0
    * - hold WNS, fast corner, every mode
+     - +7.4 ps
      - +7.4 ps
      - 0
    * - hold WNS, slow corner, every mode
      - +23.1 ps
+     - +23.2 ps
      - 0
 
-No path misses setup or hold in any mode or corner. The worst setup path in
-gen5 runs from the read pointer of the east write FIFO into a tracker data
-register, and in gen4 from the fabric reset synchronizer to the axm_bready
-port. The worst hold path at the fast corner runs from bank 1 into its tracker
-slice. The SRAM pins, which missed hold in the first timing of route-1, have
-met it in every layout since the hold repair on the routed layout was added in
-that run.
+The figures are the flow's own timing. The sign-off's timing of final-6 reads
++37.8 ps of setup and +7.4 ps of hold (run slack-6), against +37.6 and +7.1 ps
+on final-5. No path misses setup or hold in any mode or corner. The worst
+setup path in gen5 runs from the doorbell head register of queue 0 to the
+used count of the doorbell FIFO, and in gen4 from the axm_awready port into
+the flush FIFO. The worst hold path at the fast corner is a scan path from
+the east write FIFO's read pointer into a tracker data register. The SRAM
+pins, which missed hold in the first timing of route-1, have met it in every
+layout since the hold repair on the routed layout was added in that run.
 
 Verification
 ------------

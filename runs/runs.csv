@@ -18,3 +18,8 @@ final-4,2026-12-21,0df9267,detailed route,0.009,0.000,0.010,0,0,,,tree stage reb
 final-5,2026-12-21,55218ab,detailed route,0.021,0.000,0.007,0,0,98180,,gen5 slow extracted; gen4 +0.048; shift +0.434; hold +0.0074 at the fast corner; insertion hclk 300 ps and fclk 317 ps; skew 54 and 34 ps; 16 chains of 1548 or 1549 flops with one mixed chain through a lockup latch; mux flops buffered in the tree stage; SLVT 2.96%
 signoff-3,2026-12-21,1620403,sign-off,0.038,0.000,0.007,0,0,98180,16522,whole run on final-5 (build/signoff/full-4): SIGNOFF PASS with 29 checks; clock slew 30.0 ps at TT; IR VDD 2.61% VSS 2.26%; power 93.9 mW; mutants 28/30 and 18/20 (19/20 in func-4 at 4f56691); views held equal by rebuilt (8 of 8) after commit 06dd963
 release-1.0,2026-12-21,032807c,release,0.038,0.000,0.007,0,0,98180,16522,make signoff from a clean clone (3 h 2 min): every stage rebuilt and identical to final-5; SIGNOFF PASS with 31 checks under --release (rebuilt 8 of 8 and record 21 of 21 judged); mutants 28/30 and 19/20; make route_check checks check-clock-mux check-views passed
+spare-1,2026-12-21,ddd0b28,detailed route,0.022,0.000,0.005,0,0,,,spare clusters of 16 gates with the muxes where the placer put them; gen4 +0.033; shift +0.490; insertion hclk 291 ps and fclk 316 ps; fclk clock gate 221 ps of slew at TT on placement estimates
+root-1,2026-12-21,83fb386,detailed route,-0.020,-0.220,0.008,0,0,,,muxes moved 40 um from their port buffers without the tclk clock buffer; every mux clock pin at most 28.6 ps at TT on the tree stage; fclk insertion 229 ps at the tree stage and 220 ps routed; gen5 and gen4 missed by 20.4 ps on axm_awready to u_flush/axm_wdata through four shift hold buffers
+root-2,2026-12-21,83fb386,detailed route,0.028,0.000,0.009,0,0,98659,,root-1 with the tclk pin buffer a clock buffer and its nets clock nets; gen4 +0.032; shift +0.334; 1080 spare cells; tclk at the fclk registers 198 to 238 ps at FF against 247 to 292
+final-6,2026-12-21,fb95614,detailed route,0.014,0.000,0.007,0,0,100449,,spare clusters of 26 gates (1740 cells) and clock roots at their ports; gen4 +0.064; shift +0.290; 98709 design cells; insertion hclk 293 ps and fclk 223 ps; skew 50 and 32 ps; worst mux clock pin 18.1 ps at TT; SLVT 2.79%; utilization 56.34%
+slack-6,2026-12-21,fb95614,sign-off timing,0.038,0.000,0.007,,,100449,,signoff run --only slack and electrical on final-6 (72 and 19 items passed): setup +0.0378 ns and hold +0.0074 ns
