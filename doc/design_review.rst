@@ -7,7 +7,8 @@ finding below has a failing case, and the plan was changed as stated. No
 requirement was eased. Rows R13 to R18 come from a second reading of the plan
 after the first fixes, rows R19 and R20 are the two counterexamples of the
 ordering models (Durban-CMB ordering model, section Rules forced by the models),
-and row R21 comes from the gate-level bench of the first sign-off run.
+row R21 comes from the gate-level bench of the first sign-off run, and rows
+R22 to R24 from the layout work for release 1.1.
 
 Runs named test=... are runs of the top-level testbench, and make targets are the
 project's own checks. "Pass" means the run or check was made on commit db890f6,
@@ -227,6 +228,37 @@ gave the same figures, with the control mutants at 19 of 20.
        and all ones, pass (the former FIFO fails test=por from 4 of 10 random
        starts). Gate-level bench of the sign-off run from three random starts
        and all ones, 24 of 24, pass (signoff-3)
+   * - R22
+     - The layout of release 1.0 held no spare cells. A logic fix found after
+       the base layers are fixed would have needed new base layers.
+     - medium
+     - 60 clusters of 26 spare gates and three tie cells on a 10 x 6 grid over
+       the core, placed after global placement, inputs tied low, held from
+       repair (Durban-CMB plan, section Spare cells).
+     - Floorplan and scan check on final-6, pass: every row point within 22.1
+       um of a cluster, 50 spare gates within 30 um at 96.5% of row points.
+       Fails with two columns of clusters removed (46.5 um, 348 cells missing)
+   * - R23
+     - The placer drew both clock muxes under the test pins on the north edge.
+       The fclk clock gate then hung on 219 um of port wire and read 152.8 ps
+       of clock slew at TT on final-5, against the 60 ps that every register
+       clock pin is held to, and the fclk tree ran back east to its registers.
+     - medium
+     - The tree stage moves each mux 40 um from its port buffers toward its
+       registers, and the clock tree check holds every mux clock pin to 60 ps
+       at TT.
+     - Clock tree check on final-6, pass: worst mux clock pin 18.1 ps, fclk
+       insertion 222.9 ps of 350. Fails on final-5 at 152.8 ps
+   * - R24
+     - With the fclk mux at the east edge, tclk reached it over 216 um of
+       signal wire from a BUFx2, and reached the fclk registers at up to
+       292 ps at FF in shift. Shift hold buffers on the east input paths then
+       cost gen5 20.4 ps of setup (run root-1).
+     - high
+     - The tclk pin's buffer is a clock buffer, its wires are clock nets on
+       the clock rule, and each test clock gate gets a buffer beside it.
+     - root-2 and final-6, pass: gen5 setup +14.2 ps in the flow and +37.8 ps
+       in the sign-off's timing (slack-6)
 
 Apart from the rows, the review found these parts sound. They hold as built.
 
@@ -256,16 +288,17 @@ Apart from the rows, the review found these parts sound. They hold as built.
      - make check-clock-mux (final-5)
    * - fclk insertion
      - about 300 ps
-     - 317.1 ps of 350
-     - final-5, clock tree check
+     - 222.9 ps of 350 (317.1 on final-5)
+     - final-6, clock tree check
    * - partial beat and port paths, gen5
      - met
      - setup +401.3 ps or more from every macro output, +21.2 ps for the
        block
      - final-5, extracted, slow corner
 
-The read takes its whole limit as built, and the fclk insertion keeps 32.9 ps
-rather than the estimated 50 ps. The first timing of the routed layout in
+The read takes its whole limit as built. The fclk insertion kept 32.9 ps
+rather than the estimated 50 ps on final-5, and 127.1 ps on final-6, whose
+fclk mux stands at its port (row R23). The first timing of the routed layout in
 route-1 missed hold at the fast corner at the SRAM pins. A hold repair on the
 routed layout mended that in the same run, and every layout since meets hold.
 final-5 meets it at every endpoint in every mode, with +7.4 ps at the fast
