@@ -58,9 +58,11 @@ early: $(PNR_DIR)/3_place.odb
 # The whole flow to GDS and the hand-off views, then the sign-off command
 # with the release bars, and the project's own checks. The views are built
 # first, because the sign-off holds the committed copies equal to them.
-# Without --record the sign-off's record check holds the run's main figures
-# within 2% of runs/signoff.csv. After a change that moves them, run with
-# SIGNOFF_FLAGS="--release --record" and commit the new runs/signoff.csv.
+# The sign-off's record check holds the run's main figures within 2% of
+# runs/signoff.csv. After a change that moves them, the file is written anew
+# by a sign-off run of its own with --record and without --release (the
+# command refuses both together), over the checks that give the figures
+# (make signoff-record), and committed before the release run.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
@@ -69,6 +71,15 @@ signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.png views
 	signoff run signoff/$(TOP).toml -D synthesis=$(SYNTH_DIR) -D layout=$(PNR_DIR) -j $(SIGNOFF_JOBS) \
 	  $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 	$(MAKE) route_check checks check-clock-mux check-views VIEWS_SIGNOFF=$(SIGNOFF_OUT)
+
+# RECORD
+# The checks that give the recorded figures, on the built layout
+RECORD_CHECKS := bench,size,placement,slack,power,exceptions,constrained,routing
+
+.PHONY: signoff-record
+signoff-record: $(PNR_DIR)/final.gds views
+	signoff run signoff/$(TOP).toml --only $(RECORD_CHECKS) --record -D synthesis=$(SYNTH_DIR) -D layout=$(PNR_DIR) \
+	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/record
 
 # CONSTRAINT AND LAYOUT CHECK OF THE PLACEMENT
 # Fails on an unclocked register, an unconstrained endpoint, a constraint that
