@@ -5,16 +5,16 @@ durban_cmb,bench_flush_gen4_ns,2124.9
 durban_cmb,bench_flush_gen5_ns,1324.9
 durban_cmb,bench_full_beat_gbps,32
 durban_cmb,bench_read_latency_cycles,8
-durban_cmb,cell_area_um2,16521.8
+durban_cmb,cell_area_um2,16708.7
 durban_cmb,core_area_um2,52359.7
 durban_cmb,die_area_um2,54410.2
 durban_cmb,excepted_endpoints,27276
 durban_cmb,exceptions,21
-durban_cmb,hold_slack_ns,0.007134
+durban_cmb,hold_slack_ns,0.007431
 durban_cmb,max_delays_ns,2.25
 durban_cmb,period_ns,1
-durban_cmb,power_mw,93.8562
-durban_cmb,setup_slack_ns,0.037619
+durban_cmb,power_mw,94.7084
+durban_cmb,setup_slack_ns,0.037796
 durban_cmb,synth_cells,83313
 durban_cmb,timed_endpoints,205216
-durban_cmb,wire_length_um,1.07573e+06
+durban_cmb,wire_length_um,1.07599e+06
