@@ -23,3 +23,5 @@ root-1,2026-12-21,83fb386,detailed route,-0.020,-0.220,0.008,0,0,,,muxes moved 4
 root-2,2026-12-21,83fb386,detailed route,0.028,0.000,0.009,0,0,98659,,root-1 with the tclk pin buffer a clock buffer and its nets clock nets; gen4 +0.032; shift +0.334; 1080 spare cells; tclk at the fclk registers 198 to 238 ps at FF against 247 to 292
 final-6,2026-12-21,fb95614,detailed route,0.014,0.000,0.007,0,0,100449,,spare clusters of 26 gates (1740 cells) and clock roots at their ports; gen4 +0.064; shift +0.290; 98709 design cells; insertion hclk 293 ps and fclk 223 ps; skew 50 and 32 ps; worst mux clock pin 18.1 ps at TT; SLVT 2.79%; utilization 56.34%
 slack-6,2026-12-21,fb95614,sign-off timing,0.038,0.000,0.007,,,100449,,signoff run --only slack and electrical on final-6 (72 and 19 items passed): setup +0.0378 ns and hold +0.0074 ns
+record-1.1,2026-12-21,fb95614,sign-off record,0.038,0.000,0.007,,,100449,16709,signoff run --only bench size placement slack power exceptions constrained routing --record on final-6 (83 min): 8 checks passed; 19 figures written to runs/signoff.csv; power 94.71 mW
+release-1.1,2026-12-21,eb08794,release,0.038,0.000,0.007,0,0,100449,16709,make signoff from a clean clone (2 h 8 min): every stage rebuilt and identical to final-6; SIGNOFF PASS with 30 checks under --release (lock not applicable without the lock beside the clone and passed alone afterwards; record 21 of 21 against the 1.0 record); IR VDD 2.64% VSS 2.47%; clock slew 27.7 ps at TT; mutants 28/30 and 19/20; make route_check checks check-clock-mux check-views passed
