@@ -11,7 +11,7 @@ gen5, gen4 and shift modes.
 
 ![Outline of the block](doc/images/outline.png)
 
-The outline is drawn from the routed DEF of run final-5 by
+The outline is drawn from the routed DEF of run final-6 by
 `flow/outline_picture.py` (`make outline-picture`). The die is 293.76 x 185.22
 um. The four data macros (D0 to D3, fakeram7_256x256) and the stacked
 byte-valid macros (V0 to V3, fakeram7_256x32) stand along the south edge, and
@@ -24,66 +24,98 @@ figures for chip integration are in the integration notes
 
 ## Targets and results
 
-Measured in the release run of version 1.0, release-1.0 (`runs/release-1.0.rst`):
-`make signoff` from a clean clone of commit 032807c, which rebuilt the frozen
-RTL (commit 2687233) to a layout identical to final-5 (`runs/final-5.rst`)
-and signed it off. Bench figures come from its sign-off bench check. The clock
-tree figures are those of final-5, and the release run's clock tree check
-passed on the same layout.
+Measured in the release run of version 1.1, release-1.1
+(`runs/release-1.1.rst`): `make signoff` from a clean clone of commit
+eb08794, which rebuilt the frozen RTL (commit 2687233) to the layout of
+final-6 (`runs/final-6.rst`) and signed it off. Bench figures come from its
+sign-off bench check, and the clock tree figures from its clock tree check.
 
 | target (specification) | limit | result | run |
 |---|---|---|---|
-| full-beat throughput, Gen5, east reading at the fclk rate | at least 32.0 GB/s | 32.0 GB/s | release-1.0 bench, test=workload |
-| read request to first completion beat | at most 8 hclk | 8 hclk | release-1.0 bench, test=latency_gen5 and latency_gen4 |
-| full-beat write to commit | at most 5 hclk | 4 hclk | `make check-commit-latency` (release-1.0) |
-| partial-beat write to commit | at most 6 hclk | 5 hclk | `make check-commit-latency` (release-1.0) |
-| doorbell held until its queue's writes commit | every doorbell | 560 of 560 | `make check-doorbell-order` (release-1.0) |
-| doorbell, Gen5 | at most 11.0 ns | 9.22 ns | release-1.0 bench, test=latency_gen5 |
-| doorbell, Gen4 | at most 17.0 ns | 12.24 ns | release-1.0 bench, test=latency_gen4 |
-| power-fail flush of 32 KB, Gen5 | at most 2,500 ns | 1,324.9 ns | release-1.0 bench, test=flush_gen5 |
-| power-fail flush of 32 KB, Gen4 | at most 2,500 ns | 2,124.9 ns | release-1.0 bench, test=flush_gen4 |
-| rate switch, shortest hclk pulse | at least 450 ps | 500 ps | `make check-clock-mux` (release-1.0) |
-| rate switch, hclk running again | within 8 pclk4 cycles (16 ns) | 7.54 ns (to Gen4), 6.22 ns (to Gen5) | `make check-clock-mux` (release-1.0) |
-| setup at SS with 5% OCV, gen5 / gen4 / shift | no negative slack | +37.6 / +62.8 / +587.1 ps (flow: +21.2 / +47.7 / +433.6) | release-1.0 |
-| hold at SS, TT and FF, every mode | no negative slack | +7.1 ps at FF (flow: +7.4) | release-1.0 |
-| register clock pin slew at TT | at most 60 ps | 30.0 ps | release-1.0, clocks |
-| hclk insertion through the mux | at most 380 ps | 300.1 ps | final-5; release-1.0 clock tree check passed |
-| fclk insertion | at most 350 ps | 317.1 ps | final-5; release-1.0 clock tree check passed |
-| skew, hclk / fclk | at most 80 ps | 53.6 / 34.4 ps | final-5; release-1.0 clock tree check passed |
-| SLVT share | at most 32% of cells | 2.96% | release-1.0, `make check-cells` |
-| starting utilization, outline | 53%, 1.6 to 1 | 53.3%, 293.76 x 185.22 um (1.59) | final-5 |
-| signal layers | M1 to M7 | M1 to M7 | final-5, floorplan check |
-| scan chains balanced | within 5% | 16 chains of 1,548 or 1,549 flops (0.1%), one mixed chain through a lockup latch | release-1.0, floorplan and scan check |
-| planned size | about 50,000 cells (estimate), corrected to 83,313 | 83,313 cells after synthesis, 98,180 in the layout | final-5 (Durban-CMB plan, section Corrected planned size) |
-| static IR drop per rail at SS | at most 3% (18.9 mV) | VDD 2.61% (16.4 mV), VSS 2.26% | release-1.0 |
-| power of the workload at SS | | 93.9 mW | release-1.0 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, with the release bars | release-1.0 (`runs/release-1.0.rst`) |
+| full-beat throughput, Gen5, east reading at the fclk rate | at least 32.0 GB/s | 32.0 GB/s | release-1.1 bench, test=workload |
+| read request to first completion beat | at most 8 hclk | 8 hclk | release-1.1 bench, test=latency_gen5 and latency_gen4 |
+| full-beat write to commit | at most 5 hclk | 4 hclk | `make check-commit-latency` (release-1.1) |
+| partial-beat write to commit | at most 6 hclk | 5 hclk | `make check-commit-latency` (release-1.1) |
+| doorbell held until its queue's writes commit | every doorbell | 560 of 560 | `make check-doorbell-order` (release-1.1) |
+| doorbell, Gen5 | at most 11.0 ns | 9.22 ns | release-1.1 bench, test=latency_gen5 |
+| doorbell, Gen4 | at most 17.0 ns | 12.24 ns | release-1.1 bench, test=latency_gen4 |
+| power-fail flush of 32 KB, Gen5 | at most 2,500 ns | 1,324.9 ns | release-1.1 bench, test=flush_gen5 |
+| power-fail flush of 32 KB, Gen4 | at most 2,500 ns | 2,124.9 ns | release-1.1 bench, test=flush_gen4 |
+| rate switch, shortest hclk pulse | at least 450 ps | 500 ps | `make check-clock-mux` (release-1.1) |
+| rate switch, hclk running again | within 8 pclk4 cycles (16 ns) | 7.54 ns (to Gen4), 6.22 ns (to Gen5) | `make check-clock-mux` (release-1.1) |
+| setup at SS with 5% OCV, gen5 / gen4 / shift | no negative slack | +37.8 / +65.9 / +569.2 ps (flow: +14.2 / +63.5 / +290.0) | release-1.1 |
+| hold at SS, TT and FF, every mode | no negative slack | +7.4 ps at FF (flow: +7.4) | release-1.1 |
+| register clock pin slew at TT | at most 60 ps | 27.7 ps | release-1.1, clocks |
+| clock mux and clock gate pins, slew at TT | at most 60 ps (the register bar, held by the project) | 18.1 ps (u_fclk_mux/u_icg_fclk) | release-1.1 clock tree check |
+| hclk insertion through the mux | at most 380 ps | 292.9 ps | release-1.1 clock tree check |
+| fclk insertion | at most 350 ps | 222.9 ps | release-1.1 clock tree check |
+| skew, hclk / fclk | at most 80 ps | 49.6 / 31.8 ps | release-1.1 clock tree check |
+| SLVT share | at most 32% of cells | 2.79% | release-1.1, `make check-cells` |
+| starting utilization, outline | 53%, 1.6 to 1 | 53.3%, 293.76 x 185.22 um (1.59) | final-6 |
+| signal layers | M1 to M7 | M1 to M7 | final-6, floorplan check |
+| scan chains balanced | within 5% | 16 chains of 1,548 or 1,549 flops (0.1%), one mixed chain through a lockup latch | release-1.1, floorplan and scan check |
+| planned size | about 50,000 cells (estimate), corrected to 83,313 | 83,313 cells after synthesis, 98,709 in the layout and 1,740 spare cells | final-6 (Durban-CMB plan, section Corrected planned size) |
+| static IR drop per rail at SS | at most 3% (18.9 mV) | VDD 2.64% (16.6 mV), VSS 2.47% | release-1.1 |
+| power of the workload at SS | | 94.7 mW | release-1.1 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, with the release bars | release-1.1 (`runs/release-1.1.rst`) |
 
-## Release 1.0
+## Release 1.1
 
-Version 1.0 is commit 032807c, tagged v1.0. Its release run, release-1.0
-(`runs/release-1.0.rst`), was `make signoff` from a clean clone of that
-commit. It rebuilt synthesis, the layout to GDS and the hand-off views, ran
-the whole sign-off with the release bars, and then ran the project's checks.
-It took 3 h 2 min and ended in **SIGNOFF PASS** with 31 checks passed and
-`signoff/pending` empty. Every project check passed: route_check, commit
-latency, four-state, doorbell order, scan shift, cells, clock mux, and the
-views checks. The sign-off's rebuilt check held the committed views in
-`views/` equal to the ones the run built. Its record check held the run's
-figures within 2% of `runs/signoff.csv`. The rebuilt layout is identical to
-final-5, so the layout figures of final-5 and signoff-3 stand for release 1.0.
+Version 1.1 is commit eb08794, tagged v1.1. It is built from the frozen RTL
+and readies the layout for changes made on its database:
 
-Later commits change only the records, the documents and the CI runner.
-The CI runner now runs the sign-off's function checks beside the layout steps
-(commit f9867ee). On a clean clone it took 18 minutes, run beside the
+- Spare cells. 60 clusters of 26 gates and three tie cells stand on a 10 x 6
+  grid over the core: inverters, NAND2, NOR2, AND2, OR2, AO21, AOI21, OAI21,
+  OAI22, AO22 (serving as a multiplexer) and a buffer, inputs tied low,
+  outputs open, held from repair. No row point is farther than 22.1 um from a
+  cluster, and a change of 50 gates finds them within 30 um at 96.5% of row
+  points (at least 26 at the core's corners). There are no spare flops
+  (Durban-CMB plan, section Spare cells). The spares add 1,740 cells and
+  154.0 um2 (0.29% of the core).
+- Clock roots. Each clock mux now stands 40 um from its port buffers, and the
+  tclk pin drives a clock buffer on the clock layers. Every mux and clock gate
+  pin reads at most 18.1 ps at TT, where the fclk gate read 152.8 ps in 1.0,
+  and the fclk insertion fell from 317.1 to 222.9 ps. The clock tree check
+  holds every mux clock pin to 60 ps at TT and fails on the 1.0 layout.
+- A flow that passes its own checks. `make cts` passes the clock tree check,
+  whose tree-stage estimate now lies 8 to 10 ps above the routed insertion
+  (76 ps on final-2), and `make route` and the routed layout pass it too.
+  Make rebuilds a stage when the content of its sources changes.
+
+Its release run, release-1.1 (`runs/release-1.1.rst`), was `make signoff`
+from a clean clone of that commit. It rebuilt synthesis, the layout to GDS and
+the hand-off views, byte for byte equal to final-6, ran the whole sign-off
+with the release bars, and then ran the project's checks. It took 2 h 8 min
+and ended in **SIGNOFF PASS** with 30 checks passed and `signoff/pending`
+empty. The lock check had nothing to compare there, because the clone stood
+without the lock beside it, and it passed when run alone on the same clone
+afterwards. Every project check passed: route_check with the spare cell and
+clock root rules, commit latency, four-state, doorbell order, scan shift,
+cells, clock mux, and the views checks. The sign-off's rebuilt check held the
+committed views in `views/` equal to the ones the run built, and its record
+check held the run's figures within 2% of the record of release 1.0. The
+command refuses to record in a release run, so the record was renewed from
+final-6 by a run of its own (record-1.1, `make signoff-record`) and committed
+after the release commit (commit 3207c75). Its figures equal those of the
 release run.
 
+The 1.0 margins held, except the IR drop, which rose a little. Both rails'
+worst points sit at an hclk tree buffer over bank 2, and the hclk tree has
+119 more buffers than in 1.0, with 0.9 mW more power in all.
+
+| figure | release-1.0 | release-1.1 |
+|---|---|---|
+| setup, gen5 at SS | +37.6 ps | +37.8 ps |
+| hold at FF | +7.1 ps | +7.4 ps |
+| IR drop, VDD / VSS | 2.61% / 2.26% | 2.64% / 2.47% |
+| register clock pin slew at TT | 30.0 ps | 27.7 ps |
+
 Closed: the RTL, the bench and its figures, the layout in gen5, gen4 and
-shift, the hand-off views with their checks, the integration notes and the
-ordering models as built. Open: nothing is listed in `signoff/pending`. The
-items that the release run did not run, and the weak points below, still
-stand as written. [tools/README.rst](tools/README.rst) lists the tools that
-run each step, with their versions.
+shift with spare cells, the hand-off views with their checks, the integration
+notes and the ordering models as built. Open: nothing is listed in
+`signoff/pending`. The items that the release run did not run, and the weak
+points below, stand as written. [tools/README.rst](tools/README.rst) lists
+the tools that run each step, with their versions.
 
 The RTL is frozen at commit 2687233. The outline that the 53% starting
 utilization gave:
@@ -93,18 +125,21 @@ utilization gave:
 | die | 293.76 x 185.22 um, 54,410.2 um2 |
 | core | 289.44 x 180.90 um, 52,359.7 um2 |
 | utilization at the floorplan | 53.3% (cells with scan flops and macros) |
-| utilization of the routed layout | 55.99% (cells, taps and macros, final-5) |
+| utilization of the routed layout | 56.34% (cells, spares, taps and macros, final-6) |
 
 The planned size was an estimate of about 50,000 cells. As built a stored bit
 takes about 3.5 cells and a tracker entry about 1,040 at the lowest accepted
 depth of 16, so the planned size is corrected to the synthesis of the frozen
 RTL, 83,313 cells, within the limits' ceiling of 100,000 (Durban-CMB plan,
-section Corrected planned size).
+section Corrected planned size). The layout holds 98,709 cells of the design
+and 1,740 spare cells. The project's cell check holds the design's cells to
+that ceiling and counts the spares beside them, since they carry no function.
+With them the layout holds 100,449 cells.
 
 ## Misses and weak points
 
 - The bench catches 28 of 30 and 19 of 20 mutants of the sign-off's draw
-  (release-1.0, as in func-4 at commit 4f56691). It checks that a macro is enabled only for an
+  (release-1.1, as in release-1.0 and func-4 at commit 4f56691). It checks that a macro is enabled only for an
   access, which catches mutant 104 (a byte-valid macro enabled in idle
   cycles), and it sends write bursts with WLAST left low on the last beat,
   which catches mutant 100 (the AXI write burst length never loaded, so from
@@ -123,15 +158,18 @@ section Corrected planned size).
     never asserted without both.
 - The macro-enable watch sees the macro pins only, so a bank that reads both
   of its macros in an idle cycle would pass it.
-- Hold margin is 7.1 ps at FF in sign-off's timing (release-1.0).
-- The fclk clock gate still sits at the end of the 220 um fclk port wire and
-  sees 135 ps of slew at TT (final-5, read in a scratch timing session). No
-  limit binds a clock gate's pin, and a buffer ahead of it would add about
-  50 ps of fclk insertion.
-- The clock tree check at the tree stage reads fclk insertion from placement
-  estimates, which came out 76 ps above the routed figure on final-2 (397.6
-  against 321.6 ps), so `make cts` fails that check while the routed layout
-  passes it.
+- Hold margin is +7.4 ps at FF in sign-off's timing (release-1.1).
+- The layout holds 100,449 cells with its spares, over the 100,000 of the
+  limits' ceiling, which the cell check holds on the design's 98,709 cells.
+- A change that needs a new register can't be made in metal only, because
+  the block carries no spare flops.
+- The spare clusters' tie cells drive 20 inputs each, more than repair would
+  leave on one tie cell. They are held from repair, and the sign-off's
+  electrical check passes on them.
+- Moving the fclk mux to the east edge lengthened tclk's path to it, and the
+  layout needs 341 more hold buffers than final-5, most of them for shift.
+- The clock tree check runs five timing sessions and takes about six minutes
+  on the routed layout.
 - The DRC deck runs on a sample of the die's windows (114 of 570), as the
   sign-off draws them.
 - The crossings check does not search scan paths, so the lockup latch's
@@ -169,6 +207,7 @@ and the project's own checks. Other targets:
 | `make pin-table`, `make outline-picture` | the pin list of the routed DEF and the outline picture of this page |
 | `make check-mutant-proofs` | the proofs and mutated-RTL bench runs behind the verdict on each surviving mutant |
 | `make signoff` | the release run: the whole flow and the views from a clean checkout, then the sign-off command with the release bars, the project's checks and the views checks |
+| `make signoff-record` | renews `runs/signoff.csv` from the checks that give the recorded figures, in a sign-off run of its own |
 
 The flow needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`),
 OpenROAD, KLayout, Verilator and Python 3, the tools named in
