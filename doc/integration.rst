@@ -9,21 +9,20 @@ reset pins are on the north edge. These notes give what the chip has to provide
 and set around the block. The ports and the behaviour at them are specified in
 Durban-CMB interface, which we do not repeat here.
 
-Figures name the run they come from. final-5 is the routed layout of the
-frozen RTL. The block is signed off by signoff-3, the whole sign-off run on
-final-5 from a clean checkout of commit 1620403, which ended SIGNOFF PASS.
-These notes describe release 1.0, commit 032807c. Its release run, release-1.0,
-rebuilt every stage from a clean clone to a layout identical to final-5, built
-the views in the views folder from it, and ended SIGNOFF PASS with the release
-bars. The earlier run signoff-2 on the layout final-2
-failed its clocks check on the slew at two flops of the fclk mux, which final-5
-mends (see Clocks).
+Figures name the run they come from. final-6 is the routed layout of the
+frozen RTL with spare cells and the clock muxes at their ports. These notes
+describe release 1.1, commit eb08794 (tag v1.1). Its release run,
+release-1.1, rebuilt every stage from a clean clone to a layout identical to
+final-6, built the views in the views folder from it, and ended SIGNOFF PASS
+with the release bars. Release 1.0 (commit 032807c, layout final-5) had the
+same pins, outline and ports. Its fclk registers were clocked about 90 ps
+later (see Clocks).
 
 Outline and pins
 ----------------
 
 The die is 293.76 x 185.22 um and the core 289.44 x 180.90 um, 2.16 um inside
-the die on all four sides (final-5). The origin is the lower left corner of the
+the die on all four sides (final-5 and final-6). The origin is the lower left corner of the
 die, and the positions below count from it. Signal pins are on the west, east
 and north edges. The south edge has no pins.
 
@@ -56,7 +55,8 @@ the south end of the east edge.
 
 The table and the full list of 1,809 signal pins with the supply straps
 (``doc/pins.csv``) are written by ``flow/pin_table.py`` from the routed DEF of
-final-5 (``make pin-table``). They are the same as those of final-2.
+final-5 (``make pin-table``). They are the same as those of final-2, and
+final-6 gives the same table.
 
 .. list-table::
    :header-rows: 1
@@ -182,45 +182,48 @@ Clocks
      - source
      - period
      - modes
-     - insertion, largest (final-5)
-     - skew (final-5)
-     - mean arrival at the port registers, SS / TT / FF (signoff-3)
+     - insertion, largest (final-6)
+     - skew (final-6)
+     - mean arrival at the port registers, SS / TT / FF (release-1.1)
    * - hclk
      - pclk5 pin through the clock mux
      - 1.0 ns
      - gen5
-     - 300.1 ps
-     - 53.6 ps
-     - 259.6 / 201.5 / 171.7 ps
+     - 292.9 ps
+     - 49.6 ps
+     - 252.7 / 194.7 / 164.7 ps
    * - hclk
      - pclk4 pin through the clock mux
      - 2.0 ns
      - gen4
-     - 300.5 ps
-     - 53.7 ps
-     - 260.2 / 202.0 / 172.2 ps
+     - 290.6 ps
+     - 49.6 ps
+     - 250.7 / 193.4 / 163.9 ps
    * - fclk
      - fclk pin through the fclk mux
      - 1.25 ns
      - gen5, gen4
-     - 317.1 ps
-     - 34.4 ps
-     - 288.4 / 230.7 / 201.4 ps
+     - 222.9 ps
+     - 31.8 ps
+     - 196.6 / 150.7 / 126.9 ps
    * - tclk
      - tclk pin, through both muxes
      - 10 ns
      - shift
      - not measured
      - not measured
-     - 277.4 ps (hclk tree), 259.5 ps (fclk tree), SS (signoff-3)
+     - 368.6 ps (hclk tree), 350.7 ps (fclk tree), SS
 
 The limits are 380 ps of insertion for hclk from the pclk pins, 350 ps for fclk,
 and 80 ps of skew in each domain, so that the block's clock arrival matches the
 PCIe controller and the fabric. Insertion and skew come from the clock tree
 check on the routed layout at the slow corner, in gen5 and gen4 only. The mean
 arrival at the port registers is the sign-off's figure, and the port budgets
-below count from it. No port register lies more than 21.1 ps from the mean on
-hclk, or 10.3 ps on fclk (signoff-3, worst of SS, TT and FF).
+below count from it. No port register lies more than 19.3 ps from the mean on
+hclk, or 12.1 ps on fclk (release-1.1, worst of SS, TT and FF). In release
+1.0 the fclk registers' mean arrival was 288.4 / 230.7 / 201.4 ps, about 90 ps
+later, so a fabric that was balanced to the 1.0 views must be balanced again
+to these.
 
 - pclk5 (1.0 GHz) and pclk4 (500 MHz) come from the PCIe controller and must run
   together whenever the block is out of reset. rate_gen5 selects one of them,
@@ -229,16 +232,14 @@ hclk, or 10.3 ps on fclk (signoff-3, worst of SS, TT and FF).
 - tclk (100 MHz) comes from the tester and is used only in scan shift.
 - Each of pclk5, pclk4 and fclk drives one clock buffer at its pin.
 
-In final-2 the two synchronizer flops of the fclk mux hung on the 220 um wire
-from the fclk port buffer, and signoff-2 read 164.2 ps of clock slew at their
-pins at TT, against 60 ps. The tree stage now gives the synchronizer flops of
-each clock mux a buffer of their own beside them, and marks the port nets as
-clock nets, which keeps them on the clock layers. In final-5 these flops read
-7.7 to 12.5 ps at TT, and no register clock pin reads more than 30.7 ps. The
-fclk clock gate stays at the end of the port wire, where it reads 135.1 ps,
-because a buffer ahead of it would add about 50 ps to the fclk insertion. These
-TT slews were read in a timing session with the TT libraries and the flow's
-extracted wires, outside the flow.
+Each clock mux stands 40 um from its port buffers, on the way to the middle of
+its registers, and the tree starts there (final-6). Every clock pin of the
+muxes and their gates reads at most 18.1 ps at TT, and no register clock pin
+more than 60 ps. The tclk pin also drives a clock buffer, with clock wires to
+a buffer beside each mux's test clock gate, 113 um (hclk) and 216 um (fclk)
+away. In release 1.0 the fclk mux stood 219 um from the fclk pin under the
+test pins, its clock gate read 152.8 ps at TT, and the fclk insertion was
+317.1 ps.
 
 Port budgets, drivers and loads
 -------------------------------
@@ -291,11 +292,11 @@ ps outside and 30 ps of uncertainty) and 587.5 ps on the east paths. The west
 and east ports are all registered at the pins, pf_flush_req included.
 pf_flush_req is timed as an fclk input like the other east inputs, although the
 power monitor may drive it asynchronously. In sign-off timing at SS the worst
-setup path of the block in gen4 starts at axs_bready, with +62.8 ps. The same
-path reads +62.8 ps in gen5, where the worst path lies inside the block, at
-a slack of +37.6 ps (signoff-3). The fabric must keep axs_bready within its
-625 ps. In the flow's timing of final-5 the worst east port path is the
-axm_bready output, with +47.7 ps at SS.
+setup path of the block in gen4 starts at axs_rready, with +65.9 ps, and in
+gen5 the worst path lies inside the block, at a slack of +37.8 ps
+(release-1.1). The fabric must keep axs_rready within its 625 ps. In the
+flow's timing of final-6 the worst east port path starts at axm_awready,
+with +63.5 ps at SS in gen4.
 
 Resets and mode changes
 -----------------------
@@ -394,22 +395,22 @@ points.
      - value
      - run
    * - power of the Gen5 workload at SS
-     - 93.9 mW, 54.8 mW of it in the macros
-     - signoff-3
+     - 94.7 mW, 54.8 mW of it in the macros
+     - release-1.1
    * - supply current at 0.63 V
      - about 150 mA
      - from the power above
    * - static drop, VDD
-     - 16.4 mV (2.61%)
-     - signoff-3
+     - 16.6 mV (2.64%)
+     - release-1.1
    * - static drop, VSS
-     - 14.3 mV (2.26%)
-     - signoff-3
+     - 15.5 mV (2.47%)
+     - release-1.1
 
 The limit is 3% of 0.63 V, 18.9 mV per rail, at SS, 0.63 V and 100 C. The block
 is signed off as one level and takes the whole limit from its feed points. Any
 drop in the chip's supply path up to those points adds to the block's, so the
-chip's share is the rest, about 2.5 mV on VDD and 4.6 mV on VSS (signoff-3).
+chip's share is the rest, about 2.3 mV on VDD and 3.4 mV on VSS (release-1.1).
 The power figure and the drop rest on the SRAM models and are
 estimates (see SRAM macros).
 
@@ -418,7 +419,7 @@ Routing layers and keep-outs
 
 - Signals are held to M1 to M7. The router used M2 to M7 and left M1 to the
   cells, with only vias to the cell pins there, and no signal wire is on M1,
-  M8 or M9 (final-5).
+  M8 or M9 (final-6).
 - Clock nets run on M5 and M6 at twice the width and spacing.
 - The supply grid has M1 rails with M2 followpins, M5, M6 and M7 straps and the
   M8 and M9 mesh. A macro grid on M5 ties into each macro's M4 rails.
@@ -494,7 +495,7 @@ for them are black boxes:
   above are estimates.
 - The GDS holds them as empty cells named after their masters, because the
   platform has no layout for them. DRC and LVS took them as black boxes by their
-  LEF pins (signoff-3).
+  LEF pins (release-1.1).
 
 These figures must be made again with the views of the real memories.
 
@@ -551,7 +552,7 @@ The power monitor drives pf_flush_req and reads pf_flush_done and pf_flush_err.
   pf_flush_req falls.
 - A fully dirty memory flushes within 2.5 us in either rate mode, with a back
   end that is always ready. The bench measured 2,124.9 ns in Gen4 and 1,324.9
-  ns in Gen5 (signoff-3). The hold-up time of the supply must cover this, plus
+  ns in Gen5 (release-1.1). The hold-up time of the supply must cover this, plus
   the back end's commit.
 
 Scan
@@ -561,10 +562,11 @@ Scan
   only tclk clocks the registers, the functional clocks are gated off inside and
   the SRAMs are not written.
 - There are 16 chains, scan_in[n] to scan_out[n], of 1,548 or 1,549 flops
-  each (final-5). A load of the longest chain takes 15.5 us at tclk.
+  each (final-5 and final-6). A load of the longest chain takes 15.5 us at
+  tclk.
 - 13 chains hold hclk flops only and 2 hold fclk flops only. One chain is mixed:
   it starts with 401 fclk flops and ends with 1,148 hclk flops (chain 2 in
-  final-5), and a lockup latch (scan_lockup_latch, transparent while its clock
+  final-5 and final-6), and a lockup latch (scan_lockup_latch, transparent while its clock
   is low) sits between the two segments. The latch is clocked from the leaf of
   the last fclk flop, so the first hclk flop keeps half a tclk period of hold in
   shift. The test program needs no change for it, because the latch adds no
@@ -606,9 +608,12 @@ pulse width, and the pin capacitances and limits. Shift mode has no model. It
 is timed from durban_cmb_shift.sdc with the netlist and SPEF.
 
 The port budgets count from the mean clock arrival at the block's registers,
-and the arcs count from the clock pin. On final-5 the reference registers of
-the hand-off constraints see hclk at 240 to 279 ps and fclk at 267 to 310 ps
-at SS, and 160 to 184 ps and 188 to 215 ps at FF. The model has no clock
+and the arcs count from the clock pin. The reference registers of the
+hand-off constraints of final-6 are u_fifo_ew/storage[2][286] (hclk) and
+u_flush/u_fifo_flush/storage[1][266] (fclk). Their latencies were not read
+on final-6. On final-5 they saw hclk at 240 to 279 ps and fclk at 267 to
+310 ps at SS, and 160 to 184 ps and 188 to 215 ps at FF, and the fclk mean
+arrival has since moved about 90 ps earlier (see Clocks). The model has no clock
 reconvergence credit between a port register and that reference, so port
 paths timed from it come out a few ps worse than in the block's sign-off.
 
@@ -619,7 +624,7 @@ The models do not carry these:
   pclk4 use -to, which the model writer leaves out. These paths are closed
   inside the block. At the ports they touch scan_en and the scan ports of the
   chains that start or end on fclk flops (scan_in[2], scan_in[10],
-  scan_in[13], scan_out[10] and scan_out[13] on final-5). These are timed on
+  scan_in[13], scan_out[10] and scan_out[13] on final-5 and final-6). These are timed on
   hclk in gen5 and gen4, and the model gives them setup and hold arcs to fclk.
   The chip should set those arcs false in the functional modes, where scan_en
   is 0.

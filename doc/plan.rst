@@ -18,12 +18,13 @@ What is seen at the ports and registers, with every ordering outcome, is given i
 Durban-CMB interface. This note gives how the block is built and why its sizes
 are what they are. Figures name the run that produced them. Runs named synth-1,
 synth-2, place-1, cts-1 and route-1 are the first recorded runs of the layout
-flow. final-5 is the layout of the frozen RTL. The block is signed off by
-signoff-3, the whole sign-off run on final-5 from a clean checkout of commit
-1620403, which ended SIGNOFF PASS. Release 1.0 is commit 032807c. Its release
-run, release-1.0, rebuilt every stage from a clean clone to a layout identical
-to final-5 and ended SIGNOFF PASS with the release bars, so the figures of
-final-5 and signoff-3 stand for it. Bench and
+flow. final-5 is the layout of the frozen RTL that release 1.0 (commit
+032807c) signed off in its release run, release-1.0, after the whole
+sign-off run signoff-3. final-6 adds the spare cells and moves the clock
+roots to their ports. Release 1.1 is commit eb08794, and its release run,
+release-1.1, rebuilt every stage from a clean clone to a layout identical to
+final-6 and ended SIGNOFF PASS with the release bars, so the figures of
+final-6 and release-1.1 stand for it. Bench and
 check figures come from the make targets named with them, and the section
 Verification gives the commit that each was run on.
 
@@ -697,8 +698,9 @@ The static drop limit is 3% of 0.63 V = 18.9 mV per rail, at SS, 0.63 V and
 so it takes the whole limit measured from its feed points. The macros draw
 4 x 6 mW + 4 x 2 mW = 32 mW, which is 32 / 0.63 = 50.8 mA. We planned about 6 mV
 for the mesh, 6 mV for the straps and 6.9 mV for rails and followpins. The
-sign-off's IR check read a worst drop of 16.4 mV (2.61%) on VDD and 14.3 mV
-(2.26%) on VSS (signoff-3). Its summary gives the worst drop per
+sign-off's IR check read a worst drop of 16.6 mV (2.64%) on VDD and 15.5 mV
+(2.47%) on VSS, both at an hclk tree buffer over bank 2 (release-1.1), against
+16.4 mV (2.61%) and 14.3 mV (2.26%) on final-5 (signoff-3). Its summary gives the worst drop per
 rail, and the share of each layer has not been worked out, so the split itself
 is unchecked.
 
@@ -916,7 +918,7 @@ through power-on reset keeps its start state (R21). On commit db890f6, whose RTL
 is that of the frozen commit 2687233, all 27 runs pass in 24.5 s together. The
 sign-off's bench check runs the twelve on the RTL, and its gate-level check on
 the synthesized and routed netlists from three random starts and all ones
-(signoff-3).
+(signoff-3, and 24 of 24 again in release-1.1 on final-6).
 
 .. list-table::
    :header-rows: 1
@@ -985,7 +987,7 @@ real read, because the bank's read request is not seen at the macro pins. With
 the watch all 27 runs of make bench pass, in 26.4 s together, and each judges
 between 702 and 11,112 edges in every bank. The sign-off's gate-level check
 passes all 24 runs with it on the synthesized and routed netlists
-(signoff-3).
+(signoff-3 and release-1.1).
 
 The project's own checks cover what the ports cannot show or the sign-off does
 not measure. Each is a make target, and each is planted with a fault in the
@@ -1018,29 +1020,37 @@ sign-off configuration ([[fault]]) that it must catch in every whole run.
    * - check-scan-shift
      - order, length and inversion of all 16 chains in the latest layout, then
        a shift through every chain with pclk5, pclk4 and fclk running
-     - pass on the routed layout of final-5, 1,548 or 1,549 flops a chain
+     - pass on the routed layout of final-6, 1,548 or 1,549 flops a chain
    * - check-cells
-     - cells against the 100,000 ceiling, SLVT share against 32%, utilization
-       of the layout
-     - pass on final-5, 98,180 cells, 2.96% SLVT, 55.99%
+     - design cells against the 100,000 ceiling, with the spare cells counted
+       beside them, SLVT share against 32%, utilization of the layout
+     - pass on final-6, 98,709 design cells and 1,740 spares, 2.79% SLVT,
+       56.34%
    * - floorplan_check (make place, make route_check)
      - utilization, keep-outs, pin sides and layers, macro orientation and
-       stacking, scan swap, scan chains, their balance and the one mixed chain
-     - pass on final-5, 16 chains 0.1% apart, one mixed
+       stacking, scan swap, scan chains, their balance and the one mixed
+       chain, and the spare cells (count of each kind, ties, reach of 25 um)
+     - pass on final-6, 16 chains 0.1% apart, one mixed, spares within
+       22.1 um
    * - clock_tree_check (make cts, make route_check)
-     - insertion from the ports and skew per domain, gen5 and gen4
-     - pass on final-5, 300.5 and 317.1 ps, 53.7 and 34.4 ps
+     - insertion from the ports and skew per domain, gen5 and gen4, and the
+       slew at every clock pin of the two muxes at TT in gen5, gen4 and shift
+     - pass on final-6 at the tree stage and routed, 292.9 and 222.9 ps,
+       49.6 and 31.8 ps, 18.1 ps at the worst mux pin; fails on final-5 at
+       152.8 ps
    * - equivalence
      - the placed netlist of the flow against the RTL
-     - proved in CI, and by the sign-off's equiv and rtl checks (signoff-3)
+     - proved in CI, and by the sign-off's equiv and rtl checks (signoff-3,
+       release-1.1)
    * - model
      - the message model and the pipeline model of the tracker as built, then
        15 planted faults that must each stop on their own error
      - pass in 3 min 49 s on 4 threads, see Durban-CMB ordering model
 
-The own checks and their figures come from a clean checkout of commit 1620403
-run on the layout of final-5 (make checks check-clock-mux), and the floorplan
-and clock tree checks from the route stage of final-5. make ci runs the
+The own checks and their figures come from ``make checks check-clock-mux`` and
+``make route_check`` on the layout of final-6 in ``build/`` (commit ab15b22
+for the cell check, 2a620c8 for the clock tree check), and were run again in
+the release run of release 1.1. make ci runs the
 sign-off's function checks, placement with its floorplan check, the constraint
 check, equivalence, the early sign-off, and the commit latency, doorbell order,
 four-state, clock mux and cell checks.
