@@ -20,7 +20,10 @@ checkout of commit 1620403, which ended SIGNOFF PASS. Sign-off figures come from
 that run and are marked as such. The release run of release 1.0
 (release-1.0, commit 032807c) rebuilt every stage from a clean clone to a
 layout identical to final-5, ended SIGNOFF PASS with the release bars, and
-gave the same figures, with the control mutants at 19 of 20.
+gave the same figures, with the control mutants at 19 of 20. Rows R22 to R24
+rest on final-6 and the release run of release 1.1 (release-1.1, commit
+eb08794), which rebuilt final-6 from a clean clone and ended SIGNOFF PASS
+with the release bars.
 
 .. list-table::
    :header-rows: 1
