@@ -675,7 +675,7 @@ Writes to read-only registers are ignored. Bits not listed read 0.
      - access
    * - 0x000
      - BLOCK_ID
-     - [31:0] 0x434D_4201
+     - [31:8] block code 0x434D42, [7:0] layout revision 0x02
      - none
      - fixed
      - RO
@@ -708,13 +708,13 @@ Writes to read-only registers are ignored. Bits not listed read 0.
      - [15:0] count, saturates at 0xFFFF
      - hrst_n, por_n
      - 0
-     - RW, any write clears
+     - RW, cleared by a write to byte 0 or 1
    * - 0x009
      - ERR_DROP
      - [15:0] count, saturates at 0xFFFF
      - hrst_n, por_n
      - 0
-     - RW, any write clears
+     - RW, cleared by a write to byte 0 or 1
    * - 0x010 + 2q
      - QUEUE_START(q)
      - [9:0] first line of queue q
@@ -731,6 +731,31 @@ Writes to read-only registers are ignored. Bits not listed read 0.
 STATUS[0] is set when the memory has been cleared after por_n. STATUS[1] is set
 from the start of a flush until pf_flush_done rises. STATUS[2] holds
 pf_flush_err of the last flush and is cleared when the next one starts.
+
+BLOCK_ID[31:8] is the block code ("CMB" in ASCII). BLOCK_ID[7:0] is the layout
+revision, which counts changes made in the metal layers only: 0x01 for the base
+layers and 0x02 after the first metal fix.
+
+ERR_UR and ERR_DROP count one for each request of the table of unsupported and
+malformed requests, and hold at 0xFFFF. A CfgWr0 to a counter clears it when its
+First DW BE enables byte 0 or byte 1, which hold the count, and the written data
+is ignored. A CfgWr0 that enables neither (First DW BE 0000, 0100, 1000 or 1100)
+leaves the count as it is. With First DW BE 0000 the write has no effect at all,
+as the PCI Express Base Specification requires (Transaction Layer Specification,
+First/Last DW Byte Enables Rules), and bytes 2 and 3 hold no bit of either
+counter. Each CfgWr0 still completes with SC.
+
+An error is counted in the hclk cycle after its request's header is parsed. A
+CfgWr0 takes effect later, when it leaves the non-posted queue, so an error in a
+request accepted after a clearing CfgWr0 may be counted before or after the clear
+(free) until the CfgWr0's Cpl has been transferred. Errors in requests accepted
+after that edge always count after the clear. An error counted in the same hclk
+cycle as a clear is lost, because the clear wins. A CfgWr0 that does not clear
+never loses an error.
+
+Releases 1.0 and 1.1 differ from this behaviour in two ways. Their BLOCK_ID reads
+0x434D_4201, and every CfgWr0 to ERR_UR or ERR_DROP clears the count, First DW BE
+0000 included.
 
 Queue lookup
 ~~~~~~~~~~~~
