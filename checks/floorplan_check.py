@@ -112,9 +112,13 @@ def read_def(path):
     design["components"] = components
 
     pins = {}
+    port_directions = {}
     for statement in statements(text, "PINS"):
         words = statement.split()
         name = unescape(words[1])
+        direction = re.search(r"\+ DIRECTION (\w+)", statement)
+        if direction:
+            port_directions[name] = direction.group(1)
         if "+ SPECIAL" in statement:
             continue
         layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
@@ -124,6 +128,7 @@ def read_def(path):
             continue
         pins[name] = (layer.group(1), int(place.group(2)) / units, int(place.group(3)) / units)
     design["pins"] = pins
+    design["port_directions"] = port_directions
 
     nets = {}
     wire_layers = {}
@@ -316,8 +321,12 @@ def check_layers(check, design, settings):
     check.expect(not high_wires, "no signal wire above M7 (%d routed nets)" % len(design["wire_layers"]))
 
 
+def cell_name(master):
+    return re.sub(r"_ASAP7_75t_\w+$", "", master)
+
+
 def spare_kind(master):
-    return re.sub(r"_ASAP7_75t_\w+$", "", master).lower()
+    return cell_name(master).lower()
 
 
 def read_spare_settings(settings):
@@ -402,7 +411,21 @@ def report_change_reach(design, spares, components, sizes, macros, row_height):
                                                   CHANGE_GATES, 100.0 * share, len(counts)))
 
 
-def check_spares(check, design, sizes, directions, settings):
+def plural(count, word):
+    return "%d %s%s" % (count, word, "" if count == 1 else "s")
+
+
+def read_spares_used(path):
+    names = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                names.append(words[0])
+    return names
+
+
+def check_spares(check, design, sizes, directions, settings, spares_used=None, used_path=None):
     missing = [k for k in SPARE_SETTINGS if k not in settings]
     if not check.expect(not missing, "settings hold the spare cell grid%s" % (": missing " + ", ".join(missing) if missing else "")):
         return
@@ -493,46 +516,190 @@ def check_spares(check, design, sizes, directions, settings):
         print("      %d clusters, %d row points sampled" % (len(clusters), points))
         report_change_reach(design, spares, components, sizes, macros, row_height)
 
-    # TIES
-    # Every input of a spare gate sits on a net that a tie cell of its own
-    # cluster drives alone, and no output of a spare gate reaches a load.
+    # CONNECTIONS
+    # A spare is left while every input sits on a net that a tie cell of its
+    # own cluster drives alone and its output reaches no load. Any other spare
+    # gate counts as used by a metal fix.
     net_of_pin = {}
     for net, connections in design["nets"].items():
         for instance, pin in connections:
             net_of_pin[(instance, pin)] = net
     nets = design["nets"]
+    ports = design.get("port_directions", {})
 
     def drives(instance, pin):
         if instance == "PIN":
-            return True
+            return ports.get(pin, "INPUT") in ("INPUT", "INOUT")
         master = components.get(instance, ("", None))[0]
         return directions.get(master, {}).get(pin) in ("OUTPUT", "INOUT")
 
-    faults = []
-    ties = 0
-    for name in spares:
-        match = SPARE_NAME.match(name)
-        cluster, kind = (match.group(1), match.group(2)), match.group(3)
-        master = components[name][0]
-        for pin, direction in sorted(directions.get(master, {}).items()):
+    def drivers_of(net):
+        return [(i, p) for i, p in nets.get(net, []) if drives(i, p)]
+
+    def spare_gate(instance):
+        match = SPARE_NAME.match(instance)
+        return match is not None and match.group(3) != "tie"
+
+    def cluster_of(instance):
+        match = SPARE_NAME.match(instance)
+        return "%s_%s" % (match.group(1), match.group(2))
+
+    def tie_driving(net):
+        drivers = drivers_of(net)
+        if len(drivers) == 1 and SPARE_NAME.match(drivers[0][0]) and not spare_gate(drivers[0][0]):
+            return drivers[0][0]
+        return None
+
+    gates = [n for n in spares if spare_gate(n)]
+    tie_cells = [n for n in spares if not spare_gate(n)]
+    left_faults = {}
+    tied = 0
+    for name in gates:
+        faults = []
+        inputs_tied = 0
+        for pin, direction in sorted(directions.get(components[name][0], {}).items()):
             net = net_of_pin.get((name, pin))
             if direction == "OUTPUT":
-                if kind == "tie":
-                    if net != "%s_lo" % name:
-                        faults.append("%s/%s on %s" % (name, pin, net))
-                elif net is not None and len(nets[net]) > 1:
+                if net is not None and len(nets[net]) > 1:
                     faults.append("%s/%s drives %s" % (name, pin, net))
                 continue
-            if kind == "tie":
-                continue
-            drivers = [(i, p) for i, p in nets.get(net, []) if drives(i, p)]
-            tie = SPARE_NAME.match(drivers[0][0]) if len(drivers) == 1 else None
-            if tie and tie.group(3) == "tie" and (tie.group(1), tie.group(2)) == cluster:
-                ties += 1
+            tie = tie_driving(net) if net else None
+            if tie and cluster_of(tie) == cluster_of(name):
+                inputs_tied += 1
             else:
-                faults.append("%s/%s on %s" % (name, pin, net))
-    check.expect(spares and not faults, "%d spare gate inputs tied to their own cluster's tie cells, no spare output loaded%s" %
-                 (ties, ": %d faults, %s" % (len(faults), ", ".join(faults[:3])) if faults else ""))
+                faults.append("%s/%s on %s" % (name, pin, net or "no net"))
+        if faults:
+            left_faults[name] = faults
+        else:
+            tied += inputs_tied
+    used = set(left_faults)
+
+    # LIST OF USED SPARES
+    listed = set()
+    if spares_used is not None:
+        counted = {}
+        for name in spares_used:
+            counted[name] = counted.get(name, 0) + 1
+        gate_names = set(gates)
+        strange = [n for n in counted if n not in gate_names]
+        repeated = [n for n, count in counted.items() if count > 1]
+        detail = "".join(["; no spare gate: " + ", ".join(strange[:5]) if strange else "",
+                          "; repeated: " + ", ".join(repeated[:5]) if repeated else ""])
+        check.expect(not strange and not repeated, "%s names %s, each once%s" % (used_path, plural(len(counted), "spare gate"), detail))
+        listed = set(counted) - set(strange)
+
+    unlisted = sorted(used - listed)
+    faults = [fault for name in unlisted for fault in left_faults[name]]
+    if spares_used is None:
+        check.expect(spares and not faults, "%d spare gate inputs tied to their own cluster's tie cells, no spare output loaded%s" %
+                     (tied, ": %d faults, %s" % (len(faults), ", ".join(faults[:3])) if faults else ""))
+    else:
+        check.expect(spares and not faults, "%d spares not listed are left, %d inputs tied to their own cluster's tie cells "
+                     "and no output loaded%s" % (len(gates) - len(listed), tied,
+                                                 ": %d used but not listed (%s), %s" % (len(unlisted), ", ".join(unlisted[:3]),
+                                                                                        ", ".join(faults[:3])) if faults else ""))
+        idle = sorted(listed - used)
+        check.expect(not idle, "every listed spare is connected%s" % (": left " + ", ".join(idle[:5]) if idle else ""))
+
+    # USED SPARES
+    # The output must reach a cell or port outside the spares, at most through
+    # other used spares. An input may sit on a spare tie net of any cluster
+    # when the fix holds it at 0.
+    held = []
+    if spares_used is not None:
+        used_faults = []
+        reaches_logic = set()
+        spare_loads = {}
+        for name in sorted(used):
+            for pin, direction in sorted(directions.get(components[name][0], {}).items()):
+                net = net_of_pin.get((name, pin))
+                if net is None:
+                    used_faults.append("%s/%s on no net" % (name, pin))
+                    continue
+                drivers = drivers_of(net)
+                if direction == "OUTPUT":
+                    others = [i for i, p in drivers if (i, p) != (name, pin)]
+                    if others:
+                        used_faults.append("%s/%s shares %s with %s" % (name, pin, net, ", ".join(others[:2])))
+                    loads = [(i, p) for i, p in nets[net] if not drives(i, p)]
+                    if not loads:
+                        used_faults.append("%s/%s drives no load on %s" % (name, pin, net))
+                    for instance, _ in loads:
+                        if spare_gate(instance):
+                            spare_loads.setdefault(name, set()).add(instance)
+                        else:
+                            reaches_logic.add(name)
+                    continue
+                if not drivers:
+                    used_faults.append("%s/%s on %s, which has no driver" % (name, pin, net))
+                elif len(drivers) > 1:
+                    used_faults.append("%s/%s on %s with %d drivers" % (name, pin, net, len(drivers)))
+                elif tie_driving(net):
+                    held.append("%s/%s" % (name, pin))
+        growing = True
+        while growing:
+            growing = False
+            for name, loads in spare_loads.items():
+                if name not in reaches_logic and loads & reaches_logic:
+                    reaches_logic.add(name)
+                    growing = True
+        used_faults += ["%s drives only spares that reach no logic" % n for n in sorted(spare_loads) if n not in reaches_logic]
+        check.expect(not used_faults, "used spares drive logic from driven inputs (%s, %s held at 0)%s" %
+                     (plural(len(used), "gate"), plural(len(held), "input"),
+                      ": %d faults, %s" % (len(used_faults), ", ".join(used_faults[:3])) if used_faults else ""))
+
+    # TIE CELLS
+    tie_faults = []
+    held_logic = []
+    for name in tie_cells:
+        for pin, direction in sorted(directions.get(components[name][0], {}).items()):
+            net = net_of_pin.get((name, pin))
+            if direction != "OUTPUT":
+                continue
+            if net != "%s_lo" % name:
+                tie_faults.append("%s/%s on %s" % (name, pin, net or "no net"))
+                continue
+            others = [i for i, p in drivers_of(net) if (i, p) != (name, pin)]
+            if others:
+                tie_faults.append("%s shares %s with %s" % (name, net, ", ".join(others[:2])))
+            for instance, load in nets[net]:
+                if drives(instance, load) or spare_gate(instance):
+                    continue
+                if spares_used is not None and instance != "PIN":
+                    held_logic.append("%s/%s" % (instance, load))
+                else:
+                    tie_faults.append("%s drives %s/%s" % (name, instance, load))
+    check.expect(tie_cells and not tie_faults, "%d tie cells drive their own nets alone, and only spare inputs%s%s" %
+                 (len(tie_cells), "" if spares_used is None else " and %s of other cells" % plural(len(held_logic), "input"),
+                  ": %d faults, %s" % (len(tie_faults), ", ".join(tie_faults[:3])) if tie_faults else ""))
+
+    # USE BY KIND AND CLUSTER
+    print("      %-9s %5s %5s %6s" % ("kind", "used", "left", "total"))
+    for kind, (master, count) in kinds.items():
+        if kind == "tie":
+            continue
+        total = sum(1 for n in gates if SPARE_NAME.match(n).group(3) == kind)
+        taken = sum(1 for n in used if SPARE_NAME.match(n).group(3) == kind)
+        print("      %-9s %5d %5d %6d" % (cell_name(master), taken, total - taken, total))
+    print("      %-9s %5d %5d %6d" % ("all", len(used), len(gates) - len(used), len(gates)))
+    per_cluster = sum(count for kind, (_, count) in kinds.items() if kind != "tie")
+    by_cluster = {}
+    for name in sorted(used):
+        by_cluster.setdefault(cluster_of(name), []).append(name)
+    for key, names in sorted(by_cluster.items()):
+        centre = clusters.get(key, (0.0, 0.0))
+        print("      cluster %s at (%.1f, %.1f) um, %d of %d used: %s" %
+              (key, centre[0], centre[1], len(names), per_cluster,
+               ", ".join("%s %s" % (cell_name(components[n][0]), n) for n in names)))
+    exhausted = []
+    for key, names in sorted(by_cluster.items()):
+        for kind, (master, count) in kinds.items():
+            if kind != "tie" and sum(1 for n in names if SPARE_NAME.match(n).group(3) == kind) >= count:
+                exhausted.append("%s in %s" % (cell_name(master), key))
+    print("      kinds used up: %s" % (", ".join(exhausted) if exhausted else "none"))
+    held += held_logic
+    if held:
+        print("      inputs held at 0 by spare tie cells: %s" % ", ".join(held[:8] + (["..."] if len(held) > 8 else [])))
 
 
 def check_scan(check, design, chains, chain_list, stage):
@@ -805,6 +972,8 @@ def main():
                              "fill and decap cells are not counted")
     parser.add_argument("--chains", type=int, default=0, help="scan chains to trace once stitched")
     parser.add_argument("--chain-list", default=None, help="chain list that the stitching wrote")
+    parser.add_argument("--spares-used", default=None, metavar="FILE",
+                        help="spare gates that a metal fix connects, one instance a line; every other spare stays tied off")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     args = parser.parse_args()
 
@@ -820,6 +989,11 @@ def main():
     lefs += [os.path.join(lef_dir, settings[k] + ".lef") for k in ("data_macro", "valid_macro")]
     sizes = read_lef_sizes(lefs)
     directions = read_lef_pins(lefs)
+    spares_used = None
+    if args.spares_used:
+        if not check.expect(os.path.isfile(args.spares_used), "spare list %s exists" % args.spares_used):
+            return 1
+        spares_used = read_spares_used(args.spares_used)
     design = read_def(args.def_file)
 
     print("OUTLINE")
@@ -836,7 +1010,7 @@ def main():
     check_scan(check, design, args.chains, args.chain_list, args.stage)
     if args.stage != "floorplan":
         print("SPARE CELLS")
-        check_spares(check, design, sizes, directions, settings)
+        check_spares(check, design, sizes, directions, settings, spares_used, args.spares_used)
 
     print("%d failed" % check.failures)
     return 1 if check.failures else 0

@@ -847,6 +847,20 @@ It was seen to fail with the clusters of two neighbouring columns removed
 on final-6 (348 cells missing, and 46.5 um from a row point to the nearest
 cluster).
 
+A metal fix lists the spare gates that it connects, one instance a line, and
+the check reads that list with --spares-used. A listed spare must drive at
+least one input or port outside the spares, directly or through other listed
+spares. Each of its inputs must sit on a net with one driver, which may be a
+tie cell of any cluster where the fix holds the input at 0. Every spare that
+is not listed stays tied off as above, and a tie cell may also hold an input
+of another cell at 0. The spares that the layout shows connected must be the
+listed ones. The check prints the spares used and left by kind, each cluster
+that gave a spare, and each kind that a cluster has used up. It was seen to
+fail on copies of final-6 with a connected NAND2 left off the list, with a
+listed spare still tied off, and with a listed spare whose input was on no
+net or on a net without a driver. It passed with the NAND2 connected and
+listed.
+
 Layout as built
 ---------------
 
