@@ -27,6 +27,7 @@ include tools/tools.mk
 include tools/pnr.mk
 -include model/model.mk
 include tests/cases/checks.mk
+include eco/eco.mk
 
 # SYNTHESIS
 .PHONY: synth
@@ -67,7 +68,14 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 
-signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.png views
+# Release 1.2 is the metal fix eco1 on the base layout of release 1.1. Both
+# layouts are built, then signed off side by side, each with its own checks.
+.PHONY: signoff-base
+signoff:
+	$(MAKE) $(PNR_DIR)/final.gds $(PNR_DIR)/final.png views $(ECO) $(ECO)-views
+	$(MAKE) -j 2 signoff-base $(ECO)-signoff SIGNOFF_JOBS=7
+
+signoff-base: $(PNR_DIR)/final.gds $(PNR_DIR)/final.png views
 	signoff run signoff/$(TOP).toml -D synthesis=$(SYNTH_DIR) -D layout=$(PNR_DIR) -j $(SIGNOFF_JOBS) \
 	  $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 	$(MAKE) route_check checks check-clock-mux check-views VIEWS_SIGNOFF=$(SIGNOFF_OUT)
@@ -135,14 +143,20 @@ check-model-arcs: $(VIEW_MODELS)
 # steps followed by the own checks. Each step runs even when an earlier one
 # failed; the last line counts them.
 CI_SIGNOFF := $(BUILD)/signoff/ci
-CI_STEPS := ci-function place,place-check,equivalence,ci-early,check-commit-latency,check-doorbell-order,check-four-state,check-clock-mux,check-cells
+CI_STEPS := ci-function,ci-$(ECO) place,place-check,equivalence,ci-early,check-commit-latency,check-doorbell-order,check-four-state,check-clock-mux,check-cells
 
-.PHONY: ci ci-function ci-early
+.PHONY: ci ci-function ci-early ci-$(ECO)
 ci:
 	bash checks/ci_steps.sh $(CI_STEPS)
 
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_SIGNOFF)/function
+
+# The metal fix's bench on the patched RTL, and on the base RTL, where it
+# must fail
+ci-$(ECO): $(ECO_SOURCE)/patched
+	signoff run signoff/$(TOP)_$(ECO).toml --only lock,design,bench -j 6 --out $(CI_SIGNOFF)/$(ECO)
+	$(MAKE) $(ECO)-bench-base
 
 ci-early: $(PNR_DIR)/3_place.odb
 	signoff run signoff/$(TOP).toml --early $(PNR_DIR)/3_place.def --out $(CI_SIGNOFF)/early
