@@ -1,0 +1,101 @@
+include = ["signoff/durban_cmb.limits.toml", "signoff/durban_cmb.common.toml"]
+name = "durban_cmb-eco1"
+design = "build/eco1/design.json"
+patience = 3
+
+[vars]
+synthesis = "build/eco1/synth"
+layout = "build/eco1/pnr"
+base = "build/pnr"
+
+[files]
+synth = "$synthesis/durban_cmb.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# METAL FIX
+# Spare gates are reconnected and the touched nets routed again on the
+# routed base layout. The base layers and the metal from V5 up stay as they
+# are. M5 and V4 change on two nets that lose a pin, which the router routes
+# again on their global routes of the base.
+[frozen]
+start = "$base/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The patch joins 3 spare outputs, moves 5 load pins and gives the spares 5
+# inputs, which touches 13 nets. One neighbour more than that is allowed for
+# the router's repairs around them.
+[[goal]]
+figure = "nets_rerouted"
+max = 14
+
+# HAND-OFF VIEWS
+# make eco1-views writes these from the fix layout, and views/ holds the
+# copies of release 1.2.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "$layout/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "$layout/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "$layout/views/*.sdc"
+
+# FAULTS
+# The command checks run on the base RTL with the patched register file, and
+# the bench on the patched copy, which make writes again from rtl/.
+[[fault]]
+name = "four_state_wlast_reset"
+patch = "tests/faults/four_state_wlast_reset.patch"
+command = "make eco1-check-four-state"
+says = "FOUR STATE FAIL"
+
+[[fault]]
+name = "commit_late_full_write"
+patch = "tests/faults/commit_late_full_write.patch"
+command = "make eco1-check-commit-latency"
+says = "COMMIT LATENCY FAIL"
+
+[[fault]]
+name = "clock_mux_no_dead_time"
+patch = "tests/faults/clock_mux_no_dead_time.patch"
+command = "make check-clock-mux"
+says = "CLOCK MUX FAIL"
+
+[[fault]]
+name = "flush_error_clears_dirty"
+patch = "tests/faults/flush_error_clears_dirty.patch"
+build = "make -B eco1-source"
+fails = "bench:run/test=flush_gen5"
+
+[[fault]]
+name = "doorbell_no_wait"
+patch = "tests/faults/doorbell_no_wait.patch"
+command = "make eco1-check-doorbell-order"
+says = "DOORBELL ORDER FAIL"
+
+[[fault]]
+name = "fix_without_rtl_change"
+patch = "tests/faults/fix_without_rtl_change.patch"
+build = "make -B eco1-source"
+fails = "bench:run/test=errors_config"
