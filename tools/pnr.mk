@@ -138,8 +138,8 @@ $(VIEWS_DIR)/$(TOP).lef: $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds $(call conten
 	mkdir -p $(VIEWS_DIR)
 	LAYOUT_VIEW=abstract $(PNR_ENV) $(PNR_TOOL) -log $(PNR_DIR)/views_abstract.log flow/views.tcl > /dev/null
 
-# The committed copies that sign-off holds equal to these
+# The committed copies of release 1.1 that sign-off holds equal to these
 .PHONY: views-update
 views-update: views
-	mkdir -p views
-	cp $(VIEWS_DIR)/$(TOP).lef $(VIEW_CONSTRAINTS) $(VIEW_MODELS) views/
+	mkdir -p views/1.1
+	cp $(VIEWS_DIR)/$(TOP).lef $(VIEW_CONSTRAINTS) $(VIEW_MODELS) views/1.1/
