@@ -218,3 +218,18 @@ $(ECO)-timing: $(ECO_PNR_DIR)/final.odb
 	for pid in $$pids; do wait $$pid; done
 	python3 flow/eco_timing_table.py $(ECO_PNR_DIR) "$(PNR_MODES) shift" > $(ECO_PNR_DIR)/eco_timing.rpt
 	cat $(ECO_PNR_DIR)/eco_timing.rpt
+
+# CLUSTER SHORT OF A KIND
+# The fix again, with the AO21 and AND2 spares of its own cluster taken, into
+# a folder of its own: the gates must come from the next clusters and route.
+ECO_SHORTAGE_DIR := $(ECO_DIR)/shortage
+
+.PHONY: $(ECO)-shortage
+$(ECO)-shortage: $(ECO_PATCH)
+	mkdir -p $(ECO_SHORTAGE_DIR)
+	LAYOUT_ECO_TAKEN="spare_01_04_ao21x1_* spare_01_04_and2x2_*" $(ECO_ENV) LAYOUT_RESULTS=$(ECO_SHORTAGE_DIR) \
+	  $(ROUTE_TOOL) -log $(ECO_SHORTAGE_DIR)/final.log flow/eco.tcl > /dev/null
+	grep -A4 "^spares used" $(ECO_SHORTAGE_DIR)/final.log
+	grep "DRT-0199" $(ECO_SHORTAGE_DIR)/final.log | tail -1
+	python3 flow/eco_compare.py $(PNR_DIR)/final.def $(ECO_SHORTAGE_DIR)/final.def --report $(ECO_SHORTAGE_DIR)/eco_compare.rpt \
+	  | sed -n '1p;2p;$$p'

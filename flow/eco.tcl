@@ -66,6 +66,18 @@ proc spare_is_free {inst} {
   return 1
 }
 
+# A test can mark spares as taken (LAYOUT_ECO_TAKEN, name patterns), to
+# show the choice moving on to the next cluster.
+set taken [expr {[info exists ::env(LAYOUT_ECO_TAKEN)] ? $::env(LAYOUT_ECO_TAKEN) : {}}]
+proc is_taken {name} {
+  foreach pattern $::taken {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set spares {}
 set tie_nets {}
 set tie_points {}
@@ -81,7 +93,7 @@ foreach inst [$block getInsts] {
         lappend tie_points [list [$iterm getNet] [object_centre $inst]]
       }
     }
-  } elseif {[spare_is_free $inst]} {
+  } elseif {[spare_is_free $inst] && ![is_taken $name]} {
     dict lappend spares [[$inst getMaster] getName] $inst
   }
 }
@@ -257,7 +269,14 @@ puts "Antenna violations: [check_antennas -report_file $results_dir/final_antenn
 # RESULTS
 set handle [open $results_dir/eco_nets.txt w]
 dict for {name net} $touched {
-  puts $handle [format "%s %s" $name [expr {[dict exists $rerouted $name] ? "lost_pin" : "gained_pin"}]]
+  if {[string match ${eco_name}_* $name]} {
+    set change new
+  } elseif {[dict exists $rerouted $name]} {
+    set change lost_pin
+  } else {
+    set change gained_pin
+  }
+  puts $handle "$name $change"
 }
 close $handle
 set handle [open $results_dir/eco_spares.txt w]
@@ -266,7 +285,7 @@ foreach entry $used {
   puts $handle [join $entry]
 }
 close $handle
-puts "nets with changed pins: [dict size $touched], [dict size $rerouted] of them with a pin lost"
+puts "nets with changed pins: [dict size $touched]"
 
 write_db $results_dir/final.odb
 write_def $results_dir/final.def
