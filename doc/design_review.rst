@@ -7,8 +7,9 @@ finding below has a failing case, and the plan was changed as stated. No
 requirement was eased. Rows R13 to R18 come from a second reading of the plan
 after the first fixes, rows R19 and R20 are the two counterexamples of the
 ordering models (Durban-CMB ordering model, section Rules forced by the models),
-row R21 comes from the gate-level bench of the first sign-off run, and rows
-R22 to R24 from the layout work for release 1.1.
+row R21 comes from the gate-level bench of the first sign-off run, rows
+R22 to R24 from the layout work for release 1.1, and rows R25 to R28 from the
+metal fix of release 1.2.
 
 Runs named test=... are runs of the top-level testbench, and make targets are the
 project's own checks. "Pass" means the run or check was made on commit db890f6,
@@ -23,7 +24,8 @@ layout identical to final-5, ended SIGNOFF PASS with the release bars, and
 gave the same figures, with the control mutants at 19 of 20. Rows R22 to R24
 rest on final-6 and the release run of release 1.1 (release-1.1, commit
 eb08794), which rebuilt final-6 from a clean clone and ended SIGNOFF PASS
-with the release bars.
+with the release bars. Rows R25 to R28 rest on eco1-1, the metal fix of
+commit 9d81890 on final-6.
 
 .. list-table::
    :header-rows: 1
@@ -262,6 +264,52 @@ with the release bars.
        the clock rule, and each test clock gate gets a buffer beside it.
      - root-2 and final-6, pass: gen5 setup +14.2 ps in the flow and +37.8 ps
        in the sign-off's timing (slack-6)
+   * - R25
+     - The counters' clear shares its terms with other registers in the base
+       netlist. Net _08275_, the QN of reg_wr, also feeds the write decodes of
+       COMPLETER_ID, FLUSH_BASE and the queue table, and the ERR_DROP address
+       decode u_regs/_0515_ also selects the counter for CfgRd0. Gating either
+       net as a whole for the byte enables would change those registers.
+     - high
+     - The patch moves only the three load pins of _08275_ and its inverter's
+       net that lead to the 32 counter registers onto an AO21 of the strobe
+       and the two byte-enable QNs (one pin through an INV), and leaves the
+       other loads on the plain strobe.
+     - The solver proves all 452 registers of u_regs equal to the patched
+       synthesis after the patch, and finds the 34 differences before it
+       (eco1-1). eqcheck proves the fix netlist equal to the patched RTL.
+       test=errors_config with the COMPLETER_ID, FLUSH_BASE and queue table
+       writes, pass on the patched RTL (make eco1-bench)
+   * - R26
+     - The byte enables reach the 32 counter registers over a path that did
+       not exist, through a spare gate placed away from the logic. A short
+       path there could miss hold at the fast corner, where the base layout
+       has 7.4 ps of hold margin.
+     - medium
+     - Hold is read on the paths through the new nets in every mode. A miss
+       would be mended with a spare buffer only.
+     - make eco1-timing on eco1-1: paths through the new nets +89.0 ps of hold
+       at the fast corner and +253.8 ps of setup at the slow corner in gen5;
+       the worst slack of the 34 changed registers moved by 0.6 ps at most
+   * - R27
+     - A cluster holds two spares of most kinds. A fix that needs more, or a
+       later fix after this one, finds the nearest cluster short of a kind.
+     - medium
+     - The stage takes the nearest free spare of each master over all
+       clusters, by query of the database, not the nearest cluster alone. The
+       floorplan and scan check lists each kind that a cluster has used up.
+     - make eco1-shortage, with the AO21 and AND2 spares of cluster 01_04
+       marked taken: they come from clusters 00_04 and 01_03, 27.1 um away,
+       and the route closes with no violation. Its timing was not read
+   * - R28
+     - The router may take a new wire onto the upper layers or reroute
+       neighbours there, which would change masks that the fix does not need.
+     - medium
+     - New guides keep to M2-M4, and the router keeps the base's layers so
+       that it routes no other net anew. The [frozen] table of the fix's
+       sign-off holds V5 to M9 unchanged against final-6.
+     - eco1-1: 14 nets changed, all on M1 to M4 but one 2.2 um step of the
+       AO21 output on M5 with two V4 cuts. V5 to M9 unchanged
 
 Apart from the rows, the review found these parts sound. They hold as built.
 

@@ -10,13 +10,18 @@ and set around the block. The ports and the behaviour at them are specified in
 Durban-CMB interface, which we do not repeat here.
 
 Figures name the run they come from. final-6 is the routed layout of the
-frozen RTL with spare cells and the clock muxes at their ports. These notes
-describe release 1.1, commit eb08794 (tag v1.1). Its release run,
-release-1.1, rebuilt every stage from a clean clone to a layout identical to
-final-6, built the views in the views folder from it, and ended SIGNOFF PASS
-with the release bars. Release 1.0 (commit 032807c, layout final-5) had the
-same pins, outline and ports. Its fclk registers were clocked about 90 ps
-later (see Clocks).
+frozen RTL with spare cells and the clock muxes at their ports. eco1-1 is
+metal fix 1 on final-6, which changes the error counters' clear and BLOCK_ID
+(Durban-CMB interface, section Registers) in M1 to M5 only. Release 1.2 is
+the fix layout. Its views are in the views folder, and those of release 1.1
+in views/1.1. The two sets have the same abstract and constraints, and their
+timing models differ only in the last digits. Release 1.1 (commit eb08794,
+tag v1.1) is final-6. Its release run, release-1.1, rebuilt every stage from
+a clean clone to a layout identical to final-6 and ended SIGNOFF PASS with
+the release bars. Release 1.0 (commit 032807c, layout final-5) had the same
+pins, outline and ports. Its fclk registers were clocked about 90 ps later
+(see Clocks). The figures below are those of final-6 unless a row names
+eco1-1, because the fix moves no cell and no clock wire.
 
 Outline and pins
 ----------------
@@ -579,8 +584,10 @@ Scan
 Timing models
 -------------
 
-``make views`` writes the hand-off views of the routed layout, and ``views/``
-holds the committed copies of the abstract, the constraints and the models.
+``make eco1-views`` writes the hand-off views of the fix layout, and ``views/``
+holds the committed copies of the abstract, the constraints and the models of
+release 1.2. ``make views`` writes those of the base layout, whose copies of
+release 1.1 are in ``views/1.1``.
 
 .. list-table::
    :header-rows: 1

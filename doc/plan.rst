@@ -921,6 +921,53 @@ the east write FIFO's read pointer into a tracker data register. The SRAM
 pins, which missed hold in the first timing of route-1, have met it in every
 layout since the hold repair on the routed layout was added in that run.
 
+Metal fix 1
+-----------
+
+Release 1.2 changes two register behaviours in the metal layers only, on the
+routed layout of release 1.1 (final-6). A CfgWr0 to ERR_UR or ERR_DROP clears
+the count only when its First DW BE enables byte 0 or byte 1, and BLOCK_ID
+reads 0x434D_4202, its low byte being the layout revision (Durban-CMB
+interface, section Registers). rtl/ stays as it is, so make still rebuilds
+final-6 unchanged. The fix is built in five steps by ``eco/eco.mk``:
+
+- The RTL and bench patches in ``eco/`` are applied to a copy of rtl/, tb/ and
+  design.json under ``build/eco1/src``, and the patched RTL is synthesized as
+  the base RTL is.
+- ``flow/eco_derive.py`` finds, by the solver, the registers of u_regs whose
+  next state differs between the routed base netlist and the patched
+  synthesis, and searches the base netlist for the point and the spare gates
+  that mend the most of them at once. Its patch list holds the gates and the
+  load pins to move. A gate that loses all its loads would keep its inputs
+  on their nets.
+- ``flow/eco.tcl`` reads the routed base database, takes for each gate the
+  nearest free spare of its master over all clusters, moves the pins and
+  routes the touched nets again. New guides keep to M2-M4.
+- The fix layout gets its own GDS, picture and hand-off views, which are the
+  views of release 1.2.
+- The project's checks run on the fix layout: the floorplan and scan check
+  with the list of spares used, the clock tree check, scan shift, the RTL
+  benches with the patched register file, cells and the clock mux bench.
+
+The patch is three spare gates of cluster 01_04 (an AO21, an INV and an AND2)
+and five moved load pins (run eco1-1). 14 nets changed: the 13 whose pins
+changed and one neighbour that the router moved. No cell was added, removed,
+moved or resized. M1 to M4 changed, and so did M5 and V4 for one 2.2 um step
+of the AO21 output; V5 to M9 did not. The base layers are those of final-6.
+Setup of the 34 changed registers moved by 0.6 ps at most, and the paths
+through the new nets have +89.0 ps of hold at the fast corner.
+
+The fix has its own sign-off configuration, durban_cmb-eco1, with the same
+locked limits and the modes, macros, power feeds, structure, scan and crossing
+entries that both configurations include. Its design names the patched copy
+of the RTL and bench, and its [frozen] table holds the fix layout to final-6:
+ports, pins, pin order, outline, base layers and clock tree, with V5 to M9
+unchanged. Its goals hold cells added, removed, resized and moved at 0, and
+nets rerouted at 14 at most, the 13 nets whose pins the patch changes (three
+spare outputs, three nets that gain a spare input or a load, four that lose
+a load and the three tie nets of the cluster) and one for the router's
+repairs around them.
+
 Verification
 ------------
 
