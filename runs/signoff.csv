@@ -18,3 +18,22 @@ durban_cmb,setup_slack_ns,0.037796
 durban_cmb,synth_cells,83313
 durban_cmb,timed_endpoints,205216
 durban_cmb,wire_length_um,1.07599e+06
+durban_cmb-eco1,bench_doorbell_gen4_ns,12.236
+durban_cmb-eco1,bench_doorbell_gen5_ns,9.221
+durban_cmb-eco1,bench_flush_gen4_ns,2124.9
+durban_cmb-eco1,bench_flush_gen5_ns,1324.9
+durban_cmb-eco1,bench_full_beat_gbps,32
+durban_cmb-eco1,bench_read_latency_cycles,8
+durban_cmb-eco1,cell_area_um2,16708.7
+durban_cmb-eco1,core_area_um2,52359.7
+durban_cmb-eco1,die_area_um2,54410.2
+durban_cmb-eco1,excepted_endpoints,27276
+durban_cmb-eco1,exceptions,21
+durban_cmb-eco1,hold_slack_ns,0.007431
+durban_cmb-eco1,max_delays_ns,2.25
+durban_cmb-eco1,period_ns,1
+durban_cmb-eco1,power_mw,94.7084
+durban_cmb-eco1,setup_slack_ns,0.037796
+durban_cmb-eco1,synth_cells,82605
+durban_cmb-eco1,timed_endpoints,205216
+durban_cmb-eco1,wire_length_um,1.07601e+06

@@ -59,6 +59,64 @@ sign-off bench check, and the clock tree figures from its clock tree check.
 | power of the workload at SS | | 94.7 mW | release-1.1 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, with the release bars | release-1.1 (`runs/release-1.1.rst`) |
 
+## Release 1.2 (in progress)
+
+Version 1.2 is metal fix 1 on the routed layout of release 1.1. It changes
+two register behaviours (Durban-CMB interface, section Registers):
+
+- A CfgWr0 to ERR_UR or ERR_DROP clears the count only when its First DW BE
+  enables byte 0 or byte 1. With neither enabled it changes nothing, and an
+  error counted in that cycle counts as usual. In 1.0 and 1.1 any CfgWr0 to
+  a counter cleared it, First DW BE 0000 included, against the PCI Express
+  Base Specification's rule that a write with no byte enabled has no effect.
+- BLOCK_ID[7:0] is the layout revision: 0x01 for the base layers of 1.0 and
+  1.1, 0x02 after this fix, so BLOCK_ID reads 0x434D_4202.
+
+The fix is made as an ECO. rtl/ stays as locked and make still rebuilds the
+1.1 layout unchanged. The RTL, reference model and bench changes are patches
+in `eco/`, which make applies to a copy under `build/eco1/src`, and a
+scripted stage changes the routed 1.1 database (Durban-CMB plan, section
+Metal fix 1). Its figures, from run eco1-1 (`runs/eco1-1.rst`):
+
+| figure | eco1-1 |
+|---|---|
+| registers that the fix changes | 34 of the 452 of the register file, found and after the patch proved equal by the solver |
+| spare gates used | AO21x1 1, INVx2 1, AND2x2 1, all of cluster 01_04 (1,557 of 1,560 left) |
+| load pins moved | 5, one of them to an existing net (BLOCK_ID bit 0) |
+| cells added, removed, resized, moved | 0, 0, 0, 0 |
+| nets rerouted | 14 (13 whose pins changed and one neighbour) |
+| masks changed | M1 to M4, and M5 and V4 for one 2.2 um step of the AO21 output. V5 to M9 unchanged |
+| setup of the changed registers, gen5 at SS | +206.8 ps before, +206.2 ps after |
+| hold of the changed registers at FF | +43.6 ps before and after |
+| paths through the new nets | +253.8 ps setup (gen5, SS), +89.0 ps hold (FF) |
+| equivalence of the fix netlist | equal to the patched RTL; against the base RTL no proof (INCONCLUSIVE, exit 2) |
+| patched bench | 27 of 27 runs pass on the patched RTL; errors_config fails on the base RTL with 20 failures |
+
+The fix has its own sign-off configuration, `signoff/durban_cmb_eco1.toml`
+(durban_cmb-eco1). It includes the same locked limits, names the patched RTL
+and bench, holds the fix layout to the routed 1.1 layout by a [frozen] table
+(ports, pins, pin order, outline, base layers and clock tree, with V5 to M9
+unchanged) and bounds cells added, removed, resized and moved at 0 and nets
+rerouted at 14. Its whole sign-off run on the fix layout, signoff-eco1
+(`runs/signoff-eco1.rst`), ended in **SIGNOFF PASS** with 31 checks, frozen
+14 of 14 and nets rerouted 14, and recorded its figures in
+`runs/signoff.csv`. Its timing equals that of 1.1: setup +37.8 / +65.9 /
++569.2 ps at SS in gen5 / gen4 / shift, hold +7.4 ps at FF, IR drop 2.64%,
+94.71 mW. The project's checks passed on the fix layout: the floorplan and
+scan check with the spares used, the clock tree check, scan shift,
+four-state, commit latency, doorbell order, cells, clock mux and the views
+checks.
+
+The hand-off views in `views/` are now the fix layout's, held by the fix's
+rebuilt check. The views of 1.1 are in `views/1.1`, held by the base
+configuration's. Both have the same abstract and constraints, and the timing
+models differ by 0.01 ps here and there.
+
+Open for 1.2: its release run, `make signoff` on a clean clone of the release
+commit, which rebuilds 1.1, applies the fix and signs off both
+configurations with the release bars, and with it the release commit and the
+version's targets table. The table below is still that of release 1.1.
+
 ## Release 1.1
 
 Version 1.1 is commit eb08794, tagged v1.1. It is built from the frozen RTL
@@ -187,7 +245,9 @@ The test command, which continuous integration runs (`.ci/run`), is
     make ci
 
 It runs two lanes side by side. The first runs the sign-off command's lock,
-design, bench, coverage and mutant checks. The second runs synthesis and
+design, bench, coverage and mutant checks, then applies the metal fix's
+patches and runs the fix configuration's lock, design and bench checks and
+the patched bench on the base RTL, where it must fail. The second runs synthesis and
 placement with the floorplan and scan target check, the constraint check, the
 equivalence proof of the placed netlist, the early sign-off on the placed DEF,
 and the project's own checks. Other targets:
@@ -206,11 +266,20 @@ and the project's own checks. Other targets:
 | `make views-update` | copies the LEF, Liberty models and SDCs into `views/` for commit |
 | `make pin-table`, `make outline-picture` | the pin list of the routed DEF and the outline picture of this page |
 | `make check-mutant-proofs` | the proofs and mutated-RTL bench runs behind the verdict on each surviving mutant |
-| `make signoff` | the release run: the whole flow and the views from a clean checkout, then the sign-off command with the release bars, the project's checks and the views checks |
+| `make eco1-source`, `make eco1-synth` | the patched copy of the RTL and bench in `build/eco1/src`, and its synthesis |
+| `make eco1-patch`, `make eco1` | the fix's patch list from the routed base netlist, and the fix layout with its GDS and picture (`build/eco1/pnr/`) |
+| `make eco1-views`, `make eco1-views-update` | the fix layout's hand-off views, and their copy into `views/` |
+| `make eco1-bench`, `make eco1-bench-base` | the patched bench on the patched RTL, and on the base RTL, where it must fail |
+| `make eco1-equivalence` | proves the fix netlist equal to the patched RTL, and fails if it proves equal to the base RTL |
+| `make eco1-route-check`, `make eco1-checks`, `make eco1-check-views`, `make eco1-timing` | the project's checks on the fix layout, its views against its sign-off, and the changed registers' slack before and after |
+| `make eco1-shortage` | the fix again with its cluster's AO21 and AND2 spares taken |
+| `make eco1-signoff` | the fix layout's sign-off with the release bars, then its project checks |
+| `make signoff` | the release run: the whole flow, the metal fix and the views from a clean checkout, then both sign-offs with the release bars side by side, each with the project's checks and the views checks |
 | `make signoff-record` | renews `runs/signoff.csv` from the checks that give the recorded figures, in a sign-off run of its own |
 
 The flow needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`),
-OpenROAD, KLayout, Verilator and Python 3, the tools named in
+OpenROAD, KLayout, Verilator, Python 3 with NumPy, the Z3 solver (for the
+fix's patch), the tools named in
 [tools/README.rst](tools/README.rst), and the installed sign-off command
 `signoff`, which judges the design and is not part of this repository.
 
@@ -218,13 +287,14 @@ OpenROAD, KLayout, Verilator and Python 3, the tools named in
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, top `durban_cmb` |
+| `rtl/` | SystemVerilog, one module per file, top `durban_cmb` (the RTL of the base layers, as locked) |
+| `eco/` | the metal fix: RTL and bench patches, its make rules and settings |
 | `tb/` | top-level testbench, reference model, macro models |
 | `tests/cases/` | the project's own checks |
 | `model/` | Murphi models of the merge-and-order protocol |
 | `constraints/` | SDC by clock and interface, one top file per mode |
 | `flow/`, `checks/` | layout scripts and the layout checks |
 | `tools/` | everything that names a tool of the flow |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configurations of the base and of the fix, their common part, locked limits, open items |
 | `doc/` | plan, interface specification, design review, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
