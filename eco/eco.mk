@@ -151,9 +151,13 @@ $(ECO)-route-check: $(ECO_PNR_DIR)/final.odb
 	python3 checks/clock_tree_check.py --parasitics routing --work $(ECO_PNR_DIR)/clock_tree_check_final $(ECO_PNR_DIR)/final.def
 
 .PHONY: $(ECO)-check-commit-latency $(ECO)-check-four-state $(ECO)-check-doorbell-order $(ECO)-check-scan-shift \
-  $(ECO)-check-cells
+  $(ECO)-check-cells $(ECO)-check-clock-mux
 $(ECO)-checks: $(ECO)-check-commit-latency $(ECO)-check-four-state $(ECO)-check-doorbell-order $(ECO)-check-scan-shift \
-  $(ECO)-check-cells check-clock-mux
+  $(ECO)-check-cells $(ECO)-check-clock-mux
+
+# In a folder of its own, since the base's checks may run beside it
+$(ECO)-check-clock-mux:
+	SIMULATE="$(SIMULATE)" OUT=$(ECO_CHECKS_DIR)/clock_mux sh tests/cases/clock_mux/run.sh
 
 $(ECO)-check-commit-latency: $(ECO_SOURCE)/patched
 	SIMULATE="$(SIMULATE)" OUT=$(ECO_CHECKS_DIR)/commit_latency sh tests/cases/commit_latency/run.sh $(ECO_REGS)

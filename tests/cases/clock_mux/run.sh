@@ -2,7 +2,7 @@
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/cases/clock_mux
-out=$root/build/clock_mux
+out=${OUT:-$root/build/clock_mux}
 # An argument replaces the host clock mux source.
 mux=${1:-$root/rtl/cmb_clock_mux.sv}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
