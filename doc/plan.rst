@@ -1033,6 +1033,17 @@ the synthesized and routed netlists from three random starts and all ones
        held
      - pass
 
+The metal fix's bench patch adds its tests to errors_config, since the
+sign-off allows twelve runs. Each counter gets a CfgWr0 with First DW BE
+0000, 0001, 0010, 0100, 1000, 1100 and 1111 over a count of three, once alone
+and once with one error accepted just before the write and six after it,
+each followed by a CfgRd0, and BLOCK_ID is read once more. A write that does
+not clear must leave exactly the errors sent, and a clearing write with
+errors around it may read any count that the interface leaves free. On the
+patched RTL all 27 runs of ``make eco1-bench`` pass, in 17.1 s. On the base RTL
+errors_config fails with 20 failures (``make eco1-bench-base``), and the
+gate-level runs pass on the fix netlist (signoff-eco1).
+
 Every run also checks the macro enables against the rule in section Memory
 organisation. The models of the macros note each macro's chip and write enables
 at every edge of its clock, and between edges the byte-valid model compares them
