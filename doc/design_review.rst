@@ -25,7 +25,10 @@ gave the same figures, with the control mutants at 19 of 20. Rows R22 to R24
 rest on final-6 and the release run of release 1.1 (release-1.1, commit
 eb08794), which rebuilt final-6 from a clean clone and ended SIGNOFF PASS
 with the release bars. Rows R25 to R28 rest on eco1-1, the metal fix of
-commit 9d81890 on final-6.
+commit 9d81890 on final-6, and on the release run of release 1.2
+(release-1.2, commit 3321ecf), which made the fix again from a clean clone,
+identical to eco1-1, and ended SIGNOFF PASS for both configurations with the
+release bars.
 
 .. list-table::
    :header-rows: 1

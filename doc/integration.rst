@@ -12,9 +12,11 @@ Durban-CMB interface, which we do not repeat here.
 Figures name the run they come from. final-6 is the routed layout of the
 frozen RTL with spare cells and the clock muxes at their ports. eco1-1 is
 metal fix 1 on final-6, which changes the error counters' clear and BLOCK_ID
-(Durban-CMB interface, section Registers) in M1 to M5 only. Release 1.2 is
-the fix layout. Its views are in the views folder, and those of release 1.1
-in views/1.1. The two sets have the same abstract and constraints, and their
+(Durban-CMB interface, section Registers) in M1 to M5 only. Release 1.2
+(commit 3321ecf, tag v1.2) is the fix layout. Its release run, release-1.2,
+rebuilt final-6 and the fix from a clean clone and ended SIGNOFF PASS for
+both. Its views are in the views folder, and those of release 1.1 in
+views/1.1. The two sets have the same abstract and constraints, and their
 timing models differ only in the last digits. Release 1.1 (commit eb08794,
 tag v1.1) is final-6. Its release run, release-1.1, rebuilt every stage from
 a clean clone to a layout identical to final-6 and ended SIGNOFF PASS with

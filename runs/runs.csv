@@ -27,3 +27,4 @@ record-1.1,2026-12-21,fb95614,sign-off record,0.038,0.000,0.007,,,100449,16709,s
 release-1.1,2026-12-21,eb08794,release,0.038,0.000,0.007,0,0,100449,16709,make signoff from a clean clone (2 h 8 min): every stage rebuilt and identical to final-6; SIGNOFF PASS with 30 checks under --release (lock not applicable without the lock beside the clone and passed alone afterwards; record 21 of 21 against the 1.0 record); IR VDD 2.64% VSS 2.47%; clock slew 27.7 ps at TT; mutants 28/30 and 19/20; make route_check checks check-clock-mux check-views passed
 eco1-1,2026-12-21,9d81890,metal fix,0.014,0.000,0.007,0,0,100449,16709,metal fix 1 on final-6: 3 spare gates (AO21 INV AND2 of cluster 01_04) and 5 moved pins; 34 registers changed and proved by the solver; 14 nets rerouted; M1-M4 and one M5/V4 step changed; flow timing unchanged
 signoff-eco1,2026-12-21,1f932bf,sign-off,0.038,0.000,0.007,0,0,100449,16709,signoff run durban_cmb_eco1 --record on eco1-1 (72 min): SIGNOFF PASS with 31 checks; frozen 14 of 14; nets rerouted 14; mutants 28/30 and 19/20; IR VDD 2.64%; 19 figures written to runs/signoff.csv
+release-1.2,2026-12-22,3321ecf,release,0.038,0.000,0.007,0,0,100449,16709,make signoff from a clean clone (1 h 52 min): base identical to final-6 and fix identical to eco1-1; SIGNOFF PASS durban_cmb (31 checks) and durban_cmb-eco1 (32 checks) under --release with the lock beside the clone; record 21 of 21 in both; every project check passed on both layouts

@@ -24,45 +24,50 @@ figures for chip integration are in the integration notes
 
 ## Targets and results
 
-Measured in the release run of version 1.1, release-1.1
-(`runs/release-1.1.rst`): `make signoff` from a clean clone of commit
-eb08794, which rebuilt the frozen RTL (commit 2687233) to the layout of
-final-6 (`runs/final-6.rst`) and signed it off. Bench figures come from its
-sign-off bench check, and the clock tree figures from its clock tree check.
+Measured in the release run of version 1.2, release-1.2
+(`runs/release-1.2.rst`): `make signoff` from a clean clone of commit
+3321ecf, which rebuilt the frozen RTL (commit 2687233) to the layout of
+final-6, made metal fix 1 on it (eco1-1, `runs/eco1-1.rst`) and signed off
+both layouts. The figures are those of the fix layout, which is release 1.2,
+from the sign-off of durban_cmb-eco1 and the fix's project checks. The base
+layout's sign-off in the same run gave the same figures. Bench figures come
+from the sign-off's bench check, and the clock tree figures from the clock
+tree check.
 
 | target (specification) | limit | result | run |
 |---|---|---|---|
-| full-beat throughput, Gen5, east reading at the fclk rate | at least 32.0 GB/s | 32.0 GB/s | release-1.1 bench, test=workload |
-| read request to first completion beat | at most 8 hclk | 8 hclk | release-1.1 bench, test=latency_gen5 and latency_gen4 |
-| full-beat write to commit | at most 5 hclk | 4 hclk | `make check-commit-latency` (release-1.1) |
-| partial-beat write to commit | at most 6 hclk | 5 hclk | `make check-commit-latency` (release-1.1) |
-| doorbell held until its queue's writes commit | every doorbell | 560 of 560 | `make check-doorbell-order` (release-1.1) |
-| doorbell, Gen5 | at most 11.0 ns | 9.22 ns | release-1.1 bench, test=latency_gen5 |
-| doorbell, Gen4 | at most 17.0 ns | 12.24 ns | release-1.1 bench, test=latency_gen4 |
-| power-fail flush of 32 KB, Gen5 | at most 2,500 ns | 1,324.9 ns | release-1.1 bench, test=flush_gen5 |
-| power-fail flush of 32 KB, Gen4 | at most 2,500 ns | 2,124.9 ns | release-1.1 bench, test=flush_gen4 |
-| rate switch, shortest hclk pulse | at least 450 ps | 500 ps | `make check-clock-mux` (release-1.1) |
-| rate switch, hclk running again | within 8 pclk4 cycles (16 ns) | 7.54 ns (to Gen4), 6.22 ns (to Gen5) | `make check-clock-mux` (release-1.1) |
-| setup at SS with 5% OCV, gen5 / gen4 / shift | no negative slack | +37.8 / +65.9 / +569.2 ps (flow: +14.2 / +63.5 / +290.0) | release-1.1 |
-| hold at SS, TT and FF, every mode | no negative slack | +7.4 ps at FF (flow: +7.4) | release-1.1 |
-| register clock pin slew at TT | at most 60 ps | 27.7 ps | release-1.1, clocks |
-| clock mux and clock gate pins, slew at TT | at most 60 ps (the register bar, held by the project) | 18.1 ps (u_fclk_mux/u_icg_fclk) | release-1.1 clock tree check |
-| hclk insertion through the mux | at most 380 ps | 292.9 ps | release-1.1 clock tree check |
-| fclk insertion | at most 350 ps | 222.9 ps | release-1.1 clock tree check |
-| skew, hclk / fclk | at most 80 ps | 49.6 / 31.8 ps | release-1.1 clock tree check |
-| SLVT share | at most 32% of cells | 2.79% | release-1.1, `make check-cells` |
-| starting utilization, outline | 53%, 1.6 to 1 | 53.3%, 293.76 x 185.22 um (1.59) | final-6 |
-| signal layers | M1 to M7 | M1 to M7 | final-6, floorplan check |
-| scan chains balanced | within 5% | 16 chains of 1,548 or 1,549 flops (0.1%), one mixed chain through a lockup latch | release-1.1, floorplan and scan check |
-| planned size | about 50,000 cells (estimate), corrected to 83,313 | 83,313 cells after synthesis, 98,709 in the layout and 1,740 spare cells | final-6 (Durban-CMB plan, section Corrected planned size) |
-| static IR drop per rail at SS | at most 3% (18.9 mV) | VDD 2.64% (16.6 mV), VSS 2.47% | release-1.1 |
-| power of the workload at SS | | 94.7 mW | release-1.1 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, with the release bars | release-1.1 (`runs/release-1.1.rst`) |
+| full-beat throughput, Gen5, east reading at the fclk rate | at least 32.0 GB/s | 32.0 GB/s | release-1.2 bench, test=workload |
+| read request to first completion beat | at most 8 hclk | 8 hclk | release-1.2 bench, test=latency_gen5 and latency_gen4 |
+| full-beat write to commit | at most 5 hclk | 4 hclk | `make eco1-check-commit-latency` (release-1.2) |
+| partial-beat write to commit | at most 6 hclk | 5 hclk | `make eco1-check-commit-latency` (release-1.2) |
+| doorbell held until its queue's writes commit | every doorbell | 560 of 560 | `make eco1-check-doorbell-order` (release-1.2) |
+| doorbell, Gen5 | at most 11.0 ns | 9.22 ns | release-1.2 bench, test=latency_gen5 |
+| doorbell, Gen4 | at most 17.0 ns | 12.24 ns | release-1.2 bench, test=latency_gen4 |
+| power-fail flush of 32 KB, Gen5 | at most 2,500 ns | 1,324.9 ns | release-1.2 bench, test=flush_gen5 |
+| power-fail flush of 32 KB, Gen4 | at most 2,500 ns | 2,124.9 ns | release-1.2 bench, test=flush_gen4 |
+| rate switch, shortest hclk pulse | at least 450 ps | 500 ps | `make eco1-check-clock-mux` (release-1.2) |
+| rate switch, hclk running again | within 8 pclk4 cycles (16 ns) | 7.54 ns (to Gen4), 6.22 ns (to Gen5) | `make eco1-check-clock-mux` (release-1.2) |
+| setup at SS with 5% OCV, gen5 / gen4 / shift | no negative slack | +37.8 / +65.9 / +569.2 ps (flow: +14.2 / +63.5 / +290.0) | release-1.2 |
+| hold at SS, TT and FF, every mode | no negative slack | +7.4 ps at FF (flow: +7.4) | release-1.2 |
+| register clock pin slew at TT | at most 60 ps | 27.7 ps | release-1.2, clocks |
+| clock mux and clock gate pins, slew at TT | at most 60 ps (the register bar, held by the project) | 18.1 ps (u_fclk_mux/u_icg_fclk) | release-1.2 clock tree check |
+| hclk insertion through the mux | at most 380 ps | 292.9 ps | release-1.2 clock tree check |
+| fclk insertion | at most 350 ps | 222.9 ps | release-1.2 clock tree check |
+| skew, hclk / fclk | at most 80 ps | 49.6 / 31.8 ps | release-1.2 clock tree check |
+| SLVT share | at most 32% of cells | 2.79% | release-1.2, `make eco1-check-cells` |
+| starting utilization, outline | 53%, 1.6 to 1 | 53.3%, 293.76 x 185.22 um (1.59) | final-6, kept by eco1-1 |
+| signal layers | M1 to M7 | M1 to M7 | eco1-1, floorplan check |
+| scan chains balanced | within 5% | 16 chains of 1,548 or 1,549 flops (0.1%), one mixed chain through a lockup latch | release-1.2, floorplan and scan check |
+| planned size | about 50,000 cells (estimate), corrected to 83,313 | 83,313 cells after synthesis, 98,709 in the layout and 1,740 spare cells (3 of them used by the fix) | final-6 and eco1-1 (Durban-CMB plan, section Corrected planned size) |
+| static IR drop per rail at SS | at most 3% (18.9 mV) | VDD 2.64% (16.6 mV), VSS 2.47% | release-1.2 |
+| power of the workload at SS | | 94.7 mW | release-1.2 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars: durban_cmb-eco1 32 checks, durban_cmb 31 checks | release-1.2 (`runs/release-1.2.rst`) |
 
-## Release 1.2 (in progress)
+## Release 1.2
 
-Version 1.2 is metal fix 1 on the routed layout of release 1.1. It changes
-two register behaviours (Durban-CMB interface, section Registers):
+Version 1.2 is commit 3321ecf, tagged v1.2. It is metal fix 1 on the routed
+layout of release 1.1, and changes two register behaviours (Durban-CMB
+interface, section Registers):
 
 - A CfgWr0 to ERR_UR or ERR_DROP clears the count only when its First DW BE
   enables byte 0 or byte 1. With neither enabled it changes nothing, and an
@@ -112,10 +117,20 @@ rebuilt check. The views of 1.1 are in `views/1.1`, held by the base
 configuration's. Both have the same abstract and constraints, and the timing
 models differ by 0.01 ps here and there.
 
-Open for 1.2: its release run, `make signoff` on a clean clone of the release
-commit, which rebuilds 1.1, applies the fix and signs off both
-configurations with the release bars, and with it the release commit and the
-version's targets table. The table below is still that of release 1.1.
+Its release run, release-1.2 (`runs/release-1.2.rst`), was `make signoff`
+from a clean clone of that commit with the lock beside it. It rebuilt the
+base layout byte for byte equal to final-6 (DEF and netlist), made the fix
+byte for byte equal to eco1-1, and signed off both layouts side by side with
+the release bars. It took 1 h 52 min and ended in **SIGNOFF PASS** for both:
+durban_cmb-eco1 with 32 checks (lock, frozen, rebuilt and record among them)
+and durban_cmb with 31. signoff/pending is empty. Every project check passed
+on both layouts. The record in `runs/signoff.csv` was renewed before the
+release commit for each configuration, by record-1.1 for the base and by
+signoff-eco1 for the fix, and both record checks passed 21 of 21.
+
+Closed: the fix, its sign-off configuration and its checks, the views of 1.2
+and 1.1, and the release run. Open: nothing is listed in `signoff/pending`.
+The weak points below stand as written.
 
 ## Release 1.1
 
@@ -195,6 +210,21 @@ that ceiling and counts the spares beside them, since they carry no function.
 With them the layout holds 100,449 cells.
 
 ## Misses and weak points
+
+- Metal fix 1 changes M5 and V4 as well as M1 to M4: the new AO21 output
+  takes a 2.2 um step on M5 with two V4 cuts. Three other ways of routing
+  kept no better (`runs/eco1-1.rst`). V5 to M9 are unchanged.
+- eqcheck gives no proof of the fix netlist against the base RTL, but no
+  counterexample either (INCONCLUSIVE, exit 2). A run made by hand with the
+  resets named ended the same way. The solver's register-by-register
+  comparison and the bench show the difference.
+- The patch search compares the registers of u_regs only, because the RTL
+  patch changes only cmb_regs, whose outputs are all registers. A patch of
+  another module needs its own scope in `eco/eco1_settings.tcl`.
+- On the base RTL the patched bench stops at its 20th failure, so the two
+  ERR_DROP cases with First DW BE 1100 are not seen to fail there.
+- The run with a cluster short of AO21 and AND2 spares (`make eco1-shortage`)
+  was routed, but its timing was not read.
 
 - The bench catches 28 of 30 and 19 of 20 mutants of the sign-off's draw
   (release-1.1, as in release-1.0 and func-4 at commit 4f56691). It checks that a macro is enabled only for an
