@@ -280,7 +280,8 @@ release bars.
        other loads on the plain strobe.
      - The solver proves all 452 registers of u_regs equal to the patched
        synthesis after the patch, and finds the 34 differences before it
-       (eco1-1). eqcheck proves the fix netlist equal to the patched RTL.
+       (eco1-1). The equivalence checker proves the fix netlist equal to the
+       patched RTL.
        test=errors_config with the COMPLETER_ID, FLUSH_BASE and queue table
        writes, pass on the patched RTL (make eco1-bench)
    * - R26

@@ -159,8 +159,9 @@ is unchanged in every mode and corner (gen5 +14.2 ps setup, +7.4 ps hold).
 Function
 --------
 
-- eqcheck proved the fix netlist, written from the routed fix database, equal
-  to the patched RTL (EQUIVALENT, exit 0, 17 min with the base run below).
+- The equivalence checker proved the fix netlist, written from the routed
+  fix database, equal to the patched RTL (EQUIVALENT, exit 0, 17 min with
+  the base run below).
 - Against the base RTL it gave no proof: INCONCLUSIVE, exit 2, "no relation
   between the registers was found". ``make eco1-equivalence`` fails if that
   run ever answers equal.

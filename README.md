@@ -215,10 +215,10 @@ With them the layout holds 100,449 cells.
 - Metal fix 1 changes M5 and V4 as well as M1 to M4: the new AO21 output
   takes a 2.2 um step on M5 with two V4 cuts. Three other ways of routing
   kept no better (`runs/eco1-1.rst`). V5 to M9 are unchanged.
-- eqcheck gives no proof of the fix netlist against the base RTL, but no
-  counterexample either (INCONCLUSIVE, exit 2). A run made by hand with the
-  resets named ended the same way. The solver's register-by-register
-  comparison and the bench show the difference.
+- The equivalence checker gives no proof of the fix netlist against the base
+  RTL, but no counterexample either (INCONCLUSIVE, exit 2). A run made by
+  hand with the resets named ended the same way. The solver's
+  register-by-register comparison and the bench show the difference.
 - The patch search compares the registers of u_regs only, because the RTL
   patch changes only cmb_regs, whose outputs are all registers. A patch of
   another module needs its own scope in `eco/eco1_settings.tcl`.
