@@ -220,9 +220,9 @@ def small_numbers(group, width, seed):
 
 # SIMULATION
 class Simulator:
-    """Values of every net of a netlist under random states and inputs, with
-    the next state of every register, clock gate enable, macro input and
-    output port as the sinks that two netlists are compared at."""
+    """Values of the nets behind the instances in scope under random states
+    and inputs, with the next state of each register, clock gate enable and
+    macro input in scope as the sinks that two netlists are compared at."""
 
     def __init__(self, netlist, seed, scope):
         self.netlist = netlist
@@ -450,14 +450,6 @@ class Engine:
     def simulate(self):
         self.base_sim = Simulator(self.base, self.seed, self.scope)
         self.patched_sim = Simulator(self.patched, self.seed, self.scope)
-
-    def changed_sinks(self):
-        old = self.base_sim.sinks()
-        new = self.patched_sim.sinks()
-        only_old = sorted(set(old) - set(new))
-        only_new = sorted(set(new) - set(old))
-        changed = sorted(key for key in set(old) & set(new) if old[key] != new[key])
-        return old, new, changed, only_old, only_new
 
     def sink_nets(self, netlist, key):
         if key[0] == "port":
@@ -1034,7 +1026,6 @@ def main():
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--seed", default="eco")
     parser.add_argument("--patch", required=True, help="patch list for the layout stage")
-    parser.add_argument("--patched-netlist", help="base netlist with the patch, for an equivalence run")
     parser.add_argument("--report", required=True)
     parser.add_argument("--max-gates", type=int, default=12)
     args = parser.parse_args()
