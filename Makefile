@@ -28,6 +28,7 @@ include tools/pnr.mk
 -include model/model.mk
 include tests/cases/checks.mk
 include eco/eco.mk
+include eco/eco2.mk
 
 # SYNTHESIS
 .PHONY: synth
