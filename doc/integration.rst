@@ -529,6 +529,12 @@ PCIe controller
   32-byte line that it touches. Configuration data is in bits 31:0.
 - Configuration requests reach the block's registers (CfgRd0, CfgWr0), and
   software sets COMPLETER_ID, the queue table and the flush base through them.
+- From release 1.3 the block returns the whole 10-bit tag of every non-posted
+  request in its completion, so the function may report 10-Bit Tag Completer
+  Supported in its Device Capabilities 2 register, which the controller holds.
+  Releases 1.0 to 1.2 return Tag[7:0] only, and with them the controller must
+  leave that bit clear, so that no host enables 10-Bit Tag Requester towards
+  the block.
 
 Fabric and back end
 -------------------

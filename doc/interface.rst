@@ -413,6 +413,9 @@ figure at bit 31 of the DW.
    * - TC
      - DW0[22:20]
      - copied into the completion
+   * - Tag[9], Tag[8]
+     - DW0[23], DW0[19]
+     - copied into the completion
    * - EP
      - DW0[14]
      - poisoned request, treated as malformed
@@ -422,7 +425,7 @@ figure at bit 31 of the DW.
    * - Length
      - DW0[9:0]
      - payload or read length in DW, 0 means 1,024
-   * - Requester ID, Tag
+   * - Requester ID, Tag[7:0]
      - DW1[31:16], DW1[15:8]
      - copied into the completion
    * - Last DW BE, First DW BE
@@ -566,6 +569,9 @@ Completions have one header format, laid out like the request header.
    * - Type
      - DW0[28:24]
      - 01010
+   * - Tag[9], Tag[8]
+     - DW0[23], DW0[19]
+     - from the request
    * - TC
      - DW0[22:20]
      - from the request
@@ -590,14 +596,22 @@ Completions have one header format, laid out like the request header.
    * - Requester ID
      - DW2[31:16]
      - from the request
-   * - Tag
+   * - Tag[7:0]
      - DW2[15:8]
      - from the request
    * - Lower Address
      - DW2[6:0]
      - as above
 
-Every bit not listed is 0. A Cpl and a configuration CplD take one beat with
+Every bit not listed is 0. The tag is the whole 10-bit tag of the request
+(PCI Express Base Specification, Transaction Descriptor, Tag), so a host that
+enables 10-Bit Tag Requester gets its own tag back in every completion, and
+every beat of a completion carries the same header. Tag[9:8] of a posted write
+is ignored. Releases 1.0 to 1.2 read Tag[7:0] only and return 0 in DW0[23]
+and DW0[19], so a request with a tag of 256 or above gets a completion whose
+tag does not match.
+
+A Cpl and a configuration CplD take one beat with
 tl_cpl_sop and tl_cpl_eop both high. Completions leave in the order in which
 their non-posted requests were accepted, whatever their kind.
 
@@ -675,7 +689,7 @@ Writes to read-only registers are ignored. Bits not listed read 0.
      - access
    * - 0x000
      - BLOCK_ID
-     - [31:8] block code 0x434D42, [7:0] layout revision 0x02
+     - [31:8] block code 0x434D42, [7:0] layout revision 0x03
      - none
      - fixed
      - RO
@@ -733,8 +747,9 @@ from the start of a flush until pf_flush_done rises. STATUS[2] holds
 pf_flush_err of the last flush and is cleared when the next one starts.
 
 BLOCK_ID[31:8] is the block code ("CMB" in ASCII). BLOCK_ID[7:0] is the layout
-revision, which counts changes made in the metal layers only: 0x01 for the base
-layers and 0x02 after the first metal fix.
+revision, which counts the changes made on the routed layout of release 1.1:
+0x01 for that layout, 0x02 after the first metal fix (release 1.2) and 0x03
+after the ECO that carries 10-bit tags (release 1.3).
 
 ERR_UR and ERR_DROP count one for each request of the table of unsupported and
 malformed requests, and hold at 0xFFFF. A CfgWr0 to a counter clears it when its
@@ -755,7 +770,8 @@ never loses an error.
 
 Releases 1.0 and 1.1 differ from this behaviour in two ways. Their BLOCK_ID reads
 0x434D_4201, and every CfgWr0 to ERR_UR or ERR_DROP clears the count, First DW BE
-0000 included.
+0000 included. Release 1.2 behaves as described here, and its BLOCK_ID reads
+0x434D_4202.
 
 Queue lookup
 ~~~~~~~~~~~~

@@ -968,6 +968,87 @@ spare outputs, three nets that gain a spare input or a load, four that lose
 a load and the three tie nets of the cluster) and one for the router's
 repairs around them.
 
+10-bit tags
+-----------
+
+Release 1.3 returns the whole 10-bit tag of every non-posted request in its
+completion (PCI Express Base Specification, Transaction Descriptor, Tag).
+Tag[9] is DW0[23] and Tag[8] is DW0[19] of the request and of each completion
+beat's header. The change needs 30 new registers, which the metal layers can't
+give, so it is made as an ECO on all layers of the routed layout of release
+1.2 (eco1-1). rtl/ stays as locked, and make still rebuilds the 1.1 and 1.2
+layouts unchanged. The second RTL patch in ``eco/`` is applied after the
+metal fix's to a copy of its own under ``build/eco2/src``.
+
+The patch keeps every register of 1.2 under its name and function. Widening
+the tag field of beat_t, request_t or command_t would shift the flat bit
+index of about 1,190 registers of head, skid, np_entries and commands, so
+Tag[9:8] is held in new registers beside the structs:
+
+=================================  ==========  ===========================
+Registers                          Count       Beside
+=================================  ==========  ===========================
+u_ingress/head_tag_high            2           head, Tag[7:6]
+u_ingress/skid_tag_high            2           skid, Tag[7:6]
+u_ingress/np_tag_high              16          each np_entries entry
+u_ingress/cpl_cmd_tag_high         2           cpl_cmd_tag[7:6]
+u_cpl/commands_tag_high            8           each commands entry
+=================================  ==========  ===========================
+
+The existing registers u_cpl/tl_cpl_hdr[23] and [19], which had a constant
+next state, take Tag[9:8] of the current command, and u_regs/reg_rdata[0]
+gives BLOCK_ID's new layout revision 0x03.
+
+The ECO is built in these steps by ``eco/eco2.mk``:
+
+- The patched RTL is synthesized as the base RTL is.
+- ``flow/eco2_derive.py`` reads the routed netlist of 1.2 and the patched
+  synthesis. It first shows that every register of 1.2 is in the patched
+  netlist under the same name (the lockup latch aside, which the layout
+  added), and that only the three registers above have a new next state,
+  by simulating both netlists from the same register states and inputs over
+  32,768 patterns. It then walks back from the D pins of the new and changed
+  registers through the patched netlist and stops at the first net whose
+  values equal a net of 1.2, preferring among equal nets those of the
+  neighbour's own next-state cone. So each hold mux takes the select of its
+  neighbours. The patched 1.2 netlist is simulated again on other patterns
+  and must equal the patched synthesis at every register and macro pin.
+- ``flow/eco2.tcl`` places the new cells into the routed database of 1.2 and
+  routes the changed nets (see below).
+- The ECO layout gets its own GDS, picture and hand-off views, which are the
+  views of release 1.3.
+- The project's checks, the equivalence check against the patched RTL and
+  the patched bench run on the ECO layout.
+
+The derivation gives 30 registers, 64 logic cells, 2 port buffers and 3
+moved load pins, and its cones read 52 nets of 1.2.
+
+ECO bounds
+~~~~~~~~~~
+
+The [frozen] goals of durban_cmb-eco2 are derived from the patch list before
+the layout run. No cell of 1.2 may move, be removed or be resized. Cells
+added are at most 132:
+
+- 96 from the patch (30 registers, 64 logic cells, 2 port buffers), fewer
+  where a spare stands in for a logic cell.
+- 6 delay cells on the two new port paths. Hold from the west pins needs up
+  to three delay cells after a tl_rq_hdr port buffer in 1.2 (9 of 94 read
+  header bits have three, none more).
+- 30 delay cells, one on each new scan link. In 1.2, 1,131 of 24,778 scan
+  inputs are fed through a delay cell, so one a link is a generous bound.
+
+Nets rerouted are at most 280:
+
+- 96 new nets from the patch outputs (30 QN, 64 logic, 2 port buffers), and
+  up to 36 for the delay cells.
+- 52 nets of 1.2 that the new cones read, the 2 port nets, and the 3 D nets
+  that lose a load.
+- Up to 30 clock leaf nets and 30 scan enable nets that gain a pin, and 30
+  scan links whose load moves to a new register.
+
+This sums to 279, and one more is left for the router's repairs.
+
 Verification
 ------------
 
