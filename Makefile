@@ -69,12 +69,13 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 
-# Release 1.2 is the metal fix eco1 on the base layout of release 1.1. Both
-# layouts are built, then signed off side by side, each with its own checks.
+# Release 1.2 is the metal fix eco1 on the base layout of release 1.1, and
+# release 1.3 the ECO eco2 on the layout of 1.2. The three layouts are built,
+# then signed off side by side, each with its own checks.
 .PHONY: signoff-base
 signoff:
-	$(MAKE) $(PNR_DIR)/final.gds $(PNR_DIR)/final.png views $(ECO) $(ECO)-views
-	$(MAKE) -j 2 signoff-base $(ECO)-signoff SIGNOFF_JOBS=7
+	$(MAKE) $(PNR_DIR)/final.gds $(PNR_DIR)/final.png views $(ECO) $(ECO)-views $(ECO2) $(ECO2)-views
+	$(MAKE) -j 3 signoff-base $(ECO)-signoff $(ECO2)-signoff SIGNOFF_JOBS=5
 
 signoff-base: $(PNR_DIR)/final.gds $(PNR_DIR)/final.png views
 	signoff run signoff/$(TOP).toml -D synthesis=$(SYNTH_DIR) -D layout=$(PNR_DIR) -j $(SIGNOFF_JOBS) \
@@ -144,9 +145,9 @@ check-model-arcs: $(VIEW_MODELS)
 # steps followed by the own checks. Each step runs even when an earlier one
 # failed; the last line counts them.
 CI_SIGNOFF := $(BUILD)/signoff/ci
-CI_STEPS := ci-function,ci-$(ECO) place,place-check,equivalence,ci-early,check-commit-latency,check-doorbell-order,check-four-state,check-clock-mux,check-cells
+CI_STEPS := ci-function,ci-$(ECO),ci-$(ECO2) place,place-check,equivalence,ci-early,check-commit-latency,check-doorbell-order,check-four-state,check-clock-mux,check-cells
 
-.PHONY: ci ci-function ci-early ci-$(ECO)
+.PHONY: ci ci-function ci-early ci-$(ECO) ci-$(ECO2)
 ci:
 	bash checks/ci_steps.sh $(CI_STEPS)
 
@@ -158,6 +159,12 @@ ci-function:
 ci-$(ECO): $(ECO_SOURCE)/patched
 	signoff run signoff/$(TOP)_$(ECO).toml --only lock,design,bench -j 6 --out $(CI_SIGNOFF)/$(ECO)
 	$(MAKE) $(ECO)-bench-base
+
+# The bench of the tag change on its patched RTL, and on the RTL of release
+# 1.2, where it must fail
+ci-$(ECO2): $(ECO2_SOURCE)/patched
+	signoff run signoff/$(TOP)_$(ECO2).toml --only lock,design,bench -j 6 --out $(CI_SIGNOFF)/$(ECO2)
+	$(MAKE) $(ECO2)-bench-base
 
 ci-early: $(PNR_DIR)/3_place.odb
 	signoff run signoff/$(TOP).toml --early $(PNR_DIR)/3_place.def --out $(CI_SIGNOFF)/early

@@ -15,16 +15,19 @@ gds = "$layout/final.gds"
 
 # ECO ON ALL LAYERS
 # New registers and their cones are placed at free sites of the routed
-# layout of the metal fix, so fillers give way and the leaf nets of the new
-# registers gain clock sinks. Layers above M6 stay as they were. M5, V5 and
-# M6 change on the clock leaf nets named in the ECO record only, which
-# flow/eco_compare.py holds, because the command keeps whole layers.
+# layout of the metal fix. Fillers give way there, and the command's
+# placement keep does not count fillers. The 30 new registers are new sinks
+# of the leaf nets beside them, which the clock tree keep lists by name.
+# Layers above M6 stay as they were. M5, V5 and M6 change on the clock leaf
+# nets named in the ECO record only, which flow/eco_compare.py holds,
+# because the command keeps whole layers.
 [frozen]
 start = "$start/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
-except = ["FILLER*", "u_ingress/*_tag_high*", "u_cpl/commands_tag_high*"]
-reason = "fillers under the new cells give way, and the 30 new registers are new sinks of the leaf nets beside them"
+except = ["u_ingress.head_tag_high*", "u_ingress.skid_tag_high*", "u_ingress.np_tag_high*",
+          "u_ingress.cpl_cmd_tag_high*", "u_cpl.commands_tag_high*"]
+reason = "the 30 registers of Tag[9:8] are new sinks of the hclk leaf nets of their neighbours"
 
 [[goal]]
 figure = "cells_removed"
