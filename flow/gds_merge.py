@@ -59,7 +59,12 @@ def main():
         if cell.cell_index() != top.cell_index() and cell.cell_index() not in called:
             layout.delete_cell(cell.cell_index())
 
-    layout.write(args.gds_file)
+    # The library and cell records are written without dates, so that a
+    # rebuilt GDS equals the earlier one byte for byte.
+    save_options = db.SaveLayoutOptions()
+    save_options.format = "GDS2"
+    save_options.gds2_write_timestamps = False
+    layout.write(args.gds_file, save_options)
     print("wrote %s: %d cells, without a layout: %s" % (args.gds_file, layout.cells(), ", ".join(empty) or "none"))
 
 
