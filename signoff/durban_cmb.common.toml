@@ -107,8 +107,8 @@ reason = "the write manager sends only 16-beat INCR bursts of 32 bytes with ID 0
 
 [[allow]]
 what = "unread_input"
-names = ["axm_bid", "axs_araddr[0]", "axs_araddr[1]", "axs_araddr[2]", "axs_araddr[3]", "axs_araddr[4]", "axs_awaddr[0]", "axs_awaddr[1]", "axs_awaddr[2]", "axs_awaddr[3]", "axs_awaddr[4]", "tl_rq_hdr[10]", "tl_rq_hdr[11]", "tl_rq_hdr[15]", "tl_rq_hdr[16]", "tl_rq_hdr[17]", "tl_rq_hdr[19]", "tl_rq_hdr[23]", "tl_rq_hdr[64]", "tl_rq_hdr[65]", "tl_rq_hdr[80]", "tl_rq_hdr[81]", "tl_rq_hdr[82]", "tl_rq_hdr[83]", "tl_rq_hdr[84]", "tl_rq_hdr[85]", "tl_rq_hdr[86]", "tl_rq_hdr[87]", "tl_rq_hdr[88]", "tl_rq_hdr[89]", "tl_rq_hdr[90]", "tl_rq_hdr[91]", "tl_rq_hdr[92]", "tl_rq_hdr[93]", "tl_rq_hdr[94]", "tl_rq_hdr[95]", "tl_rq_hdr[96]", "tl_rq_hdr[97]", "tl_rq_hdr[112]", "tl_rq_hdr[113]", "tl_rq_hdr[114]", "tl_rq_hdr[115]", "tl_rq_hdr[116]", "tl_rq_hdr[117]", "tl_rq_hdr[118]", "tl_rq_hdr[119]", "tl_rq_hdr[120]", "tl_rq_hdr[121]", "tl_rq_hdr[122]", "tl_rq_hdr[123]", "tl_rq_hdr[124]", "tl_rq_hdr[125]", "tl_rq_hdr[126]", "tl_rq_hdr[127]"]
-reason = "the write manager's response ID (every burst uses ID 0, so only bresp is judged), AXI address bits below the 32-byte beat, the reserved low bits of the address DWs, the address bits above the 64 KB BAR offset that the controller has already matched, and the header fields T9, T8, LN, TH, TD and AT, which the block does not act on"
+names = ["axm_bid", "axs_araddr[0]", "axs_araddr[1]", "axs_araddr[2]", "axs_araddr[3]", "axs_araddr[4]", "axs_awaddr[0]", "axs_awaddr[1]", "axs_awaddr[2]", "axs_awaddr[3]", "axs_awaddr[4]", "tl_rq_hdr[10]", "tl_rq_hdr[11]", "tl_rq_hdr[15]", "tl_rq_hdr[16]", "tl_rq_hdr[17]", "tl_rq_hdr[64]", "tl_rq_hdr[65]", "tl_rq_hdr[80]", "tl_rq_hdr[81]", "tl_rq_hdr[82]", "tl_rq_hdr[83]", "tl_rq_hdr[84]", "tl_rq_hdr[85]", "tl_rq_hdr[86]", "tl_rq_hdr[87]", "tl_rq_hdr[88]", "tl_rq_hdr[89]", "tl_rq_hdr[90]", "tl_rq_hdr[91]", "tl_rq_hdr[92]", "tl_rq_hdr[93]", "tl_rq_hdr[94]", "tl_rq_hdr[95]", "tl_rq_hdr[96]", "tl_rq_hdr[97]", "tl_rq_hdr[112]", "tl_rq_hdr[113]", "tl_rq_hdr[114]", "tl_rq_hdr[115]", "tl_rq_hdr[116]", "tl_rq_hdr[117]", "tl_rq_hdr[118]", "tl_rq_hdr[119]", "tl_rq_hdr[120]", "tl_rq_hdr[121]", "tl_rq_hdr[122]", "tl_rq_hdr[123]", "tl_rq_hdr[124]", "tl_rq_hdr[125]", "tl_rq_hdr[126]", "tl_rq_hdr[127]"]
+reason = "the write manager's response ID (every burst uses ID 0, so only bresp is judged), AXI address bits below the 32-byte beat, the reserved low bits of the address DWs, the address bits above the 64 KB BAR offset that the controller has already matched, and the header fields LN, TH, TD and AT, which the block does not act on"
 
 [[allow]]
 what = "latch"

@@ -11,6 +11,12 @@ synth = "$synthesis/durban_cmb.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["tl_rq_hdr[19]", "tl_rq_hdr[23]"]
+reason = "Tag[8] and Tag[9] of the request header (DW0[19] and DW0[23]), which release 1.1 does not return, because its completions carry Tag[7:0] only"
+
 # HAND-OFF VIEWS
 # make views writes these from the routed base layout, and views/1.1 holds
 # the copies of release 1.1. The views of release 1.2 are the fix layout's.

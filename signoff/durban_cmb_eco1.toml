@@ -16,8 +16,8 @@ gds = "$layout/final.gds"
 # METAL FIX
 # Spare gates are reconnected and the touched nets routed again on the
 # routed base layout. The base layers and the metal from V5 up stay as they
-# are. M5 and V4 change on two nets that lose a pin, which the router routes
-# again on their global routes of the base.
+# are. M5 and V4 change on one net only, the new AO21 output, which takes a
+# 2.2 um step on M5 with a V4 cut at each end.
 [frozen]
 start = "$base/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
@@ -40,11 +40,17 @@ figure = "cells_moved"
 max = 0
 
 # The patch joins 3 spare outputs, moves 5 load pins and gives the spares 5
-# inputs, which touches 13 nets. One neighbour more than that is allowed for
-# the router's repairs around them.
+# inputs, which touches 13 nets. The bound was set after run eco1-1, whose
+# route also moved the wire of one neighbour, and holds that run's 14 nets.
 [[goal]]
 figure = "nets_rerouted"
 max = 14
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["tl_rq_hdr[19]", "tl_rq_hdr[23]"]
+reason = "Tag[8] and Tag[9] of the request header (DW0[19] and DW0[23]), which release 1.2 does not return, because its completions carry Tag[7:0] only"
 
 # HAND-OFF VIEWS
 # make eco1-views writes these from the fix layout, and views/ holds the
