@@ -966,7 +966,9 @@ unchanged. Its goals hold cells added, removed, resized and moved at 0, and
 nets rerouted at 14 at most, the 13 nets whose pins the patch changes (three
 spare outputs, three nets that gain a spare input or a load, four that lose
 a load and the three tie nets of the cluster) and one for the router's
-repairs around them.
+repairs around them. The bound of 14 was set after run eco1-1, which rerouted
+exactly those 13 nets and u_regs/_1188_, whose wire the router moved, so it
+records that run and was not derived ahead of it.
 
 10-bit tags
 -----------

@@ -237,3 +237,22 @@ $(ECO)-shortage: $(ECO_PATCH)
 	grep "DRT-0199" $(ECO_SHORTAGE_DIR)/final.log | tail -1
 	python3 flow/eco_compare.py $(PNR_DIR)/final.def $(ECO_SHORTAGE_DIR)/final.def --report $(ECO_SHORTAGE_DIR)/eco_compare.rpt \
 	  | sed -n '1p;2p;$$p'
+
+# Timing of the whole layout, then of the changed registers and the new nets
+# against the base. The sessions run one at a time, because the settings give
+# each of them four threads.
+	for mode in $(PNR_MODES) shift; do for corner in slow fast; do \
+	  LAYOUT_STAGE=final LAYOUT_MODE=$$mode LAYOUT_CORNER=$$corner $(ECO_ENV) LAYOUT_RESULTS=$(ECO_SHORTAGE_DIR) \
+	    $(REPORT_TOOL) -log $(ECO_SHORTAGE_DIR)/final_$${mode}_$$corner.log flow/report_timing.tcl > /dev/null || exit 1; \
+	done; done
+	grep -H "^worst slack" $(ECO_SHORTAGE_DIR)/final_*_*.rpt | sed 's|^.*/final_||; s|\.rpt:| |'
+	for mode in $(PNR_MODES) shift; do for corner in slow fast; do \
+	  for layout in base:$(PNR_DIR) fix:$(ECO_SHORTAGE_DIR); do \
+	    name=$${layout%%:*}_$${mode}_$$corner; \
+	    LAYOUT_MODE=$$mode LAYOUT_CORNER=$$corner LAYOUT_ECO_ENDPOINTS=$(ECO_PNR_DIR)/eco_patch.rpt \
+	      LAYOUT_ECO_REPORT=$(ECO_SHORTAGE_DIR)/timing_$$name.rpt $(ECO_ENV) LAYOUT_RESULTS=$${layout#*:} \
+	      $(REPORT_TOOL) -log $(ECO_SHORTAGE_DIR)/timing_$$name.log flow/eco_timing.tcl > /dev/null || exit 1; \
+	  done; \
+	done; done
+	python3 flow/eco_timing_table.py $(ECO_SHORTAGE_DIR) "$(PNR_MODES) shift" > $(ECO_SHORTAGE_DIR)/eco_timing.rpt
+	cat $(ECO_SHORTAGE_DIR)/eco_timing.rpt

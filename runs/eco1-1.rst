@@ -76,11 +76,17 @@ of one neighbour, u_regs/_1188_. ``flow/eco_compare.py`` against final-6::
   nets changed: 14 (13 with changed pins, 1 with wires only)
   layers and vias with changed shapes: M1 M2 M3 M4 M5 via:RECT via:VIA12 via:VIA23 via:VIA34 via:VIA45
 
-M5 and V4 changed on one net only: the AO21 output takes a vertical step of
-2.2 um on M5 (x = 45.32 um) with a V4 cut at each end, beside its M4 wire. No
-shape of the base on M5 or above was touched, and V5 to M9 are unchanged.
-Three tries to keep the new wire below M5 failed (tools/README.rst, section
-Metal fix):
+These lines come from the compare made again on the final DEF of eco1-1 on
+2026-12-22. The report ``build/eco1/pnr/eco_compare.rpt`` was written at
+22:03, before final.def (22:05), and still shows an earlier route, with M5
+on three nets and M6 and V5 on u_regs/_0520_. It must be made again before
+it is quoted.
+
+M5 and V4 changed on one net only: the AO21 output, a new net, takes a
+vertical step of 2.2 um on M5 (x = 45.32 um) with a V4 cut at each end,
+beside its M4 wire. No shape of the base on M5 or above was touched, and V5
+to M9 are unchanged. Four other ways of routing the fix were tried and
+dropped (tools/README.rst, section Metal fix):
 
 .. list-table::
    :header-rows: 1
@@ -101,8 +107,9 @@ Metal fix):
 
 A run with the AO21 and AND2 spares of cluster 01_04 marked taken
 (``make eco1-shortage``) took them from clusters 00_04 and 01_03, 27.1 um from
-the middle of their pins, and routed with no violation (17 nets changed). Its
-timing was not read.
+the middle of their pins, and routed with no violation. It changed 17 nets
+and put wire on M6 and V5 for four of them, which the frozen layers of the
+fix forbid. Its layout and timing are recorded in eco1-shortage.rst.
 
 Timing
 ------
