@@ -104,9 +104,9 @@ $(ECO_VIEWS_DIR)/$(TOP).lef: $(ECO_PNR_DIR)/final.odb $(ECO_PNR_DIR)/final.gds $
 	mkdir -p $(ECO_VIEWS_DIR)
 	LAYOUT_VIEW=abstract $(ECO_ENV) $(PNR_TOOL) -log $(ECO_PNR_DIR)/views_abstract.log flow/views.tcl > /dev/null
 
-# The views of release 1.2 are the fix layout's; views/1.1 keeps the base's.
+# views/1.2 keeps the views of release 1.2, which are the fix layout's.
 $(ECO)-views-update: $(ECO)-views
-	cp $(ECO_VIEWS_DIR)/$(TOP).lef $(ECO_VIEW_CONSTRAINTS) $(ECO_VIEW_MODELS) views/
+	cp $(ECO_VIEWS_DIR)/$(TOP).lef $(ECO_VIEW_CONSTRAINTS) $(ECO_VIEW_MODELS) views/1.2/
 
 # EQUIVALENCE
 # The fix netlist must prove equal to the patched RTL, and must not prove

@@ -53,18 +53,18 @@ names = ["tl_rq_hdr[19]", "tl_rq_hdr[23]"]
 reason = "Tag[8] and Tag[9] of the request header (DW0[19] and DW0[23]), which release 1.2 does not return, because its completions carry Tag[7:0] only"
 
 # HAND-OFF VIEWS
-# make eco1-views writes these from the fix layout, and views/ holds the
-# copies of release 1.2.
+# make eco1-views writes these from the fix layout, and views/1.2 holds the
+# copies of release 1.2. The views of release 1.3 are the ECO layout's.
 [[rebuilt]]
-committed = "views/*.lef"
+committed = "views/1.2/*.lef"
 built = "$layout/views/*.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
+committed = "views/1.2/*.lib"
 built = "$layout/views/*.lib"
 
 [[rebuilt]]
-committed = "views/*.sdc"
+committed = "views/1.2/*.sdc"
 built = "$layout/views/*.sdc"
 
 # FAULTS
