@@ -81,8 +81,20 @@ ECO2_ENV := LAYOUT_NETLIST=$(SYNTH_DIR)/$(TOP).v LAYOUT_RESULTS=$(ECO2_PNR_DIR) 
 
 $(ECO2): $(ECO2_PNR_DIR)/final.gds $(ECO2_PNR_DIR)/final.png
 
-$(ECO2_PNR_DIR)/final.odb: $(ECO_PNR_DIR)/final.odb $(ECO2_PATCH) $(call content,$(TIMED_INPUTS) flow/eco2.tcl $(ECO2_SETTINGS))
-	$(ECO2_ENV) $(ROUTE_TOOL) -log $(ECO2_PNR_DIR)/final.log flow/eco2.tcl
+# One session places, connects, stitches and routes globally, one for each
+# mode repairs hold on the new paths at the fast corner, since several modes
+# in one session mix their clock latencies, and the last routes in detail.
+ECO2_STAGE := flow/eco2.tcl flow/eco2_place.tcl flow/eco2_hold.tcl flow/eco2_route.tcl
+
+$(ECO2_PNR_DIR)/final.odb: $(ECO_PNR_DIR)/final.odb $(ECO2_PATCH) $(PNR_DIR)/scan_chains.txt \
+  $(call content,$(TIMED_INPUTS) $(ECO2_STAGE) $(ECO2_SETTINGS))
+	$(ECO2_ENV) $(ROUTE_TOOL) -log $(ECO2_PNR_DIR)/eco2_place.log flow/eco2.tcl
+	from=eco2_place; for mode in $(PNR_MODES) shift; do \
+	  LAYOUT_MODE=$$mode LAYOUT_FROM=$$from LAYOUT_TO=eco2_hold_$$mode $(ECO2_ENV) \
+	    $(ROUTE_TOOL) -log $(ECO2_PNR_DIR)/eco2_hold_$$mode.log flow/eco2_hold.tcl || exit 1; \
+	  from=eco2_hold_$$mode; \
+	done; \
+	LAYOUT_FROM=$$from $(ECO2_ENV) $(ROUTE_TOOL) -log $(ECO2_PNR_DIR)/final.log flow/eco2_route.tcl
 	pids=""; \
 	for mode in $(PNR_MODES) shift; do for corner in slow fast; do \
 	  LAYOUT_STAGE=final LAYOUT_MODE=$$mode LAYOUT_CORNER=$$corner $(ECO2_ENV) \
@@ -157,6 +169,8 @@ $(ECO2)-checks: $(ECO2)-check-commit-latency $(ECO2)-check-four-state $(ECO2)-ch
   $(ECO2)-check-scan-shift $(ECO2)-check-cells $(ECO2)-check-clock-mux
 
 $(ECO2)-route-check: $(ECO2_PNR_DIR)/final.odb
+	python3 flow/eco2_check.py $(ECO_PNR_DIR)/final.def $(ECO2_PNR_DIR)/final.def --results $(ECO2_PNR_DIR) \
+	  --named eco/$(ECO2)_m5_nets.txt --report $(ECO2_PNR_DIR)/eco2_check.rpt
 	python3 checks/floorplan_check.py --stage route --chains 16 --chain-list $(ECO2_PNR_DIR)/scan_chains.txt \
 	  --spares-used $(ECO2_PNR_DIR)/eco_spares.txt $(ECO2_PNR_DIR)/final.def
 	python3 checks/clock_tree_check.py --parasitics routing --work $(ECO2_PNR_DIR)/clock_tree_check_final $(ECO2_PNR_DIR)/final.def
@@ -210,3 +224,16 @@ $(ECO2)-signoff: $(ECO2)-source $(ECO2_PNR_DIR)/final.gds $(ECO2_PNR_DIR)/final.
 $(ECO2)-signoff-record: $(ECO2)-source $(ECO2_PNR_DIR)/final.gds $(ECO2)-views
 	signoff run signoff/$(TOP)_$(ECO2).toml --only $(RECORD_CHECKS) --record -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/record-$(ECO2)
+
+# TIMING OF THE CHANGE
+# Setup at the slow and hold at the fast corner in every mode, on the layout
+# of 1.2 and on the ECO layout, one session at a time
+.PHONY: $(ECO2)-timing
+$(ECO2)-timing: $(ECO2_PNR_DIR)/final.odb
+	for layout in base:$(ECO_PNR_DIR) fix:$(ECO2_PNR_DIR); do for mode in $(PNR_MODES) shift; do for corner in slow fast; do \
+	  name=$${layout%%:*}_$${mode}_$$corner; results=$${layout#*:}; \
+	  LAYOUT_MODE=$$mode LAYOUT_CORNER=$$corner LAYOUT_ECO_REPORT=$(ECO2_PNR_DIR)/timing_$$name.rpt $(ECO2_ENV) \
+	    LAYOUT_RESULTS=$$results $(REPORT_TOOL) -log $(ECO2_PNR_DIR)/timing_$$name.log flow/eco2_timing.tcl > /dev/null || exit 1; \
+	done; done; done
+	python3 flow/eco_timing_table.py $(ECO2_PNR_DIR) "$(PNR_MODES) shift" > $(ECO2_PNR_DIR)/eco_timing.rpt
+	cat $(ECO2_PNR_DIR)/eco_timing.rpt
