@@ -18,9 +18,3 @@ proc routed_repair {} {
   repair_routed_timing -rounds 3 -hold_margin $::hold_margin -skip_layers \
     -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules -exact]
 }
-
-# The router keeps nets to a range of layers as far as it can. Held below
-# a net's own wire, it moves that wire down.
-proc keep_net_layers {nets layers} {
-  set_net_routing -layers $layers [get_nets $nets]
-}
