@@ -77,7 +77,7 @@ $(ECO2_PATCH): $(ECO_PNR_DIR)/final.odb $(ECO2_SYNTH_DIR)/$(TOP).v $(call conten
 # LAYOUT
 ECO2_ENV := LAYOUT_NETLIST=$(SYNTH_DIR)/$(TOP).v LAYOUT_RESULTS=$(ECO2_PNR_DIR) LAYOUT_CONSTRAINTS=constraints \
   LAYOUT_HOOKS=tools/layout_hooks.tcl LAYOUT_BASE=$(ECO_PNR_DIR) LAYOUT_ECO_PATCH=$(ECO2_PATCH) \
-  LAYOUT_ECO_SETTINGS=$(ECO2_SETTINGS) LAYOUT_CHAINS=$(PNR_DIR)/scan_chains.txt
+  LAYOUT_ECO_SETTINGS=$(ECO2_SETTINGS) LAYOUT_CHAINS=$(PNR_DIR)/scan_chains.txt LAYOUT_ECO_HOOKS=tools/eco_hooks.tcl
 
 $(ECO2): $(ECO2_PNR_DIR)/final.gds $(ECO2_PNR_DIR)/final.png
 
@@ -87,7 +87,7 @@ $(ECO2): $(ECO2_PNR_DIR)/final.gds $(ECO2_PNR_DIR)/final.png
 ECO2_STAGE := flow/eco2.tcl flow/eco2_place.tcl flow/eco2_hold.tcl flow/eco2_route.tcl
 
 $(ECO2_PNR_DIR)/final.odb: $(ECO_PNR_DIR)/final.odb $(ECO2_PATCH) $(PNR_DIR)/scan_chains.txt \
-  $(call content,$(TIMED_INPUTS) $(ECO2_STAGE) $(ECO2_SETTINGS))
+  $(call content,$(TIMED_INPUTS) $(ECO2_STAGE) $(ECO2_SETTINGS) tools/eco_hooks.tcl)
 	$(ECO2_ENV) $(ROUTE_TOOL) -log $(ECO2_PNR_DIR)/eco2_place.log flow/eco2.tcl
 	from=eco2_place; for mode in $(PNR_MODES) shift; do \
 	  LAYOUT_MODE=$$mode LAYOUT_FROM=$$from LAYOUT_TO=eco2_hold_$$mode $(ECO2_ENV) \

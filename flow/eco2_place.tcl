@@ -198,7 +198,10 @@ proc connect_pin {iterm net} {
 
 # A command of the layout tool's own keeps the new nets on the lower layers,
 # where the router would otherwise lift long ones to M7. It comes from the
-# tool's hook file.
+# tool's hook file of the ECO stages.
+if {[info exists ::env(LAYOUT_ECO_HOOKS)]} {
+  source $::env(LAYOUT_ECO_HOOKS)
+}
 if {[info procs keep_net_layers] eq ""} {
   proc keep_net_layers {nets layers} {
     error "keeping nets to their layers needs the layout tool's hook file"
