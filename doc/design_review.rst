@@ -8,8 +8,8 @@ requirement was eased. Rows R13 to R18 come from a second reading of the plan
 after the first fixes, rows R19 and R20 are the two counterexamples of the
 ordering models (Durban-CMB ordering model, section Rules forced by the models),
 row R21 comes from the gate-level bench of the first sign-off run, rows
-R22 to R24 from the layout work for release 1.1, and rows R25 to R28 from the
-metal fix of release 1.2.
+R22 to R24 from the layout work for release 1.1, rows R25 to R28 from the
+metal fix of release 1.2, and rows R29 to R34 from the ECO of release 1.3.
 
 Runs named test=... are runs of the top-level testbench, and make targets are the
 project's own checks. "Pass" means the run or check was made on commit db890f6,
@@ -304,7 +304,8 @@ release bars.
        floorplan and scan check lists each kind that a cluster has used up.
      - make eco1-shortage, with the AO21 and AND2 spares of cluster 01_04
        marked taken: they come from clusters 00_04 and 01_03, 27.1 um away,
-       and the route closes with no violation. Its timing was not read
+       and the route closes with no violation. Its timing, read since (eco1-shortage), leaves the flow's worst slacks
+       unchanged and the changed registers 16.6 ps short of eco1-1's setup
    * - R28
      - The router may take a new wire onto the upper layers or reroute
        neighbours there, which would change masks that the fix does not need.
@@ -314,6 +315,67 @@ release bars.
        sign-off holds V5 to M9 unchanged against final-6.
      - eco1-1: 14 nets changed, all on M1 to M4 but one 2.2 um step of the
        AO21 output on M5 with two V4 cuts. V5 to M9 unchanged
+   * - R29
+     - Widening the tag field of beat_t, request_t or command_t shifts the
+       flat bit index of about 1,190 registers of head, skid, np_entries and
+       commands, so every comparison by name would take them as changed.
+     - high
+     - Tag[9:8] is held in 30 new registers beside the structs, with new
+       signals between the units. The derivation stops unless every register
+       of 1.2 is in the patched netlist under its name and only
+       tl_cpl_hdr[23], tl_cpl_hdr[19] and reg_rdata[0] get a new next state.
+     - make eco2-patch: 24,826 of the 24,827 registers of 1.2 kept by name
+       (the lockup latch is the layout's), 30 new, 3 of 26,160 sinks unequal
+       over 32,768 patterns, and the patched 1.2 netlist equal at every sink
+       on 32,768 other patterns
+   * - R30
+     - A path that carries the tag is missed: the bypass from the parse stage,
+       the skid entry, or a request that gets UR.
+     - high
+     - Every non-posted kind draws tags over 0 to 1023 in the random traffic,
+       and errors_config sends tags 0x0FF, 0x100, 0x155, 0x2AA and 0x3FF
+       through an uncontended MRd (the bypass), a request held in the skid
+       entry for one edge and for many, and a UR request.
+     - test=errors_config passes on the patched RTL and on the ECO netlist,
+       and fails on the 1.2 RTL (make eco2-bench-base)
+   * - R31
+     - A new hold mux takes another select than its neighbours', so that a
+       Tag[9:8] entry is written at another time than the rest of its entry.
+     - high
+     - The derivation prefers the nets of the neighbour's own next-state
+       cone among equal nets, and stops unless each new register reads one
+       of them or a copy of equal value.
+     - make eco2-patch: each of the 30 registers reads its neighbour's
+       select. errors_config holds eight requests outstanding with different
+       Tag[9:8] in the non-posted queue and the command queue at once
+   * - R32
+     - tl_rq_hdr[23] and tl_rq_hdr[19] are unread in 1.2 and have no port
+       buffer, and the new paths from the west pins may miss hold.
+     - medium
+     - The patch gives each port a BUFx2 at its pin, and the stage repairs
+       hold on the new paths only, mode by mode, with a margin of 10 ps on
+       global routes.
+     - eco2-1: 4 new delay cells and one spare on the paths into
+       head_tag_high and skid_tag_high (-7.2 ps before repair). The
+       sign-off's electrical check finds a buffer at every port
+   * - R33
+     - The new clock pins branch off their leaf nets on M5 and M6, and the
+       router may move other nets onto the clock layers or higher.
+     - medium
+     - Each new register takes its neighbour's leaf. Signal nets keep to M2
+       and their own top layer, at least M4, and the layer check holds M5,
+       V5 and M6 to the leaf nets, new nets and the named list.
+     - eco2-1: V5 and M6 to M9 unchanged. M5 changed on two leaf nets and on
+       the seven signal nets of eco/eco2_m5_nets.txt, which the aim did not
+       allow (make eco2-route-check)
+   * - R34
+     - The new registers join the scan chains, which can unbalance the chains
+       or break the shift order.
+     - medium
+     - Each new register joins its neighbour's chain right after it, and the
+       chain list is written again.
+     - eco2-1: all 30 join chain 9, which holds 1,578 flops against 1,548 or
+       1,549 (1.9%). The scan shift simulation shifts every chain
 
 Apart from the rows, the review found these parts sound. They hold as built.
 

@@ -12,10 +12,14 @@ Durban-CMB interface, which we do not repeat here.
 Figures name the run they come from. final-6 is the routed layout of the
 frozen RTL with spare cells and the clock muxes at their ports. eco1-1 is
 metal fix 1 on final-6, which changes the error counters' clear and BLOCK_ID
-(Durban-CMB interface, section Registers) in M1 to M5 only. Release 1.2
+(Durban-CMB interface, section Registers) in M1 to M5 only. eco2-1 is the
+ECO on eco1-1 that returns the whole 10-bit tag in every completion. It adds
+30 registers and their logic at free sites, moves no cell of eco1-1 and
+leaves the outline, pins and clock tree as they were. Release 1.3 is the ECO
+layout, and its views are in the views folder. Release 1.2
 (commit 3321ecf, tag v1.2) is the fix layout. Its release run, release-1.2,
 rebuilt final-6 and the fix from a clean clone and ended SIGNOFF PASS for
-both. Its views are in the views folder, and those of release 1.1 in
+both. Its views are in views/1.2, and those of release 1.1 in
 views/1.1. The two sets have the same abstract and constraints, and their
 timing models differ only in the last digits. Release 1.1 (commit eb08794,
 tag v1.1) is final-6. Its release run, release-1.1, rebuilt every stage from
@@ -23,7 +27,8 @@ a clean clone to a layout identical to final-6 and ended SIGNOFF PASS with
 the release bars. Release 1.0 (commit 032807c, layout final-5) had the same
 pins, outline and ports. Its fclk registers were clocked about 90 ps later
 (see Clocks). The figures below are those of final-6 unless a row names
-eco1-1, because the fix moves no cell and no clock wire.
+eco1-1 or eco2-1, because neither change moves a cell, and the clock tree
+check gives the same insertion and skew on all three layouts.
 
 Outline and pins
 ----------------
@@ -575,8 +580,9 @@ Scan
   only tclk clocks the registers, the functional clocks are gated off inside and
   the SRAMs are not written.
 - There are 16 chains, scan_in[n] to scan_out[n], of 1,548 or 1,549 flops
-  each (final-5 and final-6). A load of the longest chain takes 15.5 us at
-  tclk.
+  each (final-5 and final-6). In release 1.3 (eco2-1) chain 9 holds the 30
+  new registers, 1,578 flops, and a load of that chain takes 15.8 us at tclk
+  against 15.5 us for the others.
 - 13 chains hold hclk flops only and 2 hold fclk flops only. One chain is mixed:
   it starts with 401 fclk flops and ends with 1,148 hclk flops (chain 2 in
   final-5 and final-6), and a lockup latch (scan_lockup_latch, transparent while its clock
@@ -592,10 +598,13 @@ Scan
 Timing models
 -------------
 
-``make eco1-views`` writes the hand-off views of the fix layout, and ``views/``
+``make eco2-views`` writes the hand-off views of the ECO layout, and ``views/``
 holds the committed copies of the abstract, the constraints and the models of
-release 1.2. ``make views`` writes those of the base layout, whose copies of
-release 1.1 are in ``views/1.1``.
+release 1.3. ``make eco1-views`` and ``make views`` write those of the fix
+layout and the base layout, whose copies of releases 1.2 and 1.1 are in
+``views/1.2`` and ``views/1.1``. The abstract of 1.3 differs from 1.2 in the
+obstructions of the new cells, and its models time tl_rq_hdr[23] and
+tl_rq_hdr[19], which 1.2 does not read. The constraints are the same.
 
 .. list-table::
    :header-rows: 1

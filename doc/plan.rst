@@ -1025,6 +1025,36 @@ The ECO is built in these steps by ``eco/eco2.mk``:
 The derivation gives 30 registers, 64 logic cells, 2 port buffers and 3
 moved load pins, and its cones read 52 nets of 1.2.
 
+The layout stage works on the routed database of 1.2 in five sessions:
+
+- It removes the fillers within 10 um of each target, locks every cell of
+  1.2, and places each new register beside its neighbour, each port buffer
+  at its pin and each logic cell at the middle of the pins it joins. The
+  detailed placer then moves only the new cells, and the stage stops if a
+  cell of 1.2 has moved. Fillers that no new cell covers go back, and the
+  gaps are filled again. A free spare of the same function within 10 um
+  stands in for a logic cell.
+- Each new register takes the hclk leaf net, the scan enable and the place
+  in its chain of its neighbour, so it joins the chain right after it. A
+  leaf that would pass 64 sinks or 50 ps of slew would get a clock buffer
+  of its own.
+- Hold on the new paths is repaired at the fast corner in one session for
+  each mode, with delay cells on new nets and pins only and a margin of
+  10 ps on global routes. Several modes in one session mix their clock
+  latencies.
+- The changed nets are routed in detail with their old wires kept, and
+  every signal net is held between M2 and its own top layer, at least M4.
+
+Run eco2-1 added 96 cells (30 registers, 60 logic cells, 2 port buffers
+and 4 delay cells) and used 5 spares. No cell of 1.2 moved, and 652 fillers
+gave way. 219 nets changed their pins and 24 neighbours their wires. Masks
+M1 to M5 and V1 to V4 changed. M5 changed on two leaf nets, and also on
+seven signal nets that gain loads in the crowded west corner, where the
+router extends their M5 trunks (``eco/eco2_m5_nets.txt``). That misses the
+aim of M5 changes on leaf nets only. V5 and M6 to M9 are unchanged. The
+flow's worst slacks equal those of 1.2 in every mode and corner, and the
+new paths have +63.1 ps of setup and +8.2 ps of hold.
+
 ECO bounds
 ~~~~~~~~~~
 

@@ -64,6 +64,60 @@ tree check.
 | power of the workload at SS | | 94.7 mW | release-1.2 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars: durban_cmb-eco1 32 checks, durban_cmb 31 checks | release-1.2 (`runs/release-1.2.rst`) |
 
+## Release 1.3
+
+Version 1.3 is the ECO eco2 on the routed layout of release 1.2. It returns
+the whole 10-bit tag of every non-posted request (MRd, CfgRd0, CfgWr0 and a
+request that gets Cpl UR) in its completion, Tag[9] in DW0[23] and Tag[8] in
+DW0[19] of every completion beat, as the PCI Express Base Specification
+requires of a function that supports 16.0 GT/s or more (Transaction
+Descriptor, Tag). Releases 1.0 to 1.2 return 0 there, so a host that enables
+10-Bit Tag Requester gets Unexpected Completions from them. BLOCK_ID reads
+0x434D_4203. The metal fix of 1.2 stays in, and nothing else changes
+(Durban-CMB interface, sections West requests, and Memory reads and
+completions). The
+integration notes say when the controller may report 10-Bit Tag Completer
+Supported.
+
+The change needs 30 new registers, so it is made on all layers. rtl/ stays
+as locked and make still rebuilds the 1.1 and 1.2 layouts unchanged. The
+second RTL and bench patch in `eco/` applies after the metal fix's, and a
+scripted stage places the new registers and their logic into the routed 1.2
+database, clocked from its tree and stitched into its scan chains, while
+every other cell stays where it is (Durban-CMB plan, section 10-bit tags).
+Its figures, from run eco2-1 (`runs/eco2-1.rst`):
+
+| figure | eco2-1 |
+|---|---|
+| registers of 1.2 kept by name, new, changed | 24,826 of 24,826 (the lockup latch aside), 30 new, 3 with a new next state (tl_cpl_hdr[23], tl_cpl_hdr[19], reg_rdata[0]) |
+| cells added | 96: 30 SDFHx1, 60 logic cells (OAI22x1 17, INVx1 13, AO32x1 8, OA332x1 8, AO21x1 5 and 9 others), 2 BUFx2 port buffers, 4 BUFx2 delay cells |
+| spares used | 5: OAI22x1 2, INVx2 1, AO22x1 1, BUFx2 1 as a delay cell (1,552 of 1,560 left) |
+| cells of 1.2 moved, removed, resized | 0, 0, 0; 652 fillers gave way and 45 were added |
+| nets rerouted | 219 whose pins changed and 24 neighbours |
+| masks changed | M1 to M5 and V1 to V4. V5 and M6 to M9 unchanged |
+| M5 | changed on 2 clock leaf nets, and on 7 signal nets named in `eco/eco2_m5_nets.txt` |
+| clock sinks added | 10 hclk leaves gained 1 to 6 sinks each (27 to 31 sinks, 64 allowed); insertion and skew as in 1.2 |
+| scan chains | all 30 new registers in chain 9: 1,578 flops against 1,548 or 1,549 (1.9%) |
+| flow timing, before and after | equal: setup +14.2 / +63.5 / +290.0 ps (gen5 / gen4 / shift, SS), hold +7.4 ps (FF) |
+| new paths | setup +63.1 ps (gen5, SS), hold +8.2 ps (shift, FF), after 4 delay cells on the paths from tl_rq_hdr (-7.2 ps before) |
+| equivalence of the ECO netlist | EQUIVALENT to the patched RTL, with scan_en held at 0 |
+| patched bench | 27 of 27 runs pass on the patched RTL; errors_config fails on the 1.2 RTL |
+
+The ECO has its own sign-off configuration, `signoff/durban_cmb_eco2.toml`
+(durban_cmb-eco2), with the same locked limits. Its design names the patched
+RTL and bench, and its [frozen] table holds the ECO layout to the 1.2 layout:
+ports, pins, pin order, outline, placement and clock tree, with V6 to M9
+unchanged, and it lets through the 30 new registers as new clock sinks.
+Fillers are not held by the command, and M5, V5 and M6 are held by the
+project's layer check (`make eco2-route-check`), because the command keeps
+whole layers. Its goals hold cells moved, removed and resized at 0, cells
+added at 132 and nets rerouted at 280, bounds derived from the patch list
+before the layout run (Durban-CMB plan, section ECO bounds).
+
+The hand-off views of 1.3 are in `views/`, held by the ECO's rebuilt check.
+Those of 1.2 are in `views/1.2` and those of 1.1 in `views/1.1`, each held
+by its own configuration.
+
 ## Release 1.2
 
 Version 1.2 is commit 3321ecf, tagged v1.2. It is metal fix 1 on the routed
@@ -212,8 +266,17 @@ With them the layout holds 100,449 cells.
 
 ## Misses and weak points
 
+- The ECO of 1.3 changes M5 on seven signal nets that gain loads in the
+  crowded west corner, beside the two clock leaf nets that the aim allowed.
+  The router extends their M5 trunks, and held to M4 it moves those trunks
+  down instead (`runs/eco2-1.rst`). V5 and M6 to M9 are unchanged.
+- All 30 new registers joined chain 9, which is now 1.9% longer than the
+  others. A load of it takes 15.8 us at tclk.
+- The derivation of the ECO compares next states by simulation, over 32,768
+  patterns and again over 32,768 others. The proof is the equivalence check
+  of the ECO netlist against the patched RTL.
 - Metal fix 1 changes M5 and V4 as well as M1 to M4: the new AO21 output
-  takes a 2.2 um step on M5 with two V4 cuts. Three other ways of routing
+  takes a 2.2 um step on M5 with two V4 cuts. Four other ways of routing
   kept no better (`runs/eco1-1.rst`). V5 to M9 are unchanged.
 - The equivalence checker gives no proof of the fix netlist against the base
   RTL, but no counterexample either (INCONCLUSIVE, exit 2). A run made by
@@ -225,7 +288,8 @@ With them the layout holds 100,449 cells.
 - On the base RTL the patched bench stops at its 20th failure, so the two
   ERR_DROP cases with First DW BE 1100 are not seen to fail there.
 - The run with a cluster short of AO21 and AND2 spares (`make eco1-shortage`)
-  was routed, but its timing was not read.
+  routes clean, but its spares 27 um away bring M6 and V5 wire on four nets,
+  which the fix's configuration would refuse (`runs/eco1-shortage.rst`).
 
 - The bench catches 28 of 30 and 19 of 20 mutants of the sign-off's draw
   (release-1.1, as in release-1.0 and func-4 at commit 4f56691). It checks that a macro is enabled only for an
@@ -278,7 +342,8 @@ The test command, which continuous integration runs (`.ci/run`), is
 It runs two lanes side by side. The first runs the sign-off command's lock,
 design, bench, coverage and mutant checks, then applies the metal fix's
 patches and runs the fix configuration's lock, design and bench checks and
-the patched bench on the base RTL, where it must fail. The second runs synthesis and
+the patched bench on the base RTL, where it must fail, and does the same
+for the ECO of 1.3 against the RTL of 1.2. The second runs synthesis and
 placement with the floorplan and scan target check, the constraint check, the
 equivalence proof of the placed netlist, the early sign-off on the placed DEF,
 and the project's own checks. Other targets:
@@ -299,13 +364,19 @@ and the project's own checks. Other targets:
 | `make check-mutant-proofs` | the proofs and mutated-RTL bench runs behind the verdict on each surviving mutant |
 | `make eco1-source`, `make eco1-synth` | the patched copy of the RTL and bench in `build/eco1/src`, and its synthesis |
 | `make eco1-patch`, `make eco1` | the fix's patch list from the routed base netlist, and the fix layout with its GDS and picture (`build/eco1/pnr/`) |
-| `make eco1-views`, `make eco1-views-update` | the fix layout's hand-off views, and their copy into `views/` |
+| `make eco1-views`, `make eco1-views-update` | the fix layout's hand-off views, and their copy into `views/1.2` |
 | `make eco1-bench`, `make eco1-bench-base` | the patched bench on the patched RTL, and on the base RTL, where it must fail |
 | `make eco1-equivalence` | proves the fix netlist equal to the patched RTL, and fails if it proves equal to the base RTL |
 | `make eco1-route-check`, `make eco1-checks`, `make eco1-check-views`, `make eco1-timing` | the project's checks on the fix layout, its views against its sign-off, and the changed registers' slack before and after |
 | `make eco1-shortage` | the fix again with its cluster's AO21 and AND2 spares taken |
 | `make eco1-signoff` | the fix layout's sign-off with the release bars, then its project checks |
-| `make signoff` | the release run: the whole flow, the metal fix and the views from a clean checkout, then both sign-offs with the release bars side by side, each with the project's checks and the views checks |
+| `make eco2-source`, `make eco2-synth`, `make eco2-patch` | the copy with both patches in `build/eco2/src`, its synthesis, and the ECO's patch list derived against the routed netlist of 1.2 |
+| `make eco2`, `make eco2-views`, `make eco2-views-update` | the ECO layout with its GDS and picture (`build/eco2/pnr/`), its hand-off views, and their copy into `views/` |
+| `make eco2-bench`, `make eco2-bench-base` | the bench of 1.3 on the patched RTL, and on the RTL of 1.2, where it must fail |
+| `make eco2-equivalence` | proves the ECO netlist equal to the patched RTL, and fails if it proves equal to the RTL of 1.2 |
+| `make eco2-route-check`, `make eco2-checks`, `make eco2-check-views`, `make eco2-timing` | the layer and cell check, the project's checks on the ECO layout, its views against its sign-off, and the changed paths' slack before and after |
+| `make eco2-signoff` | the ECO layout's sign-off with the release bars, then its project checks |
+| `make signoff` | the release run: the whole flow, the metal fix, the ECO and the views from a clean checkout, then the three sign-offs with the release bars side by side, each with the project's checks and the views checks |
 | `make signoff-record` | renews `runs/signoff.csv` from the checks that give the recorded figures, in a sign-off run of its own |
 
 The flow needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`),
@@ -319,13 +390,13 @@ fix's patch), the tools named in
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `durban_cmb` (the RTL of the base layers, as locked) |
-| `eco/` | the metal fix: RTL and bench patches, its make rules and settings |
+| `eco/` | the metal fix and the ECO of 1.3: RTL and bench patches, make rules and settings |
 | `tb/` | top-level testbench, reference model, macro models |
 | `tests/cases/` | the project's own checks |
 | `model/` | Murphi models of the merge-and-order protocol |
 | `constraints/` | SDC by clock and interface, one top file per mode |
 | `flow/`, `checks/` | layout scripts and the layout checks |
 | `tools/` | everything that names a tool of the flow |
-| `signoff/` | sign-off configurations of the base and of the fix, their common part, locked limits, open items |
+| `signoff/` | sign-off configurations of the base, the fix and the ECO, their common part, locked limits, open items |
 | `doc/` | plan, interface specification, design review, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
