@@ -18,7 +18,7 @@ byte-valid macros (V0 to V3, fakeram7_256x32) stand along the south edge, and
 standard cells fill the rest of the core. The marks on the edges are the pins:
 the PCIe request and completion streams with the rate clocks on the west, the
 AXI and doorbell ports on the east, and the test pins on the north. The full
-routed layout of release 1.2 (eco1-1, drawn by `flow/picture.tcl` and reduced
+routed layout of release 1.3 (eco2-1, drawn by `flow/picture.tcl` and reduced
 to 640 pixels) is in `doc/images/layout.png`, and the pins and the other
 figures for chip integration are in the integration notes
 (`doc/integration.rst`).
