@@ -132,8 +132,10 @@ check with the new chain list and the spares used (utilization 56.4%), the
 clock tree check, the scan shift simulation through all 16 chains, four-state,
 commit latency and doorbell order on the patched RTL, cells (SLVT 0.29% after
 synthesis) and the clock mux bench. The equivalence checker proved the ECO
-netlist EQUIVALENT to the patched RTL with scan_en held at 0.
+netlist EQUIVALENT to the patched RTL with scan_en held at 0 (20 s), and
+against the RTL of 1.2 gave no proof and no counterexample (INCONCLUSIVE,
+exit 2, after 14 min), which the make target takes as not equal.
 
-Not read in this run: the sign-off of the ECO layout (signoff-eco2), the
-equivalence run against the RTL of 1.2, and the timing of the new delay cells
-at the slow corner, which only the final reports cover.
+The sign-off of the ECO layout is run signoff-eco2. The hold sessions load
+the fast corner alone, so the setup of the new delay cells is read only in
+the final reports at the slow corner.

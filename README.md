@@ -100,7 +100,7 @@ Its figures, from run eco2-1 (`runs/eco2-1.rst`):
 | scan chains | all 30 new registers in chain 9: 1,578 flops against 1,548 or 1,549 (1.9%) |
 | flow timing, before and after | equal: setup +14.2 / +63.5 / +290.0 ps (gen5 / gen4 / shift, SS), hold +7.4 ps (FF) |
 | new paths | setup +63.1 ps (gen5, SS), hold +8.2 ps (shift, FF), after 4 delay cells on the paths from tl_rq_hdr (-7.2 ps before) |
-| equivalence of the ECO netlist | EQUIVALENT to the patched RTL, with scan_en held at 0 |
+| equivalence of the ECO netlist | EQUIVALENT to the patched RTL, with scan_en held at 0; against the 1.2 RTL no proof (INCONCLUSIVE, exit 2) |
 | patched bench | 27 of 27 runs pass on the patched RTL; errors_config fails on the 1.2 RTL |
 
 The ECO has its own sign-off configuration, `signoff/durban_cmb_eco2.toml`
@@ -275,6 +275,10 @@ With them the layout holds 100,449 cells.
 - The derivation of the ECO compares next states by simulation, over 32,768
   patterns and again over 32,768 others. The proof is the equivalence check
   of the ECO netlist against the patched RTL.
+- Against the RTL of 1.2 the equivalence checker gives no proof of the ECO
+  netlist and no counterexample either (INCONCLUSIVE, exit 2), as for the
+  metal fix against the base RTL. The bench on the 1.2 RTL and the
+  derivation's comparison show the difference.
 - Metal fix 1 changes M5 and V4 as well as M1 to M4: the new AO21 output
   takes a 2.2 um step on M5 with two V4 cuts. Four other ways of routing
   kept no better (`runs/eco1-1.rst`). V5 to M9 are unchanged.
