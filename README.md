@@ -114,6 +114,16 @@ whole layers. Its goals hold cells moved, removed and resized at 0, cells
 added at 132 and nets rerouted at 280, bounds derived from the patch list
 before the layout run (Durban-CMB plan, section ECO bounds).
 
+Its whole sign-off run on the ECO layout, signoff-eco2
+(`runs/signoff-eco2.rst`), ended in **SIGNOFF PASS** with 31 checks, frozen
+13 of 13, cells added 96 and nets rerouted 243, and recorded its figures in
+`runs/signoff.csv`. Its timing equals that of 1.2: setup +37.8 / +65.9 /
++569.2 ps at SS in gen5 / gen4 / shift, hold +7.4 ps at FF, IR drop 2.64%,
+94.77 mW. The project's checks passed on the ECO layout (eco2-1): the layer
+and cell check, the floorplan and scan check with the new chain list and the
+spares used, the clock tree check, scan shift through all 16 chains,
+four-state, commit latency, doorbell order, cells and the clock mux bench.
+
 The hand-off views of 1.3 are in `views/`, held by the ECO's rebuilt check.
 Those of 1.2 are in `views/1.2` and those of 1.1 in `views/1.1`, each held
 by its own configuration.
