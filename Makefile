@@ -71,11 +71,14 @@ SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 
 # Release 1.2 is the metal fix eco1 on the base layout of release 1.1, and
 # release 1.3 the ECO eco2 on the layout of 1.2. The three layouts are built,
-# then signed off side by side, each with its own checks.
+# then signed off, each with its own checks. A sign-off of this block holds
+# up to about 14 GB, and three side by side ran out of memory on 47 GB, so
+# two run side by side and the third after them.
 .PHONY: signoff-base
 signoff:
 	$(MAKE) $(PNR_DIR)/final.gds $(PNR_DIR)/final.png views $(ECO) $(ECO)-views $(ECO2) $(ECO2)-views
-	$(MAKE) -j 3 signoff-base $(ECO)-signoff $(ECO2)-signoff SIGNOFF_JOBS=5
+	$(MAKE) -j 2 signoff-base $(ECO)-signoff SIGNOFF_JOBS=7
+	$(MAKE) $(ECO2)-signoff SIGNOFF_JOBS=14
 
 signoff-base: $(PNR_DIR)/final.gds $(PNR_DIR)/final.png views
 	signoff run signoff/$(TOP).toml -D synthesis=$(SYNTH_DIR) -D layout=$(PNR_DIR) -j $(SIGNOFF_JOBS) \
