@@ -122,7 +122,8 @@ Its whole sign-off run on the ECO layout, signoff-eco2
 94.77 mW. The project's checks passed on the ECO layout (eco2-1): the layer
 and cell check, the floorplan and scan check with the new chain list and the
 spares used, the clock tree check, scan shift through all 16 chains,
-four-state, commit latency, doorbell order, cells and the clock mux bench.
+four-state, commit latency, doorbell order, cells, the clock mux bench and
+the views checks against signoff-eco2.
 
 The hand-off views of 1.3 are in `views/`, held by the ECO's rebuilt check.
 Those of 1.2 are in `views/1.2` and those of 1.1 in `views/1.1`, each held
@@ -390,7 +391,7 @@ and the project's own checks. Other targets:
 | `make eco2-equivalence` | proves the ECO netlist equal to the patched RTL, and fails if it proves equal to the RTL of 1.2 |
 | `make eco2-route-check`, `make eco2-checks`, `make eco2-check-views`, `make eco2-timing` | the layer and cell check, the project's checks on the ECO layout, its views against its sign-off, and the changed paths' slack before and after |
 | `make eco2-signoff` | the ECO layout's sign-off with the release bars, then its project checks |
-| `make signoff` | the release run: the whole flow, the metal fix, the ECO and the views from a clean checkout, then the three sign-offs with the release bars side by side, each with the project's checks and the views checks |
+| `make signoff` | the release run: the whole flow, the metal fix, the ECO and the views from a clean checkout, then the three sign-offs with the release bars, the base and the fix side by side and the ECO after them, each with the project's checks and the views checks |
 | `make signoff-record` | renews `runs/signoff.csv` from the checks that give the recorded figures, in a sign-off run of its own |
 
 The flow needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`),
