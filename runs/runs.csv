@@ -31,3 +31,4 @@ release-1.2,2026-12-22,3321ecf,release,0.038,0.000,0.007,0,0,100449,16709,make s
 eco1-shortage,2026-12-22,b834b1e,metal fix,0.014,0.000,0.007,0,0,100449,16709,metal fix 1 on final-6 with the AO21 and AND2 spares of cluster 01_04 taken: spares from clusters 00_04 and 01_03 at 27.1 um; 17 nets changed and M6/V5 wires on 4 of them; changed registers' setup 16.6 ps below eco1-1 (reg_rdata[1] +189.6 ps in gen5 slow); their hold and the flow timing unchanged
 eco2-1,2026-12-22,3e40105,ECO,0.014,0.000,0.007,0,0,100545,16727,ECO of the 10-bit tags on eco1-1: 30 registers and 66 other cells added with 5 spares; no cell of 1.2 moved; 219 nets with changed pins and 24 neighbours; masks M1-M5 and V1-V4 (M5 on 2 leaf nets and 7 named signal nets); flow slacks equal eco1-1; new paths +63.1 ps setup and +8.2 ps hold
 signoff-eco2,2026-12-22,5e78dc9,sign-off,0.038,0.000,0.007,0,0,100545,16727,signoff run durban_cmb_eco2 --record on eco2-1 (76 min): SIGNOFF PASS with 31 checks; frozen 13 of 13; cells added 96 of 132 and nets rerouted 243 of 280; mutants 28/30 and 19/20; IR VDD 2.64%; 19 figures written to runs/signoff.csv
+release-1.3,2026-12-22,342f162,release,0.038,0.000,0.007,0,0,100545,16727,make signoff from a clean clone: all three layouts rebuilt byte for byte; three sign-offs side by side ran out of memory and the durban_cmb-eco1 sign-off was killed; durban_cmb-eco2 SIGNOFF PASS (32 checks) and durban_cmb SIGNOFF PASS (31) under --release with record 21 of 21; stopped during the project checks; to be made again with make signoff of 20a35a9

@@ -34,6 +34,9 @@ from the sign-off of durban_cmb-eco1 and the fix's project checks. The base
 layout's sign-off in the same run gave the same figures. Bench figures come
 from the sign-off's bench check, and the clock tree figures from the clock
 tree check.
+The ECO layout of release 1.3 gave the same figures in its sign-off,
+signoff-eco2, apart from power (94.77 mW) and the scan chains (chain 9 holds
+1,578 flops). Its release run did not complete (see Release 1.3).
 
 | target (specification) | limit | result | run |
 |---|---|---|---|
@@ -128,6 +131,14 @@ the views checks against signoff-eco2.
 The hand-off views of 1.3 are in `views/`, held by the ECO's rebuilt check.
 Those of 1.2 are in `views/1.2` and those of 1.1 in `views/1.1`, each held
 by its own configuration.
+
+Its release run, release-1.3 (`runs/release-1.3.rst`), did not complete.
+`make signoff` from a clean clone of commit 342f162 rebuilt all three
+layouts byte for byte, but with three sign-offs side by side the machine ran
+out of memory and the metal fix's sign-off was killed. `make signoff` now
+signs off two layouts side by side and the third after them, and the release
+run is to be made again. Until then release 1.3 is signed off by
+signoff-eco2 without the release bars, and is not released.
 
 ## Release 1.2
 
