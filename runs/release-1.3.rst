@@ -54,7 +54,7 @@ and its timing equals that run's. The base configuration, whose layout is
 final-6, passed as in release-1.2.
 
 The project checks that follow each sign-off in ``make signoff`` were still
-running when this record was written at 07:42, and the run was stopped
+running when this record was written at 07:41, and the run was stopped
 there, before the session ended. By then these had passed, as printed in the
 run's log: commit latency, four-state, doorbell order, scan shift, cells and
 the clock mux bench on both layouts, the ECO's layer and cell check, one
