@@ -28,7 +28,11 @@ with the release bars. Rows R25 to R28 rest on eco1-1, the metal fix of
 commit 9d81890 on final-6, and on the release run of release 1.2
 (release-1.2, commit 3321ecf), which made the fix again from a clean clone,
 identical to eco1-1, and ended SIGNOFF PASS for both configurations with the
-release bars.
+release bars. Rows R29 to R34 rest on eco2-1, the ECO of commit 3e40105 on
+eco1-1, on signoff-eco2, its whole sign-off run, and on the release run of
+release 1.3 (release-1.3b, commit 25090c1), which made the ECO again from a
+clean clone and ended SIGNOFF PASS for all three configurations with the
+release bars, every project check passing on all three layouts.
 
 .. list-table::
    :header-rows: 1

@@ -15,8 +15,10 @@ metal fix 1 on final-6, which changes the error counters' clear and BLOCK_ID
 (Durban-CMB interface, section Registers) in M1 to M5 only. eco2-1 is the
 ECO on eco1-1 that returns the whole 10-bit tag in every completion. It adds
 30 registers and their logic at free sites, moves no cell of eco1-1 and
-leaves the outline, pins and clock tree as they were. Release 1.3 is the ECO
-layout, and its views are in the views folder. Release 1.2
+leaves the outline, pins and clock tree as they were. Release 1.3 (commit
+25090c1, tag v1.3) is the ECO layout, and its views are in the views folder.
+Its release run, release-1.3b, rebuilt all three layouts from a clean clone
+and ended SIGNOFF PASS for all three configurations with the release bars. Release 1.2
 (commit 3321ecf, tag v1.2) is the fix layout. Its release run, release-1.2,
 rebuilt final-6 and the fix from a clean clone and ended SIGNOFF PASS for
 both. Its views are in views/1.2, and those of release 1.1 in

@@ -1,11 +1,13 @@
 Release run of version 1.3
 ==========================
 
-release-1.3 is ``make signoff`` from a clean clone of commit 342f162 (tag
-v1.3), with the lock beside the clone, an empty HOME and 15 cores. It
-started at 05:19 on 2026-12-22. It did not complete: the metal fix's
-sign-off was killed for lack of memory, so release 1.3 has no release run
-that ends SIGNOFF PASS for all three configurations.
+release-1.3 is ``make signoff`` from a clean clone of commit 342f162 (then
+tagged v1.3; the tag now names the commit of release-1.3b), with the lock
+beside the clone, an empty HOME and 15 cores. It started at 05:19 on
+2026-12-22. It did not complete: the metal fix's sign-off was killed for
+lack of memory, so this run gave no verdict for all three configurations. It
+was made again as release-1.3b (``runs/release-1.3b.rst``), from commit
+25090c1, and completed.
 
 What it did
 -----------

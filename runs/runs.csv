@@ -32,3 +32,4 @@ eco1-shortage,2026-12-22,b834b1e,metal fix,0.014,0.000,0.007,0,0,100449,16709,me
 eco2-1,2026-12-22,3e40105,ECO,0.014,0.000,0.007,0,0,100545,16727,ECO of the 10-bit tags on eco1-1: 30 registers and 66 other cells added with 5 spares; no cell of 1.2 moved; 219 nets with changed pins and 24 neighbours; masks M1-M5 and V1-V4 (M5 on 2 leaf nets and 7 named signal nets); flow slacks equal eco1-1; new paths +63.1 ps setup and +8.2 ps hold
 signoff-eco2,2026-12-22,5e78dc9,sign-off,0.038,0.000,0.007,0,0,100545,16727,signoff run durban_cmb_eco2 --record on eco2-1 (76 min): SIGNOFF PASS with 31 checks; frozen 13 of 13; cells added 96 of 132 and nets rerouted 243 of 280; mutants 28/30 and 19/20; IR VDD 2.64%; 19 figures written to runs/signoff.csv
 release-1.3,2026-12-22,342f162,release,0.038,0.000,0.007,0,0,100545,16727,make signoff from a clean clone: all three layouts rebuilt byte for byte; three sign-offs side by side ran out of memory and the durban_cmb-eco1 sign-off was killed; durban_cmb-eco2 SIGNOFF PASS (32 checks) and durban_cmb SIGNOFF PASS (31) under --release with record 21 of 21; stopped during the project checks; to be made again with make signoff of 20a35a9
+release-1.3b,2026-12-22,25090c1,release,0.038,0.000,0.007,0,0,100545,16727,make signoff from a clean clone (3 h 27 min): base and fix signed off side by side and the ECO after them; SIGNOFF PASS durban_cmb (31 checks) durban_cmb-eco1 (32) and durban_cmb-eco2 (32) under --release with the lock beside the clone; record 21 of 21 and rebuilt 8 of 8 in all three; every project check passed on all three layouts; least available memory 8.1 GB

@@ -25,51 +25,52 @@ figures for chip integration are in the integration notes
 
 ## Targets and results
 
-Measured in the release run of version 1.2, release-1.2
-(`runs/release-1.2.rst`): `make signoff` from a clean clone of commit
-3321ecf, which rebuilt the frozen RTL (commit 2687233) to the layout of
-final-6, made metal fix 1 on it (eco1-1, `runs/eco1-1.rst`) and signed off
-both layouts. The figures are those of the fix layout, which is release 1.2,
-from the sign-off of durban_cmb-eco1 and the fix's project checks. The base
-layout's sign-off in the same run gave the same figures. Bench figures come
-from the sign-off's bench check, and the clock tree figures from the clock
-tree check.
-The ECO layout of release 1.3 gave the same figures in its sign-off,
-signoff-eco2, apart from power (94.77 mW) and the scan chains (chain 9 holds
-1,578 flops). Its release run did not complete (see Release 1.3).
+Measured in the release run of version 1.3, release-1.3b
+(`runs/release-1.3b.rst`): `make signoff` from a clean clone of commit
+25090c1 (tag v1.3), which rebuilt the frozen RTL (commit 2687233) to the
+layout of release 1.1, made metal fix 1 on it (release 1.2) and the ECO of
+the 10-bit tags on that (release 1.3), and signed off all three layouts with
+the release bars. The figures are those of the ECO layout, which is release
+1.3, from the sign-off of durban_cmb-eco2 and the ECO's project checks
+(`make eco2-...` targets). The sign-offs of the other two layouts in the
+same run gave the same figures, apart from power (94.71 mW), the cell count
+and the scan chains (1,548 or 1,549 flops each). Bench figures come from the
+sign-off's bench check, run with the patched bench of 1.3, and the clock tree
+figures from the clock tree check.
 
 | target (specification) | limit | result | run |
 |---|---|---|---|
-| full-beat throughput, Gen5, east reading at the fclk rate | at least 32.0 GB/s | 32.0 GB/s | release-1.2 bench, test=workload |
-| read request to first completion beat | at most 8 hclk | 8 hclk | release-1.2 bench, test=latency_gen5 and latency_gen4 |
-| full-beat write to commit | at most 5 hclk | 4 hclk | `make eco1-check-commit-latency` (release-1.2) |
-| partial-beat write to commit | at most 6 hclk | 5 hclk | `make eco1-check-commit-latency` (release-1.2) |
-| doorbell held until its queue's writes commit | every doorbell | 560 of 560 | `make eco1-check-doorbell-order` (release-1.2) |
-| doorbell, Gen5 | at most 11.0 ns | 9.22 ns | release-1.2 bench, test=latency_gen5 |
-| doorbell, Gen4 | at most 17.0 ns | 12.24 ns | release-1.2 bench, test=latency_gen4 |
-| power-fail flush of 32 KB, Gen5 | at most 2,500 ns | 1,324.9 ns | release-1.2 bench, test=flush_gen5 |
-| power-fail flush of 32 KB, Gen4 | at most 2,500 ns | 2,124.9 ns | release-1.2 bench, test=flush_gen4 |
-| rate switch, shortest hclk pulse | at least 450 ps | 500 ps | `make eco1-check-clock-mux` (release-1.2) |
-| rate switch, hclk running again | within 8 pclk4 cycles (16 ns) | 7.54 ns (to Gen4), 6.22 ns (to Gen5) | `make eco1-check-clock-mux` (release-1.2) |
-| setup at SS with 5% OCV, gen5 / gen4 / shift | no negative slack | +37.8 / +65.9 / +569.2 ps (flow: +14.2 / +63.5 / +290.0) | release-1.2 |
-| hold at SS, TT and FF, every mode | no negative slack | +7.4 ps at FF (flow: +7.4) | release-1.2 |
-| register clock pin slew at TT | at most 60 ps | 27.7 ps | release-1.2, clocks |
-| clock mux and clock gate pins, slew at TT | at most 60 ps (the register bar, held by the project) | 18.1 ps (u_fclk_mux/u_icg_fclk) | release-1.2 clock tree check |
-| hclk insertion through the mux | at most 380 ps | 292.9 ps | release-1.2 clock tree check |
-| fclk insertion | at most 350 ps | 222.9 ps | release-1.2 clock tree check |
-| skew, hclk / fclk | at most 80 ps | 49.6 / 31.8 ps | release-1.2 clock tree check |
-| SLVT share | at most 32% of cells | 2.79% | release-1.2, `make eco1-check-cells` |
-| starting utilization, outline | 53%, 1.6 to 1 | 53.3%, 293.76 x 185.22 um (1.59) | final-6, kept by eco1-1 |
-| signal layers | M1 to M7 | M1 to M7 | eco1-1, floorplan check |
-| scan chains balanced | within 5% | 16 chains of 1,548 or 1,549 flops (0.1%), one mixed chain through a lockup latch | release-1.2, floorplan and scan check |
-| planned size | about 50,000 cells (estimate), corrected to 83,313 | 83,313 cells after synthesis, 98,709 in the layout and 1,740 spare cells (3 of them used by the fix) | final-6 and eco1-1 (Durban-CMB plan, section Corrected planned size) |
-| static IR drop per rail at SS | at most 3% (18.9 mV) | VDD 2.64% (16.6 mV), VSS 2.47% | release-1.2 |
-| power of the workload at SS | | 94.7 mW | release-1.2 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars: durban_cmb-eco1 32 checks, durban_cmb 31 checks | release-1.2 (`runs/release-1.2.rst`) |
+| full-beat throughput, Gen5, east reading at the fclk rate | at least 32.0 GB/s | 32.0 GB/s | release-1.3b bench, test=workload |
+| read request to first completion beat | at most 8 hclk | 8 hclk | release-1.3b bench, test=latency_gen5 and latency_gen4 |
+| full-beat write to commit | at most 5 hclk | 4 hclk | `make eco2-check-commit-latency` (release-1.3b) |
+| partial-beat write to commit | at most 6 hclk | 5 hclk | `make eco2-check-commit-latency` (release-1.3b) |
+| doorbell held until its queue's writes commit | every doorbell | 560 of 560 | `make eco2-check-doorbell-order` (release-1.3b) |
+| doorbell, Gen5 | at most 11.0 ns | 9.22 ns | release-1.3b bench, test=latency_gen5 |
+| doorbell, Gen4 | at most 17.0 ns | 12.24 ns | release-1.3b bench, test=latency_gen4 |
+| power-fail flush of 32 KB, Gen5 | at most 2,500 ns | 1,324.9 ns | release-1.3b bench, test=flush_gen5 |
+| power-fail flush of 32 KB, Gen4 | at most 2,500 ns | 2,124.9 ns | release-1.3b bench, test=flush_gen4 |
+| rate switch, shortest hclk pulse | at least 450 ps | 500 ps | `make eco2-check-clock-mux` (release-1.3b) |
+| rate switch, hclk running again | within 8 pclk4 cycles (16 ns) | 7.54 ns (to Gen4), 6.22 ns (to Gen5) | `make eco2-check-clock-mux` (release-1.3b) |
+| setup at SS with 5% OCV, gen5 / gen4 / shift | no negative slack | +37.8 / +65.9 / +569.2 ps (flow: +14.2 / +63.5 / +290.0, eco2-1) | release-1.3b |
+| hold at SS, TT and FF, every mode | no negative slack | +7.4 ps at FF, +13.9 at TT, +23.3 at SS (flow: +7.4 at FF, eco2-1) | release-1.3b |
+| register clock pin slew at TT | at most 60 ps | 27.7 ps | release-1.3b, clocks |
+| clock mux and clock gate pins, slew at TT | at most 60 ps (the register bar, held by the project) | 18.1 ps (u_fclk_mux/u_icg_fclk) | release-1.3b clock tree check |
+| hclk insertion through the mux | at most 380 ps | 292.9 ps | release-1.3b clock tree check |
+| fclk insertion | at most 350 ps | 222.9 ps | release-1.3b clock tree check |
+| skew, hclk / fclk | at most 80 ps | 49.6 / 31.8 ps | release-1.3b clock tree check |
+| SLVT share | at most 32% of cells | 2.79% | release-1.3b, `make eco2-check-cells` |
+| starting utilization, outline | 53%, 1.6 to 1 | 53.3%, 293.76 x 185.22 um (1.59) | final-6, kept by eco1-1 and eco2-1 |
+| signal layers | M1 to M7 | M1 to M7 | release-1.3b, floorplan check |
+| scan chains balanced | within 5% | 16 chains of 1,548 to 1,578 flops (1.9%; chain 9 holds the 30 new registers), one mixed chain through a lockup latch | release-1.3b, floorplan and scan check |
+| planned size | about 50,000 cells (estimate), corrected to 83,313 | 83,313 cells after synthesis of 1.1 (83,318 for 1.3), 98,709 in the layout of 1.1, 96 added by the ECO, and 1,740 spare cells (8 of them used by the fix and the ECO) | final-6, eco1-1 and eco2-1 (Durban-CMB plan, section Corrected planned size) |
+| static IR drop per rail at SS | at most 3% (18.9 mV) | VDD 2.64% (16.6 mV), VSS 2.47% | release-1.3b |
+| power of the workload at SS | | 94.77 mW | release-1.3b |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars: durban_cmb-eco2 32 checks, durban_cmb-eco1 32 checks, durban_cmb 31 checks | release-1.3b (`runs/release-1.3b.rst`) |
 
 ## Release 1.3
 
-Version 1.3 is the ECO eco2 on the routed layout of release 1.2. It returns
+Version 1.3 is commit 25090c1, tagged v1.3. It is the ECO eco2 on the
+routed layout of release 1.2. It returns
 the whole 10-bit tag of every non-posted request (MRd, CfgRd0, CfgWr0 and a
 request that gets Cpl UR) in its completion, Tag[9] in DW0[23] and Tag[8] in
 DW0[19] of every completion beat, as the PCI Express Base Specification
@@ -132,13 +133,26 @@ The hand-off views of 1.3 are in `views/`, held by the ECO's rebuilt check.
 Those of 1.2 are in `views/1.2` and those of 1.1 in `views/1.1`, each held
 by its own configuration.
 
-Its release run, release-1.3 (`runs/release-1.3.rst`), did not complete.
-`make signoff` from a clean clone of commit 342f162 rebuilt all three
-layouts byte for byte, but with three sign-offs side by side the machine ran
-out of memory and the metal fix's sign-off was killed. `make signoff` now
-signs off two layouts side by side and the third after them, and the release
-run is to be made again. Until then release 1.3 is signed off by
-signoff-eco2 without the release bars, and is not released.
+Its release run, release-1.3b (`runs/release-1.3b.rst`), was `make signoff`
+from a clean clone of commit 25090c1 (tag v1.3), with the lock beside the
+clone and an empty HOME. It rebuilt the three layouts from the committed
+files, signed off the base and the fix side by side and then the ECO, each
+with the release bars, and ran every configuration's project checks. It took
+3 h 27 min and ended in **SIGNOFF PASS** for all three:
+durban_cmb (31 checks), durban_cmb-eco1 (32) and durban_cmb-eco2 (32). The
+record check passed 21 of 21 in each, and rebuilt 8 of 8 in each, holding
+`views/1.1`, `views/1.2` and `views/` equal to the views built. Every project
+check passed on all three layouts, among them the ECO's layer and cell
+check, the equivalence of the ECO netlist to the patched RTL and the patched
+bench failing on the RTL of 1.2. Open: nothing is listed in
+`signoff/pending`; the weak points of the ECO are listed below under Misses and
+weak points.
+
+An earlier release run of the same release, release-1.3
+(`runs/release-1.3.rst`, commit 342f162), ran three sign-offs side by side,
+ran out of memory and did not complete; `make signoff` has run two side by
+side and the third after them since commit 20a35a9. In release-1.3b the
+least available memory was 8.1 GB.
 
 ## Release 1.2
 
@@ -294,6 +308,18 @@ With them the layout holds 100,449 cells.
   down instead (`runs/eco2-1.rst`). V5 and M6 to M9 are unchanged.
 - All 30 new registers joined chain 9, which is now 1.9% longer than the
   others. A load of it takes 15.8 us at tclk.
+- The patched bench sees a request held in the input register's skid entry
+  by tl_rq_ready falling, which it does only when the skid entry fills. The
+  runs on RTL copies with the bypass tag, the skid hold or the queue read
+  entries broken were made in scratch folders and are not committed.
+- The ECO's hold sessions load the fast corner only; the setup of the four
+  new delay cells is read in the final reports of eco2-1 and in the
+  sign-off.
+- release-1.3b had no earlier build beside it, so its layouts were not
+  compared byte for byte with those of final-6, eco1-1 and eco2-1. The
+  rebuilt checks (views equal to the committed ones), the record checks and
+  the layer check's lists hold them; the record gives the files' SHA-256
+  for the next run to compare.
 - The derivation of the ECO compares next states by simulation, over 32,768
   patterns and again over 32,768 others. The proof is the equivalence check
   of the ECO netlist against the patched RTL.
