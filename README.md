@@ -33,7 +33,7 @@ the 10-bit tags on that (release 1.3), and signed off all three layouts with
 the release bars. The figures are those of the ECO layout, which is release
 1.3, from the sign-off of durban_cmb-eco2 and the ECO's project checks
 (`make eco2-...` targets). The sign-offs of the other two layouts in the
-same run gave the same figures, apart from power (94.71 mW), the cell count
+same run gave the same figures, apart from power (94.71 mW), the cell count, area
 and the scan chains (1,548 or 1,549 flops each). Bench figures come from the
 sign-off's bench check, run with the patched bench of 1.3, and the clock tree
 figures from the clock tree check.
