@@ -29,6 +29,8 @@ include tools/pnr.mk
 include tests/cases/checks.mk
 include eco/eco.mk
 include eco/eco2.mk
+include tools/rev2.mk
+include rev2/rev2.mk
 
 # SYNTHESIS
 .PHONY: synth
