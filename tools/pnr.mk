@@ -12,7 +12,8 @@ PYTHON_EXE ?= /opt/eda/bin/python
 PNR_TOOL := laypnr -no_init -threads $(THREADS) -exit
 ROUTE_TOOL := laypnr -no_init -threads $(ROUTE_THREADS) -exit
 PICTURE_TOOL := QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit
-PNR_ENV := LAYOUT_NETLIST=$(SYNTH_DIR)/$(TOP).v LAYOUT_RESULTS=$(PNR_DIR) LAYOUT_CONSTRAINTS=constraints \
+LAYOUT_CONSTRAINTS_DIR ?= constraints
+PNR_ENV := LAYOUT_NETLIST=$(SYNTH_DIR)/$(TOP).v LAYOUT_RESULTS=$(PNR_DIR) LAYOUT_CONSTRAINTS=$(LAYOUT_CONSTRAINTS_DIR) \
   LAYOUT_HOOKS=tools/layout_hooks.tcl
 PNR_MODES := gen5 gen4
 PNR_SETTINGS := flow/settings.tcl
@@ -45,25 +46,25 @@ gds: $(PNR_DIR)/final.gds $(PNR_DIR)/final.png
 layout: gds
 
 $(PNR_DIR)/2_floorplan.odb: $(SYNTH_DIR)/$(TOP).v \
-  $(call content,$(PNR_INPUTS) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl)
+  $(call content,$(PNR_INPUTS) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/clock_gates.tcl)
 	mkdir -p $(PNR_DIR)
 	$(PNR_ENV) $(PNR_TOOL) -log $(PNR_DIR)/2_floorplan.log flow/floorplan.tcl
 
 $(PNR_DIR)/3_place.odb: $(PNR_DIR)/2_floorplan.odb \
-  $(call content,$(TIMED_INPUTS) flow/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl)
+  $(call content,$(TIMED_INPUTS) flow/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/clock_gates.tcl)
 	$(PNR_ENV) $(PNR_TOOL) -log $(PNR_DIR)/3_place.log flow/place.tcl
 	$(call report_modes,3_place,$(PNR_MODES))
 	LAYOUT_PICTURE_DEF=$(PNR_DIR)/3_place.def LAYOUT_PICTURE=$(PNR_DIR)/3_place.png $(PNR_ENV) \
 	  $(PICTURE_TOOL) flow/picture.tcl > $(PNR_DIR)/3_place_picture.log 2>&1
 	python3 flow/congestion_map.py $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place_congestion.rpt $(PNR_DIR)/3_place_congestion.png
 
-$(PNR_DIR)/4_cts_trial.odb: $(PNR_DIR)/3_place.odb $(call content,$(TIMED_INPUTS) flow/cts_trial.tcl)
+$(PNR_DIR)/4_cts_trial.odb: $(PNR_DIR)/3_place.odb $(call content,$(TIMED_INPUTS) flow/cts_trial.tcl flow/scan_stitch.tcl flow/clock_gates.tcl)
 	$(PNR_ENV) $(PNR_TOOL) -log $(PNR_DIR)/4_cts_trial.log flow/cts_trial.tcl
 	$(call report_modes,4_cts_trial,$(PNR_MODES))
 
 # Tree and gen5 repair, then hold in shift and gen4 on the same tree
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.odb \
-  $(call content,$(TIMED_INPUTS) flow/cts.tcl flow/scan_stitch.tcl flow/repair_hold.tcl flow/clock_root.tcl)
+  $(call content,$(TIMED_INPUTS) flow/cts.tcl flow/scan_stitch.tcl flow/repair_hold.tcl flow/clock_root.tcl flow/clock_gates.tcl)
 	$(PNR_ENV) $(PNR_TOOL) -log $(PNR_DIR)/4_1_cts.log flow/cts.tcl
 	LAYOUT_MODE=shift LAYOUT_FROM=4_1_cts LAYOUT_TO=4_2_cts_shift $(PNR_ENV) $(PNR_TOOL) \
 	  -log $(PNR_DIR)/4_2_cts_shift.log flow/repair_hold.tcl
