@@ -31,14 +31,24 @@ include eco/eco.mk
 include eco/eco2.mk
 include tools/rev2.mk
 include rev2/rev2.mk
+-include rev2/layout.mk
+-include rev2/checks.mk
+-include rev2/equivalence.mk
 
 # SYNTHESIS
 .PHONY: synth
 synth: $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_DIR)/$(TOP).v: $(call content,$(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk design.json)
+# A build of another release sets the sources, the command and its inputs,
+# and the source copy that it needs first.
+SYNTH_RTL ?= $(RTL)
+SYNTH_COMMAND ?= $(SYNTHESIZE)
+SYNTH_INPUTS ?= tools/synth.tcl tools/tools.mk
+SYNTH_SOURCE ?=
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_SOURCE) $(call content,$(SYNTH_RTL) $(CONSTRAINTS) $(SYNTH_INPUTS) design.json)
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTHESIZE) $(SYNTH_DIR) constraints/gen5.sdc "$(PARAMETERS)" $(RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	$(SYNTH_COMMAND) $(SYNTH_DIR) constraints/gen5.sdc "$(PARAMETERS)" $(SYNTH_RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/units.rpt
 
 # EQUIVALENCE
@@ -101,10 +111,11 @@ signoff-record: $(PNR_DIR)/final.gds views
 # matches nothing, a macro outside the die or on another, or a supply pin on no
 # net, in both rate modes.
 CHECK_STAGE ?= 3_place
+CHECK_MODES ?= gen5 gen4
 
 .PHONY: place-check
 place-check: $(PNR_DIR)/$(CHECK_STAGE).odb
-	for mode in gen5 gen4; do \
+	for mode in $(CHECK_MODES); do \
 	  log=$(PNR_DIR)/$(CHECK_STAGE)_$${mode}_check.log; \
 	  LAYOUT_STAGE=$(CHECK_STAGE) LAYOUT_MODE=$$mode $(PNR_ENV) $(PNR_TOOL) -log $$log flow/check_constraints.tcl > /dev/null; \
 	  if grep -E "not found|does nothing" $$log; then echo "constraints of $$mode match nothing there"; exit 1; fi; \

@@ -740,6 +740,14 @@ def check_scan(check, design, chains, chain_list, stage):
     check.expect(not stray, "every scan enable is fed by scan_en through buffers%s" %
                  (": not " + ", ".join(stray[:5]) if stray else ""))
 
+    # Clock gates of synthesis, outside the clock muxes, open in shift
+    gates = [n for n, (m, _) in components.items()
+             if m.startswith("ICG") and not re.match(r"u_(clock_mux|fclk_mux)/", n)]
+    if gates:
+        stray = [n for n in gates if root(net_of_pin.get((n, "SE"))) != "scan_en"]
+        check.expect(not stray, "every one of the %d clock gates takes its test enable from scan_en%s" %
+                     (len(gates), ": not " + ", ".join(stray[:5]) if stray else ""))
+
     if not chains:
         stitched = sum(1 for n in scan_flops if (n, "SI") in net_of_pin)
         print("      chains not held yet: %d of %d scan inputs connected" % (stitched, len(scan_flops)))
@@ -819,16 +827,21 @@ def check_chains(check, design, chains, chain_list, scan_flops, stage):
             roots[net] = trace_root(net)
         return roots[net]
 
+    # A clock gate passes its clock from CLK to GCLK
     def trace_root(net):
         inverters = 0
         for _ in range(64):
-            drivers = [i for i, p in loads.get(net, []) if i != "PIN" and p == "Y"]
+            drivers = [(i, p) for i, p in loads.get(net, []) if i != "PIN" and p in ("Y", "GCLK")]
             if len(drivers) != 1:
                 return None
-            if not is_repeater(master.get(drivers[0], "")):
-                return net, drivers[0], inverters
-            inverters += is_inverter(master[drivers[0]])
-            net = net_of_pin.get((drivers[0], "A"))
+            driver, pin = drivers[0]
+            if pin == "GCLK" and master.get(driver, "").startswith("ICG"):
+                net = net_of_pin.get((driver, "CLK"))
+                continue
+            if not is_repeater(master.get(driver, "")):
+                return net, driver, inverters
+            inverters += is_inverter(master[driver])
+            net = net_of_pin.get((driver, "A"))
         return None
 
     def clock_tree(instance):

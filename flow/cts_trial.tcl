@@ -12,7 +12,20 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # SLVT buffers throughout, because the insertion budget is tight. The roots
 # are the hclk OR3 output and the fclk gate, where the generated clocks sit.
 set_cts_config -root_buf $clock_root_buffer -buf_list $clock_buffers
-clock_tree_synthesis {*}[cts_options]
+source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] clock_gates.tcl]
+set block [ord::get_db_block]
+set gates [inferred_clock_gates $block]
+if {[llength $gates]} {
+  # The nets behind the gates are listed beside the roots, as in the tree step
+  set tree_nets [list [[root_net $block $hclk_root_cell] getName] [[root_net $block $fclk_root_cell] getName]]
+  foreach net [gated_clock_nets $gates] {
+    lappend tree_nets [$net getName]
+  }
+  clock_tree_synthesis -clk_nets $tree_nets {*}[cts_options]
+} else {
+  clock_tree_synthesis {*}[cts_options]
+}
 estimate_parasitics -placement
 detailed_placement
 check_placement -verbose

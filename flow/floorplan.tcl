@@ -173,9 +173,11 @@ set_io_pin_constraint -region [edge_span top $die_width 0.30 0.70] \
 
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 
-# SCAN FLOPS
+# SCAN FLOPS AND CLOCK GATES
 # The rebuilt flops come after the grid, so their supply pins are joined here
 swap_scan_flops $block
+source [file join [file dirname [info script]] clock_gates.tcl]
+connect_gate_test_enables $block [inferred_clock_gates $block]
 global_connect
 
 # OUTPUT

@@ -15,6 +15,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 place_options
 global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 -density $place_density
 
+# CLOCK GATES
+source [file join [file dirname [info script]] clock_gates.tcl]
+set clock_gates [inferred_clock_gates [ord::get_db_block]]
+place_clock_gates $clock_gates
+
 # SCAN CHAINS
 # Stitched by location on the first placement, with one mixed chain whose
 # lockup latch passes from the fclk tree to the hclk tree

@@ -1,5 +1,5 @@
 # Scan flops of one clock tree, found by following the root net through
-# buffers and inverters to the register clock pins
+# buffers, inverters and clock gates to the register clock pins
 proc clock_tree_flops {block root_net} {
   set flops {}
   set pending [list $root_net]
@@ -19,7 +19,7 @@ proc clock_tree_flops {block root_net} {
       set master [[$inst getMaster] getName]
       if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
         lappend flops $inst
-      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]

@@ -1,0 +1,46 @@
+# LAYOUT OF RELEASE 2.0
+# The stages of the 1.x layout run again, in a make of their own, on the
+# gated netlist and into the 2.0 build folders. The flow's shift sessions
+# read a shift mode of their own (rev2/shift_flow.sdc), which holds scan_en
+# high at the scan flops only, because the timer passes no clock edge through
+# a clock gate whose test enable is held high. The hand-off views and the
+# sign-off read the committed shift constraints.
+REV2_CONSTRAINTS := $(REV2_DIR)/constraints
+REV2_MAKE = $(MAKE) SYNTH_DIR=$(REV2_SYNTH_DIR) PNR_DIR=$(REV2_PNR_DIR) SYNTH_RTL="$(REV2_RTL)" \
+  SYNTH_COMMAND="$(SYNTHESIZE_GATED)" SYNTH_INPUTS="$(SYNTHESIZE_GATED_INPUTS)" SYNTH_SOURCE=$(REV2_SOURCE)/patched \
+  LAYOUT_CONSTRAINTS_DIR=$(REV2_CONSTRAINTS)
+
+.PHONY: $(REV2)-synth $(REV2)-constraints $(REV2)-floorplan $(REV2)-place $(REV2)-place-check $(REV2)-cts-trial \
+  $(REV2)-cts $(REV2)-global-route $(REV2)-route
+$(REV2)-synth: $(REV2_SOURCE)/patched
+	$(REV2_MAKE) $(REV2_SYNTH_DIR)/$(TOP).v
+
+$(REV2)-constraints: $(REV2_CONSTRAINTS)/shift.sdc
+
+$(REV2_CONSTRAINTS)/shift.sdc: $(call content,$(CONSTRAINTS) rev2/shift_flow.sdc)
+	rm -rf $(REV2_CONSTRAINTS)
+	mkdir -p $(REV2_CONSTRAINTS)
+	cp constraints/*.sdc $(REV2_CONSTRAINTS)/
+	cp rev2/shift_flow.sdc $(REV2_CONSTRAINTS)/shift.sdc
+
+$(REV2)-floorplan: $(REV2_SOURCE)/patched $(REV2)-constraints
+	$(REV2_MAKE) floorplan
+
+$(REV2)-place: $(REV2_SOURCE)/patched $(REV2)-constraints
+	$(REV2_MAKE) place
+
+$(REV2)-cts-trial: $(REV2_SOURCE)/patched $(REV2)-constraints
+	$(REV2_MAKE) cts_trial
+
+$(REV2)-cts: $(REV2_SOURCE)/patched $(REV2)-constraints
+	$(REV2_MAKE) cts
+
+$(REV2)-global-route: $(REV2_SOURCE)/patched $(REV2)-constraints
+	$(REV2_MAKE) global_route
+
+$(REV2)-route: $(REV2_SOURCE)/patched $(REV2)-constraints
+	$(REV2_MAKE) route
+
+# Every mode, shift included, with the flow's constraints
+$(REV2)-place-check: $(REV2)-place
+	$(REV2_MAKE) place-check CHECK_MODES="gen5 gen4 shift"
