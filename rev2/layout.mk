@@ -44,3 +44,6 @@ $(REV2)-route: $(REV2_SOURCE)/patched $(REV2)-constraints
 # Every mode, shift included, with the flow's constraints
 $(REV2)-place-check: $(REV2)-place
 	$(REV2_MAKE) place-check CHECK_MODES="gen5 gen4 shift"
+
+# Targets outside the layout make take the gated netlist from here
+$(REV2_SYNTH_DIR)/$(TOP).v: $(REV2)-synth
