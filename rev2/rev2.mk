@@ -11,9 +11,8 @@ REV2_REVISION_PATCH := rev2/revision.patch
 REV2_PATCHES := $(ECO2_PATCHES) $(REV2_REVISION_PATCH)
 REV2_RTL = $(patsubst %,$(REV2_SOURCE)/%,$(RTL))
 
-.PHONY: $(REV2)-source $(REV2)-synth $(REV2)-bench $(REV2)-revision-check
+.PHONY: $(REV2)-source $(REV2)-bench $(REV2)-revision-check
 $(REV2)-source: $(REV2_SOURCE)/patched
-$(REV2)-synth: $(REV2_SYNTH_DIR)/$(TOP).v
 
 $(REV2_SOURCE)/patched: $(call content,$(REV2_PATCHES) $(RTL) $(wildcard tb/*) design.json)
 	rm -rf $(REV2_SOURCE)
@@ -37,12 +36,28 @@ $(REV2)-revision-check:
 	fi
 	echo "REVISION PATCH CHECK PASS: the check refuses a patch with one more changed line"
 
-# GATED SYNTHESIS
-$(REV2_SYNTH_DIR)/$(TOP).v: $(REV2_SOURCE)/patched $(call content,$(CONSTRAINTS) $(SYNTHESIZE_GATED_INPUTS))
-	mkdir -p $(REV2_SYNTH_DIR)
-	$(SYNTHESIZE_GATED) $(REV2_SYNTH_DIR) constraints/gen5.sdc "$(PARAMETERS)" $(REV2_RTL) > $(REV2_SYNTH_DIR)/synth.log 2>&1
-	cat $(REV2_SYNTH_DIR)/units.rpt
-
 # BENCH
 $(REV2)-bench: $(REV2_SOURCE)/patched
 	BUILD_DIR=$(abspath $(REV2_DIR)/bench) sh $(REV2_SOURCE)/tb/run.sh
+
+# PROJECT CHECKS ON THE 2.0 SOURCES
+# The RTL checks run on the locked RTL with the four files that the patches
+# change taken from the 2.0 copy.
+REV2_CHECKS_DIR := $(REV2_DIR)/checks
+REV2_CHANGED_RTL = $(addprefix $(REV2_SOURCE)/rtl/,cmb_regs.sv cmb_ingress.sv cmb_cpl.sv durban_cmb.sv)
+
+.PHONY: $(REV2)-check-commit-latency $(REV2)-check-four-state $(REV2)-check-doorbell-order
+$(REV2)-check-commit-latency: $(REV2_SOURCE)/patched
+	SIMULATE="$(SIMULATE)" OUT=$(REV2_CHECKS_DIR)/commit_latency sh tests/cases/commit_latency/run.sh $(REV2_CHANGED_RTL)
+
+$(REV2)-check-four-state: $(REV2_SOURCE)/patched
+	SIMULATE="$(SIMULATE)" OUT=$(REV2_CHECKS_DIR)/four_state sh tests/cases/four_state/run.sh $(REV2_CHANGED_RTL)
+
+$(REV2)-check-doorbell-order: $(REV2_SOURCE)/patched
+	SIMULATE="$(SIMULATE)" OUT=$(REV2_CHECKS_DIR)/doorbell_order sh tests/cases/doorbell_order/run.sh $(REV2_CHANGED_RTL)
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci-$(REV2)
+ci-$(REV2): $(REV2_SOURCE)/patched
+	signoff run signoff/$(TOP)_$(REV2).toml --only lock,design,bench -j 6 --out $(CI_SIGNOFF)/$(REV2)
+	$(MAKE) $(REV2)-revision-check

@@ -30,6 +30,8 @@ reason = "state takes only its six coded values after por_n, so the two spare co
 # POWER
 # Feed points are the C4 bumps: each net's bumps stand 40 um apart where its
 # M9 and M8 straps cross, the two nets offset by 20 um in both directions.
+# The straps start 10 um inside the core at a 40 um pitch, so the smaller
+# die of release 2.0 holds the same crossings.
 [power]
 sources.VDD = [
   ["M9", 32.16, 32.16],
