@@ -38,20 +38,27 @@ foreach inst [$block getInsts] {
 
 # TREES
 # One tree from the OR3 of the hclk mux and one from the OR2 of the fclk
-# mux, in SLVT, on M5 and M6 at double width and spacing. The net behind
-# each clock gate is listed too, because the tree builder leaves a net that
-# it is not given as it stands.
+# mux, in SLVT, on M5 and M6 at double width and spacing.
 set hclk_net [root_net $block $hclk_root_cell]
 set fclk_net [root_net $block $fclk_root_cell]
-source [file join [file dirname [info script]] clock_gates.tcl]
-set tree_nets [list [$hclk_net getName] [$fclk_net getName]]
-foreach net [gated_clock_nets [inferred_clock_gates $block]] {
-  lappend tree_nets [$net getName]
-}
 set ndr_layers [string map {- :} $clock_layers]
 create_ndr -name $clock_ndr -width [list $ndr_layers *2] -spacing [list $ndr_layers *2]
 set_cts_config -root_buf $clock_root_buffer -buf_list $clock_buffers
-clock_tree_synthesis -clk_nets $tree_nets -apply_ndr none {*}[cts_options]
+
+# The nets behind the clock gates get their trees first, because the tree
+# builder leaves a net that it is not given as it stands. Built in one call
+# with the roots, the gated registers came about 80 ps after the others
+# (trial cts-rev2-trial). Built first, their insertion is known when the roots'
+# trees balance the gates against the ungated registers.
+source [file join [file dirname [info script]] clock_gates.tcl]
+set gated_nets {}
+foreach net [gated_clock_nets [inferred_clock_gates $block]] {
+  lappend gated_nets [$net getName]
+}
+if {[llength $gated_nets]} {
+  clock_tree_synthesis -clk_nets $gated_nets -apply_ndr none {*}[cts_options]
+}
+clock_tree_synthesis -clk_nets [list [$hclk_net getName] [$fclk_net getName]] -apply_ndr none {*}[cts_options]
 assign_ndr -ndr $clock_ndr -all_clocks
 
 # Each macro gets a buffer of its own beside its clock pin, fed from the net

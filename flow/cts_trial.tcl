@@ -17,12 +17,13 @@ source [file join [file dirname [info script]] clock_gates.tcl]
 set block [ord::get_db_block]
 set gates [inferred_clock_gates $block]
 if {[llength $gates]} {
-  # The nets behind the gates are listed beside the roots, as in the tree step
-  set tree_nets [list [[root_net $block $hclk_root_cell] getName] [[root_net $block $fclk_root_cell] getName]]
+  # The nets behind the gates first, then the roots, as in the tree step
+  set gated_nets {}
   foreach net [gated_clock_nets $gates] {
-    lappend tree_nets [$net getName]
+    lappend gated_nets [$net getName]
   }
-  clock_tree_synthesis -clk_nets $tree_nets {*}[cts_options]
+  clock_tree_synthesis -clk_nets $gated_nets {*}[cts_options]
+  clock_tree_synthesis -clk_nets [list [[root_net $block $hclk_root_cell] getName] [[root_net $block $fclk_root_cell] getName]] {*}[cts_options]
 } else {
   clock_tree_synthesis {*}[cts_options]
 }
