@@ -161,7 +161,8 @@ check-model-arcs: $(VIEW_MODELS)
 # steps followed by the own checks. Each step runs even when an earlier one
 # failed; the last line counts them.
 CI_SIGNOFF := $(BUILD)/signoff/ci
-CI_STEPS := ci-function,ci-$(ECO),ci-$(ECO2) place,place-check,equivalence,ci-early,check-commit-latency,check-doorbell-order,check-four-state,check-clock-mux,check-cells
+CI_STEPS := ci-function,ci-$(ECO),ci-$(ECO2),ci-$(REV2) place,place-check,equivalence,ci-early,check-commit-latency,check-doorbell-order,check-four-state,check-clock-mux,check-cells \
+  $(REV2)-place,$(REV2)-place-check,$(REV2)-equivalence-placed,ci-$(REV2)-early,$(REV2)-check-four-state-synth,$(REV2)-check-four-state-netlist-fault
 
 .PHONY: ci ci-function ci-early ci-$(ECO) ci-$(ECO2)
 ci:

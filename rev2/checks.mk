@@ -7,7 +7,10 @@ REV2_FOUR_STATE_DIR := $(REV2_DIR)/checks/four_state_netlist
 REV2_ROUTED_NETLIST ?= $(REV2_PNR_DIR)/final.v
 FOUR_STATE_NETLIST := tests/cases/four_state_netlist
 
-.PHONY: $(REV2)-check-four-state-netlist $(REV2)-check-four-state-netlist-fault
+.PHONY: $(REV2)-check-four-state-netlist $(REV2)-check-four-state-synth $(REV2)-check-four-state-netlist-fault
+$(REV2)-check-four-state-synth: $(REV2_SYNTH_DIR)/$(TOP).v
+	SIMULATE="$(SIMULATE)" OUT=$(REV2_FOUR_STATE_DIR)/synth sh $(FOUR_STATE_NETLIST)/run.sh $(REV2_SYNTH_DIR)/$(TOP).v
+
 $(REV2)-check-four-state-netlist: $(REV2_SYNTH_DIR)/$(TOP).v
 	SIMULATE="$(SIMULATE)" OUT=$(REV2_FOUR_STATE_DIR)/synth sh $(FOUR_STATE_NETLIST)/run.sh $(REV2_SYNTH_DIR)/$(TOP).v
 	@test -f $(REV2_ROUTED_NETLIST) || \

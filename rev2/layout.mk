@@ -47,3 +47,11 @@ $(REV2)-place-check: $(REV2)-place
 
 # Targets outside the layout make take the gated netlist from here
 $(REV2_SYNTH_DIR)/$(TOP).v: $(REV2)-synth
+
+# CONTINUOUS INTEGRATION
+# The 2.0 flow through placement with its floorplan, scan and constraint
+# checks in every mode, the early sign-off of the placed layout, and the
+# four-state run of the gated netlist with its fault
+.PHONY: ci-$(REV2)-early
+ci-$(REV2)-early: $(REV2)-place
+	signoff run signoff/$(TOP)_$(REV2).toml --early $(REV2_PNR_DIR)/3_place.def --out $(CI_SIGNOFF)/$(REV2)-early
