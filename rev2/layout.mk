@@ -45,8 +45,11 @@ $(REV2)-route: $(REV2_SOURCE)/patched $(REV2)-constraints
 $(REV2)-place-check: $(REV2)-place
 	$(REV2_MAKE) place-check CHECK_MODES="gen5 gen4 shift"
 
-# Targets outside the layout make take the gated netlist from here
+# Targets outside the layout make take the gated netlist from here. Inside
+# it, the synthesis rule of the Makefile builds it.
+ifneq ($(SYNTH_DIR),$(REV2_SYNTH_DIR))
 $(REV2_SYNTH_DIR)/$(TOP).v: $(REV2)-synth
+endif
 
 # CONTINUOUS INTEGRATION
 # The 2.0 flow through placement with its floorplan, scan and constraint
