@@ -55,7 +55,11 @@ read_rtl -top $top {*}$defines {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # BUILD
-synthesize -effort medium -stages $out_dir/stages -removed $out_dir/removed.tsv
+# Built with -aggressive, which drops the check that the cells know every value
+# that the RTL knows, because that check left about 16,000 bits ungated where
+# enables read logic behind the clock muxes, the reset synchronizers or data of
+# the other clock. The four-state netlist run checks the gate latches instead.
+synthesize -effort medium -aggressive -stages $out_dir/stages -removed $out_dir/removed.tsv
 
 # NETLIST
 write_netlist -flat -paths $out_dir/$top.v
