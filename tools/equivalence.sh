@@ -42,10 +42,10 @@ fi
 # outputs leave both designs, and the copy ties each scan input that is not yet
 # stitched to 0, which functional mode never reads.
 scan_flags=""
-constants=""
+job_keys=""
 if grep -q "SDFH" "$work/in/net.v"; then
   scan_flags="--remove-port scan_out"
-  constants="constants: {scan_en: 0}"
+  job_keys="constants: {scan_en: 0}"
   python3 - "$work/in/net.v" <<'SCAN'
 import re
 import sys
@@ -64,6 +64,20 @@ def tie(match):
 text = re.sub(r"\bSDFH\w+\s+\S+\s*\([^;]*;", tie, text)
 open(path, "w").write(text)
 SCAN
+fi
+
+# CLOCK GATES
+# The hints of a gated synthesis name the keys that its proof needs, and are
+# given in place of the stages. The layout ties every gate's SE pin to
+# scan_en, so scan_en is held low for a gated netlist before it has scan
+# flops too, and the gates then follow their enables alone.
+gate_keys=""
+if [ -f "$work/in/stages/hints.lec" ]; then
+  gate_keys=$(sed -n 's/^# the job needs //p' "$work/in/stages/hints.lec")
+fi
+if [ -n "$gate_keys" ]; then
+  job_keys="constants: {scan_en: 0}
+$gate_keys"
 fi
 
 # REFERENCE
@@ -86,7 +100,7 @@ golden_x: free
 coarse_cells: true
 clock: ['pclk5', 'pclk4', 'fclk', 'tclk']
 control_rule: off
-$constants
+$job_keys
 hints: ['in/stages']
 budget_wall_s: $EQUIVALENCE_BUDGET_S
 threads: $THREADS
@@ -95,6 +109,9 @@ log_file: 'eqcheck.log'
 JOB
 
 # PROOF
+# The status is the checker's: 0 equal, 1 not equal, 2 no answer, and 3 or
+# more for refused inputs or a failed run. A step before the proof that fails
+# ends the script with 1 or 4 and writes no report.json.
 cd "$work"
 status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
