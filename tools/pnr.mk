@@ -93,16 +93,18 @@ $(PNR_DIR)/final.png: $(PNR_DIR)/final.odb $(call content,$(PNR_INPUTS) flow/pic
 	LAYOUT_PICTURE_DEF=$(PNR_DIR)/final.def LAYOUT_PICTURE=$@ $(PNR_ENV) \
 	  $(PICTURE_TOOL) flow/picture.tcl > $(PNR_DIR)/final_picture.log 2>&1
 
+CLOCK_TREE_CHECK_FLAGS ?=
+
 floorplan_check: $(PNR_DIR)/3_place.odb
 	python3 checks/floorplan_check.py --stage floorplan $(PNR_DIR)/2_floorplan.def
 	python3 checks/floorplan_check.py --stage place --chains 16 --chain-list $(PNR_DIR)/scan_chains.txt $(PNR_DIR)/3_place.def
 
 clock_tree_check: $(PNR_DIR)/4_cts.odb
-	python3 checks/clock_tree_check.py --work $(PNR_DIR)/clock_tree_check $(PNR_DIR)/4_cts.def
+	python3 checks/clock_tree_check.py $(CLOCK_TREE_CHECK_FLAGS) --work $(PNR_DIR)/clock_tree_check $(PNR_DIR)/4_cts.def
 
 route_check: $(PNR_DIR)/final.odb
 	python3 checks/floorplan_check.py --stage route --chains 16 --chain-list $(PNR_DIR)/scan_chains.txt $(PNR_DIR)/final.def
-	python3 checks/clock_tree_check.py --parasitics routing --work $(PNR_DIR)/clock_tree_check_final $(PNR_DIR)/final.def
+	python3 checks/clock_tree_check.py $(CLOCK_TREE_CHECK_FLAGS) --parasitics routing --work $(PNR_DIR)/clock_tree_check_final $(PNR_DIR)/final.def
 
 # HAND-OFF VIEWS
 # The parasitics come from OpenROAD's extraction in openroad, from the DEF, as
