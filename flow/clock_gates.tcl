@@ -75,3 +75,78 @@ proc place_clock_gates {gates} {
   }
   puts "Clock gates: $moved placed among their registers"
 }
+
+# A gate's clock pin loads its leaf net four times as much as a flop's, and
+# a gate may drive several leaf buffers across its registers, so a few of
+# these pins pass the slew limit. The driver of each such pin takes the next
+# larger cell, the tree buffers from the given list and the gates the given
+# strong gate. Where the driver is already the largest, the far pins get a
+# buffer of their own at their middle. Slew is read at the slow corner.
+proc repair_gate_slew {gates buffers strong_gate limit_ps rounds} {
+  set strong [[ord::get_db] findMaster $strong_gate]
+  set dbu [[ord::get_db_block] getDefUnits]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set resized {}
+    set far {}
+    foreach gate $gates {
+      set pins [list [$gate findITerm CLK]]
+      foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend pins $iterm
+        }
+      }
+      foreach iterm $pins {
+        set pin [get_pins [string map {\\ {}} [$iterm getName /]]]
+        set slew [get_property $pin slew_max_rise]
+        if {$slew <= $limit_ps} {
+          continue
+        }
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+        if {$driver eq ""} {
+          continue
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+          set next [expr {$master eq $strong_gate ? "NULL" : $strong}]
+        } else {
+          set index [lsearch $buffers $master]
+          set next [expr {$index >= 0 && $index + 1 < [llength $buffers] ? [[ord::get_db] findMaster [lindex $buffers [expr {$index + 1}]]] : "NULL"}]
+        }
+        if {$next eq "NULL"} {
+          dict lappend far [$driver getName] $pin
+          puts "gate slew: [$iterm getName /] [format %.1f $slew] ps, driver [$driver getName] ($master) at its largest"
+        } elseif {![dict exists $resized [$driver getName]]} {
+          puts "gate slew: [$iterm getName /] [format %.1f $slew] ps, [$driver getName] $master to [$next getName]"
+          $driver swapMaster $next
+          dict set resized [$driver getName] 1
+        }
+      }
+    }
+    set inserted 0
+    dict for {driver loads} $far {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $loads {
+        set inst [[sta::sta_to_db_pin $load] getInst]
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set count [llength $loads]
+      insert_buffer -buffer_cell [lindex $buffers 0] -load_pins $loads \
+        -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
+        -buffer_name gate_slew_buf -net_name gate_slew_net
+      incr inserted
+    }
+    puts "Gate slew round $round: [dict size $resized] drivers resized, $inserted buffers inserted"
+    if {[dict size $resized] == 0 && $inserted == 0} {
+      break
+    }
+  }
+}

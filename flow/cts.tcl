@@ -55,18 +55,21 @@ set gated_nets {}
 foreach net [gated_clock_nets [inferred_clock_gates $block]] {
   lappend gated_nets [$net getName]
 }
+set tree_options [cts_options]
 if {[llength $gated_nets]} {
-  clock_tree_synthesis -clk_nets $gated_nets -apply_ndr none {*}[cts_options]
+  lappend tree_options {*}[gated_tree_options]
+  clock_tree_synthesis -clk_nets $gated_nets -apply_ndr none {*}$tree_options
 }
-clock_tree_synthesis -clk_nets [list [$hclk_net getName] [$fclk_net getName]] -apply_ndr none {*}[cts_options]
+clock_tree_synthesis -clk_nets [list [$hclk_net getName] [$fclk_net getName]] -apply_ndr none {*}$tree_options
 assign_ndr -ndr $clock_ndr -all_clocks
 
 # Each macro gets a buffer of its own beside its clock pin, fed from the net
 # that drives the leaf buffer nearest the pin, so it stands at the same depth
 # as the registers. On a leaf net itself the macro's load and wire made it
-# the latest sink of the tree.
+# the latest sink of the tree. Only leaves of ungated registers serve, since
+# a macro behind a clock gate would miss the edges that the gate holds back.
 set leaf_drivers {}
-foreach inst [clock_tree_flops $block $hclk_net] {
+foreach inst [clock_tree_flops $block $hclk_net 0] {
   set net [[$inst findITerm CLK] getNet]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -145,6 +148,14 @@ foreach net $test_clock_nets {
 
 estimate_parasitics -placement
 detailed_placement
+
+# GATE SLEW
+set clock_gates [inferred_clock_gates $block]
+if {[llength $clock_gates]} {
+  repair_gate_slew $clock_gates $clock_buffers $strong_clock_gate [expr {$gate_pin_slew * 1e3}] 3
+  assign_ndr -ndr $clock_ndr -all_clocks
+  detailed_placement
+}
 
 # TIMING ON THE TREE
 # The port budgets follow the mean arrival of the built tree, so the

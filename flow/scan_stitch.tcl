@@ -1,6 +1,7 @@
 # Scan flops of one clock tree, found by following the root net through
-# buffers, inverters and clock gates to the register clock pins
-proc clock_tree_flops {block root_net} {
+# buffers, inverters and, unless told not to, clock gates to the register
+# clock pins
+proc clock_tree_flops {block root_net {through_gates 1}} {
   set flops {}
   set pending [list $root_net]
   set seen {}
@@ -19,7 +20,7 @@ proc clock_tree_flops {block root_net} {
       set master [[$inst getMaster] getName]
       if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
         lappend flops $inst
-      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master] || ($through_gates && [string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]

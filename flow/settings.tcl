@@ -139,6 +139,9 @@ set clock_root_reach 40              ;# um from the clock port buffers to their 
 set test_clock_reach 50              ;# um from the tclk buffer to a mux's test clock gate before it gets a buffer
 set test_clock_buffer BUFx4f_ASAP7_75t_SL
 set clock_skew_target 0.060          ;# ns, of the 80 ps limit, leaving room for routing
+set gated_sink_slew 0.080            ;# ns at SS on clock gate and register pins, about 50 ps at TT
+set gate_pin_slew 0.060              ;# ns at SS at and behind the gates; SS is 1.07 to 1.37 times TT
+set strong_clock_gate ICGx8DC_ASAP7_75t_R
 set clock_ndr clock_double_width     ;# twice the width and spacing on the clock layers
 set macro_clock_pin clk
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
@@ -204,6 +207,9 @@ set modes {gen5 gen4}
 # and no routed repair is made.
 proc place_options {} {}
 proc cts_options {} {
+  return {}
+}
+proc gated_tree_options {} {
   return {}
 }
 proc routed_repair {} {
