@@ -9,7 +9,8 @@ after the first fixes, rows R19 and R20 are the two counterexamples of the
 ordering models (Durban-CMB ordering model, section Rules forced by the models),
 row R21 comes from the gate-level bench of the first sign-off run, rows
 R22 to R24 from the layout work for release 1.1, rows R25 to R28 from the
-metal fix of release 1.2, and rows R29 to R34 from the ECO of release 1.3.
+metal fix of release 1.2, rows R29 to R34 from the ECO of release 1.3,
+and rows R35 to R39 from the plan of release 2.0, whose layout is not finished.
 
 Runs named test=... are runs of the top-level testbench, and make targets are the
 project's own checks. "Pass" means the run or check was made on commit db890f6,
@@ -380,6 +381,62 @@ release bars, every project check passing on all three layouts.
        chain list is written again.
      - eco2-1: all 30 join chain 9, which holds 1,578 flops against 1,548 or
        1,549 (1.9%). The scan shift simulation shifts every chain
+   * - R35
+     - Shift holds scan_en at 1 and every inferred gate's test enable is on
+       scan_en. The layout tool's timer passes no clock edge through an ICG
+       whose ENA or SE is held at 1 (row R9), so the flow's shift sessions
+       would leave every gated register untimed and its hold unrepaired,
+       while sign-off times them.
+     - high
+     - The flow's shift sessions of 2.0 read rev2/shift_flow.sdc, which holds
+       scan_en high at the scan flops' SE pins only. The 1.x constraints and
+       the sign-off's shift mode are unchanged. The placement constraint check
+       of 2.0 runs in shift too.
+     - place-rev2-1: make rev2-place-check clean in gen5, gen4 and shift (no
+       unclocked register). Hold in shift after the tree is not run yet
+   * - R36
+     - An ICG output meets 60 ps at TT for only about 30 to 37 clock pins,
+       and the tree builder balances the branches behind gates coarsely. A
+       gate adds 41 to 60 ps at SS, so skew would rise past 80 ps, and gated
+       port registers beside ungated ones would spread past 30 ps.
+     - high
+     - At most 32 bits a gate (ICGx5, derived in the plan), every gated net
+       listed to the tree builder, the port registers excluded from gating,
+       and the balance judged on a trial tree.
+     - cts-rev2-trial: with the gated nets listed, gated registers arrive
+       about 80 ps after ungated ones at SS (median 378 against 296 ps),
+       which misses the 80 ps skew limit. Left off the list, they balance
+       (median 296 ps) but reach 239 ps slew. Open
+   * - R37
+     - The floorplan script sizes the core from the netlist's cell area at
+       53%, so the outline shrinks and keeping the 1.3 outline would leave
+       the starting utilization under 53%.
+     - high
+     - The outline is derived again at 53% and 1.6 to 1 from the gated
+       netlist. Ports and pin order are held against the 1.3 layout by the
+       [frozen] table of durban_cmb-rev2.
+     - place-rev2-1: die 289.926 x 182.790 um (52,995.6 um2, 1.3: 54,410.2),
+       floorplan check passed. The [frozen] keeps run with the first routed
+       2.0 layout
+   * - R38
+     - The four-state check simulates the RTL, and the inferred gates exist
+       only in netlists, so their latch values after reset are checked
+       nowhere.
+     - medium
+     - A four-state run of the 2.0 synthesized and routed netlists with the
+       kit's cell models, in gen5 and gen4.
+     - make rev2-check-four-state-synth passes (196 gates, no latch unknown
+       after reset), and make rev2-check-four-state-netlist-fault fails the
+       copy whose gate enable comes from a register without reset. The routed
+       netlist is not built yet
+   * - R39
+     - The 2.0 bench rests on the revision patch, which the lock does not
+       hold, so a weakened check in it would pass the lock.
+     - low
+     - A check holds the patch to the layout revision in cmb_regs.sv and
+       BLOCK_ID in the reference model, one line each.
+     - make rev2-revision-check passes and refuses
+       tests/cases/revision_patch/one_more_line.patch
 
 Apart from the rows, the review found these parts sound. They hold as built.
 

@@ -1081,6 +1081,111 @@ Nets rerouted are at most 280:
 
 This sums to 279, and one more is left for the router's repairs.
 
+Clock gating (release 2.0)
+--------------------------
+
+Release 2.0 is a new layout of the 1.3 function in which synthesis turns the
+registers' shared enables into integrated clock gates. Every stored bit of 1.x
+is a flop with a hold mux and is clocked in every cycle. The function is that
+of 1.3 with a third patch, ``rev2/revision.patch``, which sets the layout
+revision to 0x04 (BLOCK_ID 0x434D_4204) in the RTL and the reference model. The
+patch applies after the two patches of 1.3 to a copy under ``build/rev2/src``,
+and ``make rev2-revision-check`` holds it to those two lines. rtl/, the 1.x
+patches and the 1.x layouts stay as they are.
+
+Baseline
+~~~~~~~~
+
+Run baseline-power (``runs/baseline-2.0.rst``) gives the power of the 1.3
+layout by kind. Outside the macros, registers and the clock network take 86%
+of 39.97 mW, and register power is almost all internal power, drawn on every
+edge whether the register loads or not.
+
+=============  ========  =====================================================
+kind           mW        note
+=============  ========  =====================================================
+macros         54.79     32.0 mW of it is the limits' active macro power
+registers      23.25     22.36 mW in the 23,946 bits behind an enable
+clock network  11.15     tree buffers, port buffers and the clock muxes
+logic          5.58
+total          94.77     equal to signoff-eco2
+=============  ========  =====================================================
+
+The storage with one enable for each entry, line or beat holds most of the
+enabled bits:
+
+==================================  ======  =======  ===============  ===========
+group                               bits    enables  bits per enable  register mW
+==================================  ======  =======  ===============  ===========
+tracker entries                     4,792   16       297 / 302        4.40
+completion lines                    4,096   16       256              3.87
+crossing FIFO storage (8 FIFOs)     7,336   56       1 to 304         6.34
+bank issue and read registers       2,396   12       5 to 301         2.52
+non-posted entries                  904     8        113              0.85
+flush skid beats                    864     3        288              0.82
+commands                            396     4        99               0.37
+configuration registers             388     35       10 to 20         0.37
+==================================  ======  =======  ===============  ===========
+
+The hold muxes of 1.3 take 3,527.1 um2, 13.7% of the synthesized area, and
+that is what gating can save in area. The power goal (84.0 mW) needs about
+11 mW, which only the register and clock power of the large storage groups
+can give.
+
+Scheme
+~~~~~~
+
+- Synthesis (``tools/synth_gated.tcl``) infers ICGx5_ASAP7_75t_R gates for
+  enables of 4 to 32 bits. Registers keep their names under the register
+  policy keep, so the register-by-register checks still pair them.
+- ICGx5 drives 30.6 fF at 60 ps output slew at TT (40 ps input slew, the
+  kit's Liberty), against 25.3 fF for ICGx4 and 19.1 fF for ICGx3. A scan
+  flop's clock pin is 0.48 fF, and a cluster of 32 flops adds about 0.3 fF
+  of wire a pin, so 32 pins load it with about 25 fF. 32 bits also divide
+  the 256-bit lines and beats evenly.
+- A gate is 0.32 um2 against 0.147 um2 for the mean hold mux of 1.3, so it
+  saves area from three bits on. Four is taken as the fewest.
+- Each gate's enable is one entry's, line's or beat's load condition, so a
+  gate never serves bits of two.
+- The gate's test enable (SE) comes from scan_en, through the scan_en buffer
+  tree that electrical repair builds, so every gated register shifts. The
+  floorplan step connects it (``flow/clock_gates.tcl``), and the floorplan
+  check holds it. The gates are not in the scan chains.
+
+These registers keep their hold mux (``rev2/gate_exclusions.txt``):
+
+===============================================  ===============================================
+registers                                        reason
+===============================================  ===============================================
+clock mux and fclk mux                           their flops time the glitch-free switch
+synchronizer and reset synchronizer stages       a gate would add a clock path to the crossing
+crossing FIFO pointers and handshake flops       as the synchronizers, and they load every cycle
+west port registers (head, skid, tl_rq_ready,    the port registers must arrive within 30 ps of
+completion output) and east port registers       their mean, which a gate's delay would spread
+(write manager, flush handshake)
+===============================================  ===============================================
+
+The scan lockup latch is added by the layout and is never gated.
+Synthesis also keeps the hold mux of any enable that it finds late or not
+timed.
+
+Placement and tree
+~~~~~~~~~~~~~~~~~~
+
+- After global placement each gate moves to the middle of the clock pins that
+  it drives, found by query, and detailed placement legalizes it there.
+- The tree step builds the trees behind the gates first, with every gated net
+  listed, and then the two root trees, which then see the gates' insertion.
+  Built in one call, the gated registers came about 80 ps after the ungated
+  ones at SS on the first gated placement.
+- The flow's shift sessions read ``rev2/shift_flow.sdc``, which holds scan_en
+  high at the scan flops' SE pins only. With scan_en held at the port, the
+  layout tool's timer would pass no clock edge through the gates and leave
+  every gated register untimed in shift. The sign-off and the hand-off views
+  keep ``constraints/shift.sdc``.
+- The outline is derived again at 53% and 1.6 to 1, and the pins keep the
+  sides and order of 1.3.
+
 Verification
 ------------
 
