@@ -80,8 +80,8 @@ proc place_clock_gates {gates} {
 # a gate may drive several leaf buffers across its registers, so a few of
 # these pins pass the slew limit. The driver of each such pin takes the next
 # larger cell, the tree buffers from the given list and the gates the given
-# strong gate. Where the driver is already the largest, the far pins get a
-# buffer of their own at their middle. Slew is read at the slow corner.
+# strong gate. Where the driver is already the largest, each far pin gets a
+# buffer of its own beside it. Slew is read at the slow corner.
 proc repair_gate_slew {gates buffers strong_gate limit_ps rounds} {
   set strong [[ord::get_db] findMaster $strong_gate]
   set dbu [[ord::get_db_block] getDefUnits]
@@ -130,19 +130,13 @@ proc repair_gate_slew {gates buffers strong_gate limit_ps rounds} {
     }
     set inserted 0
     dict for {driver loads} $far {
-      set sum_x 0.0
-      set sum_y 0.0
       foreach load $loads {
-        set inst [[sta::sta_to_db_pin $load] getInst]
-        lassign [$inst getLocation] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
+        lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] x y
+        insert_buffer -buffer_cell [lindex $buffers 0] -load_pins [list $load] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name gate_slew_buf -net_name gate_slew_net
+        incr inserted
       }
-      set count [llength $loads]
-      insert_buffer -buffer_cell [lindex $buffers 0] -load_pins $loads \
-        -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
-        -buffer_name gate_slew_buf -net_name gate_slew_net
-      incr inserted
     }
     puts "Gate slew round $round: [dict size $resized] drivers resized, $inserted buffers inserted"
     if {[dict size $resized] == 0 && $inserted == 0} {

@@ -140,7 +140,7 @@ set test_clock_reach 50              ;# um from the tclk buffer to a mux's test 
 set test_clock_buffer BUFx4f_ASAP7_75t_SL
 set clock_skew_target 0.060          ;# ns, of the 80 ps limit, leaving room for routing
 set gated_sink_slew 0.080            ;# ns at SS on clock gate and register pins, about 50 ps at TT
-set gate_pin_slew 0.060              ;# ns at SS at and behind the gates; SS is 1.07 to 1.37 times TT
+set gate_pin_slew 0.055              ;# ns at SS at and behind the gates, where TT can read 7% more
 set strong_clock_gate ICGx8DC_ASAP7_75t_R
 set clock_ndr clock_double_width     ;# twice the width and spacing on the clock layers
 set macro_clock_pin clk
