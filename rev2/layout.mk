@@ -58,3 +58,34 @@ endif
 .PHONY: ci-$(REV2)-early
 ci-$(REV2)-early: $(REV2)-place
 	signoff run signoff/$(TOP)_$(REV2).toml --early $(REV2_PNR_DIR)/3_place.def --out $(CI_SIGNOFF)/$(REV2)-early
+
+# HAND-OFF VIEWS
+# Written from the routed 2.0 layout with the committed constraints of every
+# mode, as for 1.x, so the shift view is the sign-off's.
+REV2_VIEWS_MAKE = $(MAKE) SYNTH_DIR=$(REV2_SYNTH_DIR) PNR_DIR=$(REV2_PNR_DIR) SYNTH_RTL="$(REV2_RTL)" \
+  SYNTH_COMMAND="$(SYNTHESIZE_GATED)" SYNTH_INPUTS="$(SYNTHESIZE_GATED_INPUTS)" SYNTH_SOURCE=$(REV2_SOURCE)/patched \
+  LAYOUT_CONSTRAINTS_DIR=constraints
+
+.PHONY: $(REV2)-gds $(REV2)-views $(REV2)-route-check
+$(REV2)-gds: $(REV2)-route
+	$(REV2_MAKE) gds
+
+$(REV2)-views: $(REV2)-gds
+	$(REV2_VIEWS_MAKE) views
+
+$(REV2)-route-check: $(REV2)-route
+	$(REV2_MAKE) route_check
+
+# SIGN-OFF OF 2.0
+# The sign-off, then the project's checks on the 2.0 layout and netlists
+REV2_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)-$(REV2)
+
+.PHONY: $(REV2)-signoff $(REV2)-checks
+$(REV2)-signoff: $(REV2)-source $(REV2)-gds $(REV2)-views
+	signoff run signoff/$(TOP)_$(REV2).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(REV2_SIGNOFF_OUT)
+	$(MAKE) $(REV2)-checks
+
+$(REV2)-checks: $(REV2)-route-check $(REV2)-check-commit-latency $(REV2)-check-four-state $(REV2)-check-doorbell-order \
+  $(REV2)-check-four-state-netlist
+	$(REV2_MAKE) CHECKS_DIR=$(REV2_DIR)/checks check-scan-shift check-cells check-clock-mux
+	$(MAKE) $(REV2)-equivalence NETLIST=$(REV2_PNR_DIR)/final.v

@@ -67,6 +67,43 @@ figures from the clock tree check.
 | power of the workload at SS | | 94.77 mW | release-1.3b |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars: durban_cmb-eco2 32 checks, durban_cmb-eco1 32 checks, durban_cmb 31 checks | release-1.3b (`runs/release-1.3b.rst`) |
 
+## Release 2.0 (in progress)
+
+Release 2.0 is a new layout of the 1.3 function with clock gating inferred in
+synthesis, to recover the power and area that the hold muxes of every stored
+bit cost. It is not released: the layout is being closed, and
+`signoff/pending` lists what is open. The plan's section Clock gating derives
+the scheme, and the design review's rows R35 to R39 hold its hazards.
+
+- `rev2/revision.patch` sets the layout revision to 0x04 (BLOCK_ID
+  0x434D_4204) in the RTL and the reference model, after the two patches of
+  1.3, and `make rev2-revision-check` holds it to those two lines. rtl/, the
+  1.x patches and the 1.x layouts stay as they are (the 1.x DEFs, netlists
+  and GDS rebuilt byte for byte after the flow changes, against the SHA-256 of
+  release-1.3b).
+- Synthesis (`make rev2-synth`) turns enables of 4 to 32 bits into ICGx5
+  gates: 738 gates for 21,620 of the 23,946 enabled bits (synth-rev2-2,
+  `runs/synth-rev2.rst`). The port registers, synchronizers, FIFO pointers and
+  clock muxes stay ungated.
+- The layout runs the 1.x stages on the gated netlist (`make rev2-place`,
+  `rev2-cts`, `rev2-route`) into `build/rev2/pnr`. The outline is derived
+  again at 53%: 289.926 x 182.790 um (52,995.6 um2, against 54,410.2 um2 for
+  1.3). The gates take scan_en as test enable, sit among their registers, and
+  get their trees before the root trees (`runs/cts-rev2.rst`).
+- The 2.0 sign-off configuration is `signoff/durban_cmb_rev2.toml`, and its
+  goals are power_mw at most 84.0, clock_power_mw at most 6.69 (60% of 1.3),
+  cell_area_um2 at most 15,900 and die_area_um2 at most 53,000.
+
+| figure | 1.3 (release-1.3b) | 2.0 so far | run |
+|---|---|---|---|
+| registers behind a clock gate | 0 of 24,856 | 21,620 behind 738 gates | synth-rev2-2 |
+| hold mux area, synthesis | 3,527.1 um2 | 2,288.8 um2 | baseline-2.0, synth-rev2-2 |
+| die | 293.76 x 185.22 um | 289.926 x 182.790 um | place-rev2-2 |
+| hclk / fclk skew across register clock pins, SS | 34.4 / 16.5 ps (eco2-1, routed) | 54.5 / 29.1 ps (tree, placement parasitics) | clock tree check |
+| gate clock pin slew at TT | | 48.6 ps | cts-rev2-5, clock tree check |
+| port registers, farthest from their mean | 12.1 ps (eco2-1) | 25.2 ps at SS, 15.7 at TT, 12.6 at FF | clock tree check |
+| bench on the 2.0 RTL | | 27 of 27 runs; 32.0 GB/s, 8 hclk, 9.221 / 12.236 ns doorbell, 1,324.9 / 2,124.9 ns flush | `make rev2-bench` |
+
 ## Release 1.3
 
 Version 1.3 is commit 25090c1, tagged v1.3. It is the ECO eco2 on the
