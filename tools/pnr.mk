@@ -13,8 +13,11 @@ PNR_TOOL := laypnr -no_init -threads $(THREADS) -exit
 ROUTE_TOOL := laypnr -no_init -threads $(ROUTE_THREADS) -exit
 PICTURE_TOOL := QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit
 LAYOUT_CONSTRAINTS_DIR ?= constraints
+# A layout may add variables and floorplan inputs of its own (2.0: the pin order of 1.3)
+LAYOUT_EXTRA_ENV ?=
+LAYOUT_EXTRA_INPUTS ?=
 PNR_ENV := LAYOUT_NETLIST=$(SYNTH_DIR)/$(TOP).v LAYOUT_RESULTS=$(PNR_DIR) LAYOUT_CONSTRAINTS=$(LAYOUT_CONSTRAINTS_DIR) \
-  LAYOUT_HOOKS=tools/layout_hooks.tcl
+  LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYOUT_EXTRA_ENV)
 PNR_MODES := gen5 gen4
 PNR_SETTINGS := flow/settings.tcl
 
@@ -46,7 +49,7 @@ gds: $(PNR_DIR)/final.gds $(PNR_DIR)/final.png
 layout: gds
 
 $(PNR_DIR)/2_floorplan.odb: $(SYNTH_DIR)/$(TOP).v \
-  $(call content,$(PNR_INPUTS) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/clock_gates.tcl)
+  $(call content,$(PNR_INPUTS) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/clock_gates.tcl $(LAYOUT_EXTRA_INPUTS))
 	mkdir -p $(PNR_DIR)
 	$(PNR_ENV) $(PNR_TOOL) -log $(PNR_DIR)/2_floorplan.log flow/floorplan.tcl
 
