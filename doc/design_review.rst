@@ -393,7 +393,8 @@ release bars, every project check passing on all three layouts.
        the sign-off's shift mode are unchanged. The placement constraint check
        of 2.0 runs in shift too.
      - place-rev2-1: make rev2-place-check clean in gen5, gen4 and shift (no
-       unclocked register). Hold in shift after the tree is not run yet
+       unclocked register). route-rev2-1: hold +8.3 ps at FF in every mode
+       in the flow, shift included
    * - R36
      - An ICG output meets 60 ps at TT for only about 30 to 37 clock pins,
        and the tree builder balances the branches behind gates coarsely. A
@@ -403,10 +404,14 @@ release bars, every project check passing on all three layouts.
      - At most 32 bits a gate (ICGx5, derived in the plan), every gated net
        listed to the tree builder, the port registers excluded from gating,
        and the balance judged on a trial tree.
-     - cts-rev2-trial: with the gated nets listed, gated registers arrive
-       about 80 ps after ungated ones at SS (median 378 against 296 ps),
-       which misses the 80 ps skew limit. Left off the list, they balance
-       (median 296 ps) but reach 239 ps slew. Open
+     - cts-rev2-trial: with the gated nets listed in the roots' call, gated
+       registers came about 80 ps after ungated ones at SS. The tree step
+       now builds the gated trees in a call of their own first, and gate
+       clock pins over the limit get a driver or buffer of their own.
+       route-rev2-1: the clock tree check passes with routing parasitics
+       (make rev2-route-check), gate clock pins 56.5 ps at TT, port registers
+       within 30 ps of their mean at SS, TT and FF. The sign-off's clocks
+       check is in signoff-rev2-1
    * - R37
      - The floorplan script sizes the core from the netlist's cell area at
        53%, so the outline shrinks and keeping the 1.3 outline would leave

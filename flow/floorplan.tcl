@@ -173,6 +173,59 @@ set_io_pin_constraint -region [edge_span top $die_width 0.30 0.70] \
 
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 
+# PIN ORDER
+# A layout that keeps an earlier layout's pin order takes the places that the
+# pin placer chose on each edge, and gives them to the pins in that order.
+if {[info exists ::env(LAYOUT_PIN_ORDER)]} {
+  set order {}
+  set order_file [open $::env(LAYOUT_PIN_ORDER)]
+  foreach line [split [read $order_file] \n] {
+    if {[llength $line] == 2 && ![string match "#*" $line]} {
+      dict lappend order [lindex $line 0] [lindex $line 1]
+    }
+  }
+  close $order_file
+
+  set die_box [$block getDieArea]
+  set slots {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [llength [$bterm getBPins]] != 1} {
+      continue
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distances [list \
+      west [expr {$x - [$die_box xMin]}] east [expr {[$die_box xMax] - $x}] \
+      south [expr {$y - [$die_box yMin]}] north [expr {[$die_box yMax] - $y}]]
+    set edge [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+    set along [expr {$edge in {west east} ? $y : $x}]
+    dict lappend slots $edge [list $along [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$bterm getName]]
+  }
+  dict for {edge names} $order {
+    set edge_slots [lsort -integer -index 0 [dict get $slots $edge]]
+    if {[llength $edge_slots] != [llength $names]} {
+      error "$edge edge: [llength $edge_slots] pins placed, [llength $names] in $::env(LAYOUT_PIN_ORDER)"
+    }
+    set placed {}
+    foreach slot $edge_slots {
+      dict set placed [lindex $slot 6] 1
+    }
+    foreach name $names slot $edge_slots {
+      if {![dict exists $placed $name]} {
+        error "pin $name is not on the $edge edge"
+      }
+      set bterm [$block findBTerm $name]
+      odb::dbBPin_destroy [lindex [$bterm getBPins] 0]
+      set bpin [odb::dbBPin_create $bterm]
+      lassign $slot along layer x_min y_min x_max y_max
+      odb::dbBox_create $bpin $layer $x_min $y_min $x_max $y_max
+      $bpin setPlacementStatus PLACED
+    }
+    puts "$edge edge: [llength $names] pins in the order of $::env(LAYOUT_PIN_ORDER)"
+  }
+}
+
 # SCAN FLOPS AND CLOCK GATES
 # The rebuilt flops come after the grid, so their supply pins are joined here
 swap_scan_flops $block

@@ -8,7 +8,8 @@
 REV2_CONSTRAINTS := $(REV2_DIR)/constraints
 REV2_MAKE = $(MAKE) SYNTH_DIR=$(REV2_SYNTH_DIR) PNR_DIR=$(REV2_PNR_DIR) SYNTH_RTL="$(REV2_RTL)" \
   SYNTH_COMMAND="$(SYNTHESIZE_GATED)" SYNTH_INPUTS="$(SYNTHESIZE_GATED_INPUTS)" SYNTH_SOURCE=$(REV2_SOURCE)/patched \
-  LAYOUT_CONSTRAINTS_DIR=$(REV2_CONSTRAINTS) CLOCK_TREE_CHECK_FLAGS=--require-gates
+  LAYOUT_CONSTRAINTS_DIR=$(REV2_CONSTRAINTS) CLOCK_TREE_CHECK_FLAGS=--require-gates \
+  LAYOUT_EXTRA_ENV=LAYOUT_PIN_ORDER=rev2/pin_order.txt LAYOUT_EXTRA_INPUTS=rev2/pin_order.txt
 
 .PHONY: $(REV2)-synth $(REV2)-constraints $(REV2)-floorplan $(REV2)-place $(REV2)-place-check $(REV2)-cts-trial \
   $(REV2)-cts $(REV2)-global-route $(REV2)-route
@@ -64,7 +65,8 @@ ci-$(REV2)-early: $(REV2)-place
 # mode, as for 1.x, so the shift view is the sign-off's.
 REV2_VIEWS_MAKE = $(MAKE) SYNTH_DIR=$(REV2_SYNTH_DIR) PNR_DIR=$(REV2_PNR_DIR) SYNTH_RTL="$(REV2_RTL)" \
   SYNTH_COMMAND="$(SYNTHESIZE_GATED)" SYNTH_INPUTS="$(SYNTHESIZE_GATED_INPUTS)" SYNTH_SOURCE=$(REV2_SOURCE)/patched \
-  LAYOUT_CONSTRAINTS_DIR=constraints
+  LAYOUT_CONSTRAINTS_DIR=constraints LAYOUT_EXTRA_ENV=LAYOUT_PIN_ORDER=rev2/pin_order.txt \
+  LAYOUT_EXTRA_INPUTS=rev2/pin_order.txt
 
 .PHONY: $(REV2)-gds $(REV2)-views $(REV2)-route-check
 $(REV2)-gds: $(REV2)-route
