@@ -39,6 +39,8 @@ report_clock_skew -hold -digits 1
 report_sinks
 """
 
+FCLK_PERIOD = 1250
+
 MODES = {
     "gen5": {"port": "pclk5", "period": 1000, "deselected": "u_icg_pclk4"},
     "gen4": {"port": "pclk4", "period": 2000, "deselected": "u_icg_pclk5"},
@@ -583,7 +585,10 @@ def main():
     parser.add_argument("--gate-slew", type=float, default=60.0,
                         help="ps, at the clock input of every inferred clock gate and every pin behind it at TT")
     parser.add_argument("--port-spread", type=float, default=30.0,
-                        help="ps, from each port register's clock arrival to the mean of its domain at each corner")
+                        help="ps, from each port register's clock arrival to the mean of its domain at each corner, "
+                             "or --port-share of the period where that is more")
+    parser.add_argument("--port-share", type=float, default=0.05,
+                        help="share of the domain's period that the spread may also reach (the specification's bar)")
     parser.add_argument("--require-gates", action="store_true", help="fail where no inferred clock gate is found")
     parser.add_argument("--threads", type=int, default=None, help="threads of each session (default: the flow's)")
     parser.add_argument("--work", default=None, help="folder for the session scripts and logs")
@@ -834,11 +839,13 @@ def main():
                     continue
                 mean = sum(register[2] for register in members) / len(members)
                 farthest = max(members, key=lambda register: abs(register[2] - mean))
-                over = [register[0] for register in members if abs(register[2] - mean) > args.port_spread]
+                period = MODES[mode]["period"] if clock == "hclk" else FCLK_PERIOD
+                limit = max(args.port_spread, args.port_share * period)
+                over = [register[0] for register in members if abs(register[2] - mean) > limit]
                 failures += 1 if over else 0
                 print("%s  %s %s at %s: %d port registers, mean arrival %.1f ps, farthest %.1f ps from it at %s "
-                      "(limit %.0f)" % ("FAIL" if over else "ok  ", mode, clock, corner, len(members), mean,
-                                        abs(farthest[2] - mean), farthest[0], args.port_spread))
+                      "(limit %.1f)" % ("FAIL" if over else "ok  ", mode, clock, corner, len(members), mean,
+                                        abs(farthest[2] - mean), farthest[0], limit))
                 if over:
                     print("      %s %s at %s: %d over the limit: %s" % (mode, clock, corner, len(over), listed(over)))
 
