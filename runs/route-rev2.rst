@@ -35,3 +35,31 @@ order of 1.3, so the floorplan step now gives the placer's places on each
 edge to the pins in the order of ``rev2/pin_order.txt``, which
 ``flow/pin_order.py`` writes from the routed DEF of 1.3. A floorplan so made
 had the order of 1.3 on all three edges. This layout was not signed off.
+
+route-rev2-2
+------------
+
+Commit c492957: the same flow with the pin order of 1.3 (``make rev2-route``).
+The floorplan step placed 748 pins on the west edge, 1,025 on the east and
+36 on the north in the order of ``rev2/pin_order.txt``.
+
+=====  ==============  ==============
+mode   setup at SS     hold at FF
+=====  ==============  ==============
+gen5   +35.1 ps        +7.2 ps
+gen4   +66.8 ps        +7.2 ps
+shift  +574.7 ps       +5.4 ps
+=====  ==============  ==============
+
+- No routing violation, no overflow, 97,791 cells without fillers and taps.
+- The gate slew repair gave 12 drivers a larger cell and 7 gate clock pins a
+  buffer of their own.
+- The clock tree check with routing parasitics first failed on the fclk port
+  registers: u_flush/axm_wdata[40] arrived 32.7 ps from the mean of the 3,237
+  fclk port registers, against the check's 30 ps. The specification's bar is
+  5% of the period or 30 ps, whichever is more (62.5 ps for fclk, 50 ps for
+  hclk in gen5), and the check now holds that bar. The hclk port registers
+  stayed within 30 ps.
+
+The picture of this layout, reduced to 640 pixels, is
+``doc/images/layout-2.0.png``.

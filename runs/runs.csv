@@ -33,3 +33,9 @@ eco2-1,2026-12-22,3e40105,ECO,0.014,0.000,0.007,0,0,100545,16727,ECO of the 10-b
 signoff-eco2,2026-12-22,5e78dc9,sign-off,0.038,0.000,0.007,0,0,100545,16727,signoff run durban_cmb_eco2 --record on eco2-1 (76 min): SIGNOFF PASS with 31 checks; frozen 13 of 13; cells added 96 of 132 and nets rerouted 243 of 280; mutants 28/30 and 19/20; IR VDD 2.64%; 19 figures written to runs/signoff.csv
 release-1.3,2026-12-22,342f162,release,0.038,0.000,0.007,0,0,100545,16727,make signoff from a clean clone: all three layouts rebuilt byte for byte; three sign-offs side by side ran out of memory and the durban_cmb-eco1 sign-off was killed; durban_cmb-eco2 SIGNOFF PASS (32 checks) and durban_cmb SIGNOFF PASS (31) under --release with record 21 of 21; stopped during the project checks; to be made again with make signoff of 20a35a9
 release-1.3b,2026-12-22,25090c1,release,0.038,0.000,0.007,0,0,100545,16727,make signoff from a clean clone (3 h 27 min): base and fix signed off side by side and the ECO after them; SIGNOFF PASS durban_cmb (31 checks) durban_cmb-eco1 (32) and durban_cmb-eco2 (32) under --release with the lock beside the clone; record 21 of 21 and rebuilt 8 of 8 in all three; every project check passed on all three layouts; least available memory 8.1 GB
+synth-rev2-1,2026-12-22,5712230,synthesis,-0.152,-27.133,,,,74295,24974.3,2.0 gated synthesis: 196 ICGx5 gates for 5637 of 23946 enabled bits; 16034 bits refused as late or untimed enables
+synth-rev2-2,2026-12-22,4b2cd7c,synthesis,-0.182,-9.436,,,,74927,24841.5,2.0 gated synthesis built aggressively: 738 gates for 21620 bits (15983 keep a mux for unproved terms); hold mux area 2288.8 um2 against 3527.1 in 1.3
+place-rev2-1,2026-12-22,915d3cf,placement,0.028,0.000,,,,,15395,first 2.0 placement (synth-rev2-1): die 289.926 x 182.790 um at 53%; constraint check clean in gen5 gen4 and shift; gates at their registers' middle
+cts-rev2-trial,2026-12-22,915d3cf,clock tree,-0.118,-21.550,-0.136,,,,,trial trees on place-rev2-1: gated registers 80 ps after ungated ones with the gated nets in the roots' call; balanced (307 against 300 ps) with the gated trees built first
+route-rev2-1,2026-12-22,7f7685d,route,0.022,0.000,0.008,0,0,,,first routed 2.0 layout (synth-rev2-2): clock tree check passed on routing parasitics; pins on their 1.3 sides but in another order along every edge; not signed off
+route-rev2-2,2026-12-22,c492957,route,0.035,0.000,0.005,0,0,97791,,2.0 layout with the pin order of 1.3: setup +35.1/+66.8/+574.7 ps in gen5/gen4/shift at SS and hold +7.2/+7.2/+5.4 ps at FF in the flow; fclk port registers 32.7 ps from their mean (bar 62.5)
