@@ -149,6 +149,13 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 # TIMING REPAIR
 set hold_margin 5                    ;# ps over the 10 ps hold uncertainty
 
+# A layout may ask for more margin in shift, where the flow's and the
+# sign-off's timers can differ by a few ps on the crossing pointers, which
+# shift times between the hclk and tclk trees
+if {[info exists ::env(LAYOUT_SHIFT_HOLD_MARGIN)] && [info exists ::env(LAYOUT_MODE)] && $::env(LAYOUT_MODE) eq "shift"} {
+  set hold_margin $::env(LAYOUT_SHIFT_HOLD_MARGIN)
+}
+
 # ROUTING
 set route_threads 8
 set filler_cells {}

@@ -23,8 +23,9 @@ keep = ["ports", "pin_order"]
 # POWER AND AREA
 # clock_power_mw: 60% of 11.15 mW, the clock network power of the 1.3 ECO
 # layout in the power check of run baseline-power, whose total equals the
-# 94.77 mW of signoff-eco2. die_area_um2: the outline of the first gated
-# netlist at 53% (289.926 x 182.790 um), against 54,410.2 um2 for 1.3.
+# 94.77 mW of signoff-eco2. die_area_um2: the outline of the gated netlist
+# of synth-rev2-2 at 53% (289.062 x 182.250 um, 52,681.5 um2), against
+# 54,410.2 um2 for 1.3.
 [[goal]]
 figure = "power_mw"
 max = 84.0
@@ -39,7 +40,7 @@ max = 15900
 
 [[goal]]
 figure = "die_area_um2"
-max = 53000
+max = 52700
 
 # FAULTS
 # The command checks run on the locked RTL with the four files that the

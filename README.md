@@ -87,18 +87,18 @@ the scheme, and the design review's rows R35 to R39 hold its hazards.
   clock muxes stay ungated.
 - The layout runs the 1.x stages on the gated netlist (`make rev2-place`,
   `rev2-cts`, `rev2-route`) into `build/rev2/pnr`. The outline is derived
-  again at 53%: 289.926 x 182.790 um (52,995.6 um2, against 54,410.2 um2 for
+  again at 53%: 289.062 x 182.250 um (52,681.5 um2, against 54,410.2 um2 for
   1.3). The gates take scan_en as test enable, sit among their registers, and
   get their trees before the root trees (`runs/cts-rev2.rst`).
 - The 2.0 sign-off configuration is `signoff/durban_cmb_rev2.toml`, and its
   goals are power_mw at most 84.0, clock_power_mw at most 6.69 (60% of 1.3),
-  cell_area_um2 at most 15,900 and die_area_um2 at most 53,000.
+  cell_area_um2 at most 15,900 and die_area_um2 at most 52,700.
 
 | figure | 1.3 (release-1.3b) | 2.0 so far | run |
 |---|---|---|---|
 | registers behind a clock gate | 0 of 24,856 | 21,620 behind 738 gates | synth-rev2-2 |
 | hold mux area, synthesis | 3,527.1 um2 | 2,288.8 um2 | baseline-2.0, synth-rev2-2 |
-| die | 293.76 x 185.22 um | 289.926 x 182.790 um | place-rev2-2 |
+| die | 293.76 x 185.22 um | 289.062 x 182.250 um | route-rev2-2 |
 | hclk / fclk skew across register clock pins, SS | 34.4 / 16.5 ps (eco2-1, routed) | 54.5 / 29.1 ps (tree, placement parasitics) | clock tree check |
 | gate clock pin slew at TT | | 48.6 ps | cts-rev2-5, clock tree check |
 | port registers, farthest from their mean | 12.1 ps (eco2-1) | 25.2 ps at SS, 15.7 at TT, 12.6 at FF | clock tree check |
