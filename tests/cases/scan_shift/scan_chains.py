@@ -5,6 +5,7 @@ import sys
 
 BUFFER = re.compile(r"^(BUF|HB\d|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+CLOCK_GATE = re.compile(r"^ICG")
 LATCH = re.compile(r"^(DLL|DHL)")
 STATEMENT = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
@@ -85,8 +86,9 @@ def follow(net, cells, loads, alias, ports):
 
 
 def clock_tree(net, cells, drivers, source):
-    """hclk or fclk, whichever root cell drives net through buffers and
-    inverters, else None."""
+    """hclk or fclk, whichever root cell drives net through buffers,
+    inverters and clock gates, else None. A gate passes the clock from CLK to
+    GCLK, and its test enable holds it open in shift."""
     for _ in range(64):
         while net in source:
             net = source[net]
@@ -97,6 +99,9 @@ def clock_tree(net, cells, drivers, source):
             if name == root:
                 return tree
         master, pins = cells[name]
+        if CLOCK_GATE.match(master) and pins.get("GCLK") == net:
+            net = pins.get("CLK")
+            continue
         if not (BUFFER.match(master) or INVERTER.match(master)):
             return None
         net = pins.get("A")
@@ -113,7 +118,7 @@ def main():
     chains = read_chains(args.chains)
     cells, loads, alias = read_netlist(args.netlist)
     ports = {chain["scan_out"]: "port " + chain["scan_out"] for chain in chains}
-    drivers = {pins["Y"]: name for name, (master, pins) in cells.items() if "Y" in pins}
+    drivers = {pins[output]: name for name, (master, pins) in cells.items() for output in ("Y", "GCLK") if output in pins}
     source = {target: net for net, targets in alias.items() for target in targets}
     errors = []
     lines = []
