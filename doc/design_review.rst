@@ -393,8 +393,10 @@ release bars, every project check passing on all three layouts.
        the sign-off's shift mode are unchanged. The placement constraint check
        of 2.0 runs in shift too.
      - place-rev2-1: make rev2-place-check clean in gen5, gen4 and shift (no
-       unclocked register). route-rev2-1: hold +8.3 ps at FF in every mode
-       in the flow, shift included
+       unclocked register). signoff-rev2-1 missed hold in shift at FF by
+       0.014 ps on a FIFO pointer into its synchronizer, where the flow saw
+       +5.4 ps, so the 2.0 shift sessions repair to 10 ps. signoff-rev2-2
+       (route-rev2-3): hold met in every mode and corner
    * - R36
      - An ICG output meets 60 ps at TT for only about 30 to 37 clock pins,
        and the tree builder balances the branches behind gates coarsely. A
@@ -408,10 +410,10 @@ release bars, every project check passing on all three layouts.
        registers came about 80 ps after ungated ones at SS. The tree step
        now builds the gated trees in a call of their own first, and gate
        clock pins over the limit get a driver or buffer of their own.
-       route-rev2-1: the clock tree check passes with routing parasitics
-       (make rev2-route-check), gate clock pins 56.5 ps at TT, port registers
-       within 30 ps of their mean at SS, TT and FF. The sign-off's clocks
-       check is in signoff-rev2-1
+       route-rev2-3: the clock tree check passes with routing parasitics
+       (make rev2-route-check): skew 63.3 ps (hclk) and 29.1 ps (fclk)
+       across gated and ungated registers, gate clock pins 52.5 ps at TT,
+       port registers within 20.2 ps of their mean at SS, TT and FF
    * - R37
      - The floorplan script sizes the core from the netlist's cell area at
        53%, so the outline shrinks and keeping the 1.3 outline would leave

@@ -673,3 +673,30 @@ fresh timer session for every corner, and must match the sign-off's worst
 setup and hold slack within 1 ps and every endpoint within 2 ps.
 ``make check-model-arcs`` holds every port arc of the models to the port
 budgets (west 40% of the hclk period, east 625 ps on fclk).
+
+Release 2.0 (in progress)
+-------------------------
+
+Release 2.0 is a new layout of the 1.3 function with clock gates inferred in
+synthesis. It is not released, and its views are not yet in the views folder.
+For chip integration these things change, and nothing else:
+
+- The outline. The die is 289.062 x 182.250 um and the core 284.742 x
+  177.930 um, 2.16 um inside the die as before (route-rev2-3), against
+  293.76 x 185.22 um for 1.3. The SRAM macros keep their order along the
+  south edge.
+- The pin positions. Every port keeps its edge and its place in the order
+  along that edge, which the sign-off's [frozen] table of durban_cmb-rev2
+  holds against the routed layout of 1.3. The positions move with the
+  shorter edges, and a pin may change between M4 and M6.
+  ``doc/pins-2.0.csv`` lists every pin of route-rev2-3, written by
+  ``flow/pin_table.py`` (``make pin-table PNR_DIR=build/rev2/pnr``).
+- The timing models and constraints, which ``make rev2-views`` writes from
+  the 2.0 layout. Their port budgets are those of 1.3.
+- The power. Most stored bits are clocked only when they load, so register
+  power falls from 23.25 mW to about 6.4 mW in the sign-off's workload
+  (signoff-rev2-2, ``runs/signoff-rev2.rst``).
+
+The ports, their sides and their order, the clocks, resets, modes, the
+power grid's straps and the C4 points stay as in 1.3. BLOCK_ID reads
+0x434D_4204.

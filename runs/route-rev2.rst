@@ -61,5 +61,41 @@ shift  +574.7 ps       +5.4 ps
   hclk in gen5), and the check now holds that bar. The hclk port registers
   stayed within 30 ps.
 
+Its sign-off (signoff-rev2-1, ``runs/signoff-rev2.rst``) missed hold in shift
+at FF by 0.014 ps, on u_flush/u_fifo_address/wr_gray[0] into its synchronizer's
+first stage: the pointer launches on the hclk tree and the stage captures on
+the tclk leaf of the fclk tree, and the sign-off's extraction gave that path
+about 5 ps less than the flow's.
+
+route-rev2-3
+------------
+
+Commit 12f27d6: the 2.0 layout asks for 10 ps of hold margin in its shift
+sessions (``LAYOUT_SHIFT_HOLD_MARGIN``), against 5 ps elsewhere and in 1.x.
+
+=====  ==============  ==============
+mode   setup at SS     hold at FF
+=====  ==============  ==============
+gen5   +21.1 ps        +12.9 ps
+gen4   +30.2 ps        +12.9 ps
+shift  +573.3 ps       +10.9 ps
+=====  ==============  ==============
+
+- No routing violation, no overflow. 100,954 cells without fillers and taps,
+  3,163 more than route-rev2-2, nearly all of them hold buffers of the shift
+  sessions. That costs area against the 2.0 area goal.
+- Clock tree check with routing parasitics: hclk skew 63.3 ps and fclk 29.1 ps
+  across the register clock pins, insertion at most 372.7 ps (hclk, limit 380)
+  and 268.1 ps (fclk, limit 350), gate clock pins at most 52.5 ps at TT, pins
+  behind the gates 44.0 ps, the port registers at most 20.2 ps from their mean
+  at SS, TT and FF.
+- The project's checks on this layout passed: floorplan and scan (16 chains
+  of 1,550 or 1,551 flops), scan shift through every chain, cells (SLVT
+  5.86%, utilization 59.56%), clock mux, commit latency, four-state, doorbell
+  order, the four-state runs of the synthesized and routed netlists, and
+  the equivalence of the routed netlist to the 2.0 RTL (EQUIVALENT, 36 s).
+  The scan shift check first failed, because its tracer did not follow
+  clocks through the gates. It does now.
+
 The picture of this layout, reduced to 640 pixels, is
 ``doc/images/layout-2.0.png``.

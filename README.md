@@ -103,6 +103,22 @@ the scheme, and the design review's rows R35 to R39 hold its hazards.
 | gate clock pin slew at TT | | 48.6 ps | cts-rev2-5, clock tree check |
 | port registers, farthest from their mean | 12.1 ps (eco2-1) | 25.2 ps at SS, 15.7 at TT, 12.6 at FF | clock tree check |
 | bench on the 2.0 RTL | | 27 of 27 runs; 32.0 GB/s, 8 hclk, 9.221 / 12.236 ns doorbell, 1,324.9 / 2,124.9 ns flush | `make rev2-bench` |
+| power of the workload at SS | 94.77 mW | 77.54 mW (goal 84.0) | signoff-rev2-2 |
+| register power | 23.25 mW | 6.44 mW | signoff-rev2-2 |
+| clock power | 11.15 mW | 10.99 mW (goal 6.69, missed) | signoff-rev2-2 |
+| cell area | 16,727 um2 | 17,387 um2 (goal 15,900, missed) | signoff-rev2-2 |
+| setup at SS / hold at FF, worst of all modes | +37.8 / +7.4 ps | +31 / +12 ps | signoff-rev2-2 |
+| static IR drop, VDD | 2.64% | 2.26% | signoff-rev2-2 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical (3 scan-link pins at 0.334 ns slew against 0.32), goals (clock power, cell area), record | signoff-rev2-2 (`runs/signoff-rev2.rst`) |
+
+The 2.0 layout of route-rev2-3 passes every project check (floorplan and
+scan, clock tree, scan shift, cells, clock mux, commit latency, four-state,
+doorbell order, the four-state runs of its netlists, and the equivalence of
+the routed netlist to the 2.0 RTL). What is open, each in
+`signoff/pending`: the three slew pins, which want a buffer on long scan
+links by ECO; the clock power and cell area goals, each missed at the first
+attempt; the record rows; and the release run of all four configurations
+with the 2.0 views in `views/` and those of 1.3 moved to `views/1.3`.
 
 ## Release 1.3
 
@@ -428,14 +444,17 @@ The test command, which continuous integration runs (`.ci/run`), is
 
     make ci
 
-It runs two lanes side by side. The first runs the sign-off command's lock,
+It runs three lanes side by side. The first runs the sign-off command's lock,
 design, bench, coverage and mutant checks, then applies the metal fix's
 patches and runs the fix configuration's lock, design and bench checks and
 the patched bench on the base RTL, where it must fail, and does the same
 for the ECO of 1.3 against the RTL of 1.2. The second runs synthesis and
 placement with the floorplan and scan target check, the constraint check, the
 equivalence proof of the placed netlist, the early sign-off on the placed DEF,
-and the project's own checks. Other targets:
+and the project's own checks. The third takes the 2.0 sources through gated
+synthesis and placement with the same checks in every mode, the equivalence
+proof of the placed netlist with the synthesis hints, the early sign-off, and
+the four-state run of the gated netlist with its fault. Other targets:
 
 | target | what it does |
 |---|---|
@@ -467,6 +486,10 @@ and the project's own checks. Other targets:
 | `make eco2-signoff` | the ECO layout's sign-off with the release bars, then its project checks |
 | `make signoff` | the release run: the whole flow, the metal fix, the ECO and the views from a clean checkout, then the three sign-offs with the release bars, the base and the fix side by side and the ECO after them, each with the project's checks and the views checks |
 | `make signoff-record` | renews `runs/signoff.csv` from the checks that give the recorded figures, in a sign-off run of its own |
+| `make rev2-source`, `make rev2-synth`, `make rev2-bench`, `make rev2-revision-check` | the 2.0 copy with the three patches in `build/rev2/src`, its gated synthesis, its bench, and the check of the revision patch |
+| `make rev2-place`, `rev2-cts`, `rev2-route`, `rev2-views` | the 2.0 layout in `build/rev2/pnr` and its hand-off views |
+| `make rev2-signoff`, `make rev2-checks` | the 2.0 sign-off (`signoff/durban_cmb_rev2.toml`) and the project's checks on the 2.0 layout and netlists |
+| `make rev2-equivalence`, `rev2-equivalence-fault`, `rev2-check-four-state-netlist`, `rev2-check-four-state-netlist-fault` | the proof of a 2.0 netlist with the synthesis hints, and the four-state netlist runs, each with the fault copy that must fail |
 
 The flow needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`),
 OpenROAD, KLayout, Verilator, Python 3 with NumPy, the Z3 solver (for the
@@ -480,6 +503,7 @@ fix's patch), the tools named in
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `durban_cmb` (the RTL of the base layers, as locked) |
 | `eco/` | the metal fix and the ECO of 1.3: RTL and bench patches, make rules and settings |
+| `rev2/` | release 2.0: the revision patch, make rules, the gate exclusions, the flow's shift constraints and the pin order of 1.3 |
 | `tb/` | top-level testbench, reference model, macro models |
 | `tests/cases/` | the project's own checks |
 | `model/` | Murphi models of the merge-and-order protocol |
