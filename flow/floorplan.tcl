@@ -226,6 +226,52 @@ if {[info exists ::env(LAYOUT_PIN_ORDER)]} {
   }
 }
 
+# PIN PLACES
+# A layout that replaces an earlier one in the same outline takes that
+# layout's pin shapes, each on its layer and at its place in DEF units.
+if {[info exists ::env(LAYOUT_PIN_PLACES)]} {
+  set tech [ord::get_db_tech]
+  set places_file [open $::env(LAYOUT_PIN_PLACES)]
+  set moved 0
+  set seen {}
+  foreach line [split [read $places_file] \n] {
+    if {[llength $line] != 6 || [string match "#*" $line]} {
+      continue
+    }
+    lassign $line name layer_name x_min y_min x_max y_max
+    if {[dict exists $seen $name]} {
+      error "pin $name stands twice in $::env(LAYOUT_PIN_PLACES)"
+    }
+    dict set seen $name 1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin $name of $::env(LAYOUT_PIN_PLACES) is not a port of the netlist"
+    }
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "pin $name: no layer $layer_name"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x_min $y_min $x_max $y_max
+    $bpin setPlacementStatus PLACED
+    incr moved
+  }
+  close $places_file
+  set signal_pins 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr signal_pins
+    }
+  }
+  if {$moved != $signal_pins} {
+    error "$moved pins placed from $::env(LAYOUT_PIN_PLACES), the netlist has $signal_pins"
+  }
+  puts "$moved pins at the places of $::env(LAYOUT_PIN_PLACES)"
+}
+
 # SCAN FLOPS AND CLOCK GATES
 # The rebuilt flops come after the grid, so their supply pins are joined here
 swap_scan_flops $block
