@@ -21,12 +21,6 @@ model = ["tb/fakeram7_256x256.sv"]
 name = "fakeram7_256x32"
 model = ["tb/fakeram7_256x32.sv"]
 
-# COVERAGE
-[[coverage.exclude]]
-module = "cmb_flush"
-text = ["default: state <= STATE_IDLE;"]
-reason = "state takes only its six coded values after por_n, so the two spare codes of the 3-bit state are never reached"
-
 # POWER
 # Feed points are the C4 bumps: each net's bumps stand 40 um apart where its
 # M9 and M8 straps cross, the two nets offset by 20 um in both directions.
@@ -125,11 +119,6 @@ stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis"
 
 # CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["por_n", "hrst_n", "frst_n"]
-reason = "outside resets, each asserted asynchronously and released through a two-flop reset synchronizer in every domain it resets"
-
 # The fclk chains end on whichever register the stitching by location puts
 # last, so the entry names the ports and takes any register into them.
 [[crossing]]

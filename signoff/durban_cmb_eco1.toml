@@ -105,3 +105,17 @@ name = "fix_without_rtl_change"
 patch = "tests/faults/fix_without_rtl_change.patch"
 build = "make -B eco1-source"
 fails = "bench:run/test=errors_config"
+
+# RESET CROSSING AND FLUSH STATE
+# Releases 1.1 to 1.3 and the 2.0 layout hold the flush engine's RTL of 1.3,
+# whose abort reads the east reset as data. These entries state what that
+# RTL holds.
+[[coverage.exclude]]
+module = "cmb_flush"
+text = ["default: state <= STATE_IDLE;"]
+reason = "state takes only its six coded values after por_n in zero-delay simulation, so the two spare codes of the 3-bit state are never reached"
+
+[[crossing]]
+scheme = "reset"
+from = ["por_n", "hrst_n", "frst_n"]
+reason = "outside resets, each asserted asynchronously and released through a two-flop reset synchronizer in every domain it resets"
