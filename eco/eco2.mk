@@ -138,10 +138,11 @@ $(ECO2_VIEWS_DIR)/$(TOP).lef: $(ECO2_PNR_DIR)/final.odb $(ECO2_PNR_DIR)/final.gd
 	mkdir -p $(ECO2_VIEWS_DIR)
 	LAYOUT_VIEW=abstract $(ECO2_ENV) $(PNR_TOOL) -log $(ECO2_PNR_DIR)/views_abstract.log flow/views.tcl > /dev/null
 
-# The views of release 1.3 are this layout's. views/1.2 keeps the metal
-# fix's, and views/1.1 the base's.
+# views/1.3 keeps this layout's views, views/1.2 the metal fix's and
+# views/1.1 the base's.
 $(ECO2)-views-update: $(ECO2)-views
-	cp $(ECO2_VIEWS_DIR)/$(TOP).lef $(ECO2_VIEW_CONSTRAINTS) $(ECO2_VIEW_MODELS) views/
+	mkdir -p views/1.3
+	cp $(ECO2_VIEWS_DIR)/$(TOP).lef $(ECO2_VIEW_CONSTRAINTS) $(ECO2_VIEW_MODELS) views/1.3/
 
 # EQUIVALENCE
 # Equal to the patched RTL, and not proved equal to the RTL of release 1.2

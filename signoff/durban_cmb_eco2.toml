@@ -53,18 +53,18 @@ figure = "nets_rerouted"
 max = 280
 
 # HAND-OFF VIEWS
-# make eco2-views writes these from the ECO layout, and views/ holds the
+# make eco2-views writes these from the ECO layout, and views/1.3 holds the
 # copies of release 1.3.
 [[rebuilt]]
-committed = "views/*.lef"
+committed = "views/1.3/*.lef"
 built = "$layout/views/*.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
+committed = "views/1.3/*.lib"
 built = "$layout/views/*.lib"
 
 [[rebuilt]]
-committed = "views/*.sdc"
+committed = "views/1.3/*.sdc"
 built = "$layout/views/*.sdc"
 
 # FAULTS
