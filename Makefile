@@ -34,6 +34,8 @@ include rev2/rev2.mk
 -include rev2/layout.mk
 -include rev2/checks.mk
 -include rev2/equivalence.mk
+include rel14/rel14.mk
+include rel14/layout.mk
 
 # SYNTHESIS
 .PHONY: synth
@@ -157,12 +159,15 @@ check-model-arcs: $(VIEW_MODELS)
 	python3 checks/model_arcs.py --views $(VIEWS_DIR) --limits signoff/$(TOP).limits.toml --modes "$(MODEL_MODES)"
 
 # CONTINUOUS INTEGRATION
-# Two lanes run side by side: the sign-off's function checks, and the layout
-# steps followed by the own checks. Each step runs even when an earlier one
-# failed; the last line counts them.
+# Five lanes run side by side: the sign-off's function checks of every
+# configuration, the 1.1 layout steps followed by the own checks, the 2.0
+# layout steps, the 1.4 function and RTL checks, and the 1.4 layout steps.
+# Each step runs even when an earlier one failed; the last line counts them.
 CI_SIGNOFF := $(BUILD)/signoff/ci
 CI_STEPS := ci-function,ci-$(ECO),ci-$(ECO2),ci-$(REV2) place,place-check,equivalence,ci-early,check-commit-latency,check-doorbell-order,check-four-state,check-clock-mux,check-cells \
-  $(REV2)-place,$(REV2)-place-check,$(REV2)-equivalence-placed,ci-$(REV2)-early,$(REV2)-check-four-state-synth,$(REV2)-check-four-state-netlist-fault
+  $(REV2)-place,$(REV2)-place-check,$(REV2)-equivalence-placed,ci-$(REV2)-early,$(REV2)-check-four-state-synth,$(REV2)-check-four-state-netlist-fault \
+  ci-$(REL14),$(REL14)-check-async-inputs,check-async-inputs-cases,$(REL14)-check-async-inputs-base,$(REL14)-check-async-inputs-fault,$(REL14)-check-commit-latency,$(REL14)-check-doorbell-order,$(REL14)-check-four-state \
+  $(REL14)-place,$(REL14)-place-check,$(REL14)-equivalence-placed,ci-$(REL14)-early
 
 .PHONY: ci ci-function ci-early ci-$(ECO) ci-$(ECO2)
 ci:

@@ -73,3 +73,20 @@ name = "rel14_without_rtl_change"
 patch = "tests/faults/rel14_without_rtl_change.patch"
 build = "make -B rel14-source"
 fails = "bench:run/test=flush_gen5"
+
+# RESET CROSSING AND FLUSH STATE
+# In 1.4 the asynchronous output of each reset synchronizer reaches only the
+# port readies and valids, the flops that take a beat from the pins and the
+# crossing FIFOs' handshake flops, and each of those is reset by it. All other
+# logic reads a copy asserted and released on its own clock, so the abort
+# reaches every bit of the flush state at one edge (make
+# rel14-check-async-inputs).
+[[coverage.exclude]]
+module = "cmb_flush"
+text = ["default: state <= STATE_IDLE;"]
+reason = "state takes only its six coded values after por_n, and every input of the state flops is synchronous to hclk, the abort included, so the two spare codes of the 3-bit state are never reached"
+
+[[crossing]]
+scheme = "reset"
+from = ["por_n", "hrst_n", "frst_n"]
+reason = "outside resets, each asserted asynchronously and released through a two-flop reset synchronizer in every domain it resets; the synchronizer's asynchronous output reaches only registers that it resets, and all other logic reads a synchronously asserted copy made in its own clock"
