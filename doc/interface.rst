@@ -18,7 +18,8 @@ Clocks and modes
 The west ports are synchronous to the rate clock that the PCIe controller selects
 (pclk5 in Gen5, pclk4 in Gen4), as seen at the pins. Inside the block that clock
 becomes hclk after a glitch-free mux. The east ports are synchronous to fclk.
-hclk and fclk are asynchronous to each other.
+hclk and fclk are asynchronous to each other, and pclk4 may have any phase
+against pclk5.
 
 .. list-table::
    :header-rows: 1
@@ -552,7 +553,9 @@ requests.
 A UR completion is a Cpl of Length 0 with status UR. For an MRd it carries the
 Byte Count and Lower Address that a CplD of the request would carry (a Byte
 Count of 4,096 is sent as 0), for any other request Byte Count 4 and Lower
-Address 0.
+Address 0. An MRd of Length over 1 with a First or Last DW BE of 0000 is
+malformed and has no Byte Count in the PCIe rules, so its Byte Count and Lower
+Address are free.
 
 Completions have one header format, laid out like the request header.
 
@@ -648,10 +651,13 @@ Unsupported and malformed requests
      - Cpl UR, ERR_UR counts it
    * - non-posted request accepted while 8 are outstanding
      - dropped without completion, ERR_DROP counts it
-   * - beat without tl_rq_sop outside a TLP, tl_rq_sop inside a write, or
-       tl_rq_eop on another beat than the write's last line
+   * - beat without tl_rq_sop outside a TLP, or tl_rq_eop on another beat than
+       the write's last line
      - the rest of that TLP is dropped, ERR_DROP counts it. Beats of the write
        before the fault may commit (free)
+   * - tl_rq_sop inside a write
+     - the write ends there and ERR_DROP counts one. Its earlier beats may
+       commit (free). The TLP that the new beat starts is handled as usual
 
 A dropped request counts in ERR_DROP and a UR completion in ERR_UR. A dropped or
 unsupported request still takes all its beats up to tl_rq_eop and changes no
@@ -689,7 +695,7 @@ Writes to read-only registers are ignored. Bits not listed read 0.
      - access
    * - 0x000
      - BLOCK_ID
-     - [31:8] block code 0x434D42, [7:0] layout revision 0x03
+     - [31:8] block code 0x434D42, [7:0] layout revision 0x05
      - none
      - fixed
      - RO
@@ -743,13 +749,18 @@ Writes to read-only registers are ignored. Bits not listed read 0.
      - RW
 
 STATUS[0] is set when the memory has been cleared after por_n. STATUS[1] is set
-from the start of a flush until pf_flush_done rises. STATUS[2] holds
-pf_flush_err of the last flush and is cleared when the next one starts.
+from the start of a flush until the block has seen pf_flush_req fall, so a CfgRd0
+that leaves the non-posted queue after pf_flush_done rose but before
+pf_flush_req fell reads 1. STATUS[2] is cleared when a flush starts and set as
+soon as that flush meets an error (a group refused, or frst_n), so it can read 1
+before pf_flush_done rises. It then holds the error until the next flush
+starts.
 
 BLOCK_ID[31:8] is the block code ("CMB" in ASCII). BLOCK_ID[7:0] is the layout
-revision, which counts the changes made on the routed layout of release 1.1:
-0x01 for that layout, 0x02 after the first metal fix (release 1.2) and 0x03
-after the ECO that carries 10-bit tags (release 1.3).
+revision: 0x01 for the layout of release 1.1, 0x02 after the first metal fix
+(release 1.2), 0x03 after the ECO that carries 10-bit tags (release 1.3) and
+0x05 for the new layout of release 1.4. 0x04 belongs to a clock-gated layout
+that is not released.
 
 ERR_UR and ERR_DROP count one for each request of the table of unsupported and
 malformed requests, and hold at 0xFFFF. A CfgWr0 to a counter clears it when its
@@ -766,7 +777,9 @@ request accepted after a clearing CfgWr0 may be counted before or after the clea
 (free) until the CfgWr0's Cpl has been transferred. Errors in requests accepted
 after that edge always count after the clear. An error counted in the same hclk
 cycle as a clear is lost, because the clear wins. A CfgWr0 that does not clear
-never loses an error.
+never loses an error. A CfgRd0 of ERR_UR or ERR_DROP reads the count when it
+leaves the non-posted queue, so it holds every error of the requests accepted
+before it, and errors of requests accepted after it are free.
 
 Releases 1.0 and 1.1 differ from this behaviour in two ways. Their BLOCK_ID reads
 0x434D_4201, and every CfgWr0 to ERR_UR or ERR_DROP clears the count, First DW BE
@@ -811,6 +824,12 @@ set changes nothing and leaves its group clean, so a flush sends no burst for it
   accepted.
 - axs_awready and axs_wready stay low during a flush, as given below. Reads are
   accepted during a flush.
+- With axs_rready high, reads are served at up to 0.83 beat per fclk cycle in
+  Gen5 (two beats every three hclk cycles) and 0.5 beat per fclk cycle in Gen4,
+  for every burst length.
+- A bank serves a waiting west write before an east read. An east read of a
+  bank therefore waits while west writes to that bank arrive back to back, and
+  it is served once they stop or move to other banks. The wait has no bound.
 
 Doorbell stream
 ~~~~~~~~~~~~~~~
@@ -826,15 +845,19 @@ Flush and the AXI4 write manager
 The flush is a four-phase handshake on fclk. pf_flush_req is asynchronous.
 
 #. pf_flush_req rises. From then until it falls the block accepts no write on
-   either side. On the west tl_rq_ready falls within 4 hclk cycles and stays low
-   for every request, and on the east axs_awready and axs_wready fall within 4
-   fclk cycles. Beats
+   either side. On the west no beat is taken after the 5th hclk edge that
+   follows the rise in Gen5, or the 4th in Gen4, and tl_rq_ready then stays low
+   for every request. On the east axs_awready and axs_wready fall within 4 fclk
+   cycles. Beats
    accepted before the ready fell commit first and are part of the flush, also
    when this splits a TLP or a burst. The rest of a split TLP or burst is taken
    after pf_flush_req falls.
 #. The block writes every dirty 512-byte group (16 lines, group g holds lines
    16g to 16g+15) to the back end as one burst at flush base + 512g, groups in
    ascending order, beats in line order, axm_wstrb set to the line's dirty bytes.
+   A flush uses one flush base throughout, the value at its start. A CfgWr0 to
+   FLUSH_BASE_LO or FLUSH_BASE_HI that takes effect during a flush applies to
+   the next one.
    A line of the group with no dirty byte is sent with axm_wstrb 0. Groups with
    no dirty byte are skipped, so a memory with no write since the last flush
    sends no burst.
@@ -847,6 +870,11 @@ The flush is a four-phase handshake on fclk. pf_flush_req is asynchronous.
    one or two fclk edges after it.
 #. Writes are accepted again after pf_flush_req falls. pf_flush_req may rise
    again once pf_flush_done has fallen.
+
+A pf_flush_req that is high when por_n is released, or that rises during the
+zeroing, starts a flush once the zeroing ends. With nothing dirty it sends no
+burst and raises pf_flush_done without pf_flush_err, and the write readies stay
+low until pf_flush_req falls.
 
 pf_flush_req must stay high until pf_flush_done rises. axm_wvalid may rise
 before the burst's address is accepted, and the number of bursts in flight is
@@ -870,11 +898,15 @@ edge at which its reset is low.
      - Resets the whole block, the clock mux and flush base included. por_n must be
        low for at least 16 cycles of pclk4 and of fclk. After release the block
        writes zero to every line and every dirty bit (256 hclk cycles), with every
-       ready and valid output low. Every ready is high within 1,000 ns after release,
-       memory then reads zero, no byte is dirty, and STATUS[0] reads 1.
+       ready and valid output low. Every ready but axs_wready is high within
+       1,000 ns after release, memory then reads zero, no byte is dirty, and
+       STATUS[0] reads 1. axs_wready may wait for a write address, as the AXI4
+       subordinate section allows, and while pf_flush_req is high the write
+       readies stay low (see Flush).
    * - hrst_n
      - Resets the west interface. tl_rq_ready and tl_cpl_valid fall at once.
-       Write beats and doorbells already accepted still commit and go east. Reads
+       Write beats and doorbells already accepted still commit and go east, also
+       while hrst_n is still low. Reads
        and configuration requests not yet completed are discarded, no completion
        is sent for them, and none of their data reaches a later request. A TLP cut
        by the reset is ended there, and the first beat after the reset must carry
@@ -888,10 +920,16 @@ edge at which its reset is low.
        Beats of an unfinished write burst that reached the tracker commit, the rest
        are dropped, and no B is sent for it. Responses not yet transferred are lost.
        Doorbells already crossing to fclk are lost, and those still waiting for
-       their writes are sent after the reset. A flush in progress, or one whose
-       pf_flush_done is high, ends with an error. After release pf_flush_done and
-       pf_flush_err rise together within 2,500 ns while pf_flush_req is high, and
-       groups without an OKAY stay dirty. Memory and west traffic are untouched.
+       their writes are sent after the reset. A flush in progress ends with an
+       error: after release pf_flush_done and pf_flush_err rise together within
+       2,500 ns while pf_flush_req is high. Groups without an OKAY stay dirty, and
+       so may a group whose OKAY was transferred in the 100 fclk cycles before
+       frst_n fell (free), which the next flush sends again. A flush whose
+       pf_flush_done was already high keeps its result, and pf_flush_done rises
+       again after release with the pf_flush_err that it had. A pf_flush_req that
+       rises while frst_n is low either runs its flush after the release, or ends
+       with pf_flush_done and pf_flush_err after the release without a burst, its
+       groups left dirty (free). Memory and west traffic are untouched.
        The east readies rise within 200 fclk cycles after release when the west
        side is idle.
 
@@ -918,9 +956,12 @@ Memory
    * - west and east write to one line, meeting the tracker in one cycle
      - west commits first, the east bytes win
    * - west and east write to one line otherwise
-     - free, either order, whole beats. An east write whose B was transferred
-       before an MWr was accepted commits before it. A west write whose doorbell
-       was transferred before an AW was accepted commits before that burst
+     - free, either order, whole beats, until the west write has committed
+       (without contention at most 5 hclk cycles after its accept edge for a full
+       beat, 6 for a partial one). East writes accepted after that follow it. An
+       east write whose B was transferred before an MWr was accepted commits
+       before it. A west write whose doorbell was transferred before an AW was
+       accepted commits before that burst
    * - west read behind a pending earlier write to its lines (either side)
      - the read waits and returns the write's data
    * - west read after west writes
@@ -929,8 +970,10 @@ Memory
      - sees the burst if its B was transferred before the MRd was accepted,
        otherwise free
    * - east read and a west write
-     - sees the write if it belongs to queue q and a doorbell of q accepted after
-       it was transferred before the AR was accepted, otherwise free
+     - sees the write if it committed before the AR was accepted (see the row on
+       west and east writes), or if it belongs to queue q and a doorbell of q
+       accepted after it was transferred before the AR was accepted, otherwise
+       free
    * - east read after east writes
      - sees every burst whose B was transferred before the AR was accepted
    * - read and a write to the same line accepted after the read
@@ -958,6 +1001,11 @@ Doorbells
      - free (east writes belong to no queue)
    * - two doorbells
      - sent in the order accepted, even when they are for different queues
+   * - west request accepted after a doorbell
+     - may wait until that doorbell has been sent (free), so while db_ready stays
+       low with the doorbell queue full the west takes no request. A flush still
+       commits and sends every write accepted before its ready fell, whatever
+       db_ready does
    * - CfgWr0 to the queue table and a write or doorbell
      - the new table applies to requests accepted after the CfgWr0's Cpl has been
        transferred. For requests accepted between the CfgWr0 and its Cpl it is
@@ -981,12 +1029,17 @@ Completions and responses
    * - MRd of more than 256 bytes
      - Cpl UR
    * - CfgWr0 to COMPLETER_ID and completions
-     - its own Cpl carries the old or the new value (free), every later completion
+     - its own Cpl, and completions of requests accepted before it, carry the old
+       or the new value (free). Completions of requests accepted after it carry
        the new value
    * - B and R responses
      - in request order per channel, which keeps order per ID
    * - B and the burst's beats
      - B after the last beat entered the tracker
+   * - an output held back with its queue full (tl_cpl_ready, axs_bready,
+       axs_rready or db_ready low)
+     - only the requests whose answers wait for it stop. Doorbells waiting for
+       db_ready also hold back the west requests behind them (see Doorbells)
 
 Flush
 ~~~~~
@@ -1055,8 +1108,8 @@ and is measured inside the block.
      - 5 hclk
      - 6 hclk
    * - read, accept to first completion beat
-     - 8 hclk
-     - 8 hclk
+     - edge 7
+     - edge 8
    * - doorbell, accept to east transfer
      - 9.221 ns in Gen5, 12.236 ns in Gen4
      - 6 hclk + 4 fclk (11.0 ns, 17.0 ns)
@@ -1077,12 +1130,19 @@ figure is printed only where it was measured without contention.
      - bound
    * - full_beat_gbps
      - Gen5, 32 x full beats accepted / elapsed ns, over at least 2,000
-       back-to-back full-beat writes from the west while the east reads one beat
-       per fclk cycle
+       back-to-back full beats of MWr to random aligned lines (half of them of
+       one line, half of two to eight lines), while the east keeps four 16-beat
+       reads of random lines queued and takes every beat as it is served.
+       tl_cpl_ready, db_ready and every east ready are high
      - at least 32.0
+   * - full_beat_in_turn_gbps
+     - as full_beat_gbps, with MWr of one line to lines in turn, so that
+       consecutive beats never meet in one bank
+     - none
    * - read_latency_cycles
-     - hclk edges from the edge that accepts a read to the edge that transfers its
-       first completion beat, tl_cpl_ready held high
+     - the number of the hclk edge that transfers the first completion beat of
+       a read, counting the edge that accepts the read as edge 0, tl_cpl_ready
+       held high
      - at most 8
    * - doorbell_gen5_ns
      - Gen5, from the hclk edge that accepts a doorbell to the fclk edge that
@@ -1098,3 +1158,24 @@ figure is printed only where it was measured without contention.
    * - flush_gen4_ns
      - as flush_gen5_ns, in Gen4
      - at most 2,500
+
+Releases before 1.4
+-------------------
+
+Release 1.3 (BLOCK_ID 0x434D_4203) differs from this note in the following
+ways. Releases 1.1 and 1.2 share them, besides the differences given under
+Registers and Completions.
+
+- A flush can wait for db_ready when doorbells fill the doorbell queue, and
+  for axs_rready when east reads are held, so pf_flush_done may not rise within
+  2,500 ns.
+- A B can wait for the R data of an earlier read.
+- A CfgWr0 to FLUSH_BASE that takes effect during a flush moves the bursts
+  after it to the new base.
+- After hrst_n cuts a TLP, the next request counts one in ERR_DROP.
+- frst_n asserted during a flush, or pf_flush_req falling, close enough to a
+  clock edge that the flops reading it take different values can end a flush
+  without pf_flush_err, zero the memory, or leave a new request without a
+  flush.
+- full_beat_gbps is 31.96 under the load given above, and 32.0 with lines in
+  turn.
