@@ -259,16 +259,28 @@ cycle are queued west first.
 - Each side has one read slot. A west read snapshots the valid entries of its
   bank that hold its word. An east read adds a west write to its line allocated
   in the same cycle.
-- The doorbell queue holds four doorbells, each with a snapshot of the pending
-  west entries of its queue in all four slices.
+- The doorbell queue holds eight doorbells, each with a snapshot of the pending
+  west entries of its queue in all four slices. Four entries serve normal
+  traffic. The other four are taken only while a flush blocks writes, by the
+  doorbells that can still wait in the ingress (its west request, head and skid
+  registers), so the writes behind them reach the tracker whatever db_ready
+  does. The ingress takes a beat only while the doorbells queued and in the
+  ingress are at most six, which binds only after a flush has left more than
+  four queued.
 - A snapshot drops an entry one cycle after the entry issues, from a registered
   copy of the issue vector, and its empty flag is registered beside it. The
   scheduler's grants therefore never reach the snapshot registers in the same
   cycle, and a snapshot taken on an issue edge still empties a cycle later.
 - The scheduler gives each bank, in order of priority, the flush engine's
-  operation, the west read, the east read and the slice's head write. The flush
-  engine uses the banks only while the tracker is empty (zeroing and sweep), so
-  its registered requests always issue.
+  operation, the west read, the east read and the slice's head write. The head
+  write goes before the east read while a west write waits at the ingress
+  output for that bank or the slice's west side is full. Room is registered, so
+  a west side that filled behind an east read would otherwise hold the next west
+  write to that bank for a cycle and drop tl_rq_ready (31.96 GB/s at random
+  lines with four east reads queued). An east read can then wait as long as west
+  writes to its bank arrive back to back. The flush engine uses the banks only
+  while the tracker is empty (zeroing and sweep), so its registered requests
+  always issue.
 
 The ordering protocol was model-checked before cmb_merge was written, and the
 pipeline model was later brought to the tracker as built (per-bank arrival-order
@@ -304,7 +316,7 @@ macros at edge 4 and commits at edge 5.
      - make check-commit-latency
    * - read, accept to first completion beat
      - 7
-     - 8
+     - 7
      - 8
      - bench latency_gen5, latency_gen4
    * - doorbell, Gen5
@@ -318,10 +330,11 @@ macros at edge 4 and commits at edge 5.
      - 17.0 ns
      - bench latency_gen4
 
-Both the commit latencies hold in Gen5 and Gen4. The read takes the whole of its
-8-cycle limit as built, one cycle more than planned, and the doorbell keeps 1.78
-ns in Gen5 and 4.76 ns in Gen4. The doorbell figures are the worst over the
-phases that the bench sweeps.
+Both the commit latencies hold in Gen5 and Gen4. The read transfers its first
+completion beat at edge 7, as planned, one edge inside its limit, and the
+doorbell keeps 1.78 ns in Gen5 and 4.76 ns in Gen4. The doorbell figures are the
+worst over the phases that the bench sweeps. Benches before 1.4 rounded the read
+figure up and printed 8 for edge 7.
 
 Flush
 -----
@@ -333,11 +346,18 @@ byte leaves its group clean. The bench figure has every group dirty, so the skip
 does not shorten it. It only makes an empty flush short.
 
 pf_flush_req is registered on fclk at the east pins and then synchronized into
-hclk by two flops. Its port budget is counted from the mean fclk arrival, which
+hclk by two flops. That register is the only flop that samples the pin, and the
+done handshake and the east write block read it, so no two flops can take the
+pin differently at one edge. In Gen5 a beat can still be taken at the 5th hclk
+edge after the rise (the 4th in Gen4). Its port budget is counted from the mean fclk arrival, which
 put the pin's signal at about 940 ps against the 1,000 ps bound of the crossing
 (cts-1), so a synchronizer stage right at the pin could not be met. Every
 layout from final-1 on has this register. East writes are blocked earlier, by
 pf_flush_req synchronized straight into fclk.
+
+The engine copies the flush base into its own register while it is idle, and
+every burst of the flush is addressed from that copy. A CfgWr0 that changes the
+base during a flush therefore moves only the next one.
 
 After the block the flush engine drains. It waits until the ingress posted path,
 the east write FIFO and the tracker have been idle for twelve cycles in a row,
@@ -543,7 +563,19 @@ cmb_reset_sync (DFFASRHQNx1 cells, asynchronous assertion, synchronous release,
 not scanned) brings each into every domain that it resets. Every other register
 uses a synchronous active-high reset from these synchronizers, because no ASAP7
 scan flop has an asynchronous one. A ready output is gated by the synchronizer
-output, so it is low from the moment the logic behind it enters reset. The
+output, so it is low from the moment the logic behind it enters reset.
+
+A synchronizer output asserts at any point of the hclk or fclk period. Logic
+that outlives a reset must not see that edge as data, or flops whose inputs
+arrive at different times take different sides of it (the flush state could
+split into the zeroing or a restart). So the asynchronous outputs of the west
+and east synchronizers reach only the port readies and valids, the flops that
+take a beat from the pins, and the handshake flops of the crossing FIFOs, each
+of them reset by that output. Everything else reads a copy made by a two-flop
+synchronizer in its own clock (u_sync_west_reset, u_sync_east_reset,
+u_sync_fabric_reset), which asserts and releases on a clock edge. The copies
+are held asserted by the power-on reset of their clock. make
+rel14-check-async-inputs holds this on the RTL. The
 ingress sees a west beat only when the gated pin handshake takes it, so a beat
 offered while tl_rq_ready is held low by a reset, the zeroing or a flush is
 never taken.
@@ -559,18 +591,19 @@ never taken.
      - por_n into hclk
      - tracker, banks, flush engine, posted-write path of the ingress, flush base
    * - h_rst_west
-     - por_n or hrst_n into hclk, held while west reads issued before the reset
-       are still in the bank pipeline
+     - por_n or hrst_n into hclk, then its synchronous copy, held while west
+       reads issued before the reset are still in the bank pipeline
      - ingress header and non-posted path, register file except flush base,
        completion formatter, west read slot of the merge
    * - h_rst_east
-     - por_n or frst_n into hclk, held while east reads are in flight
+     - por_n or frst_n into hclk, then its synchronous copy, held while east
+       reads are in flight
      - hclk side of the east crossings, east read slot of the merge
    * - f_rst_por
      - por_n into fclk
      - fclk registers that frst_n must leave alone
    * - f_rst_east
-     - por_n or frst_n into fclk
+     - por_n or frst_n into fclk, then its synchronous copy
      - AXI subordinate, doorbell output, fclk side of the write manager
 
 - por_n alone resets everything, the clock mux included, and the memory is then
@@ -1080,6 +1113,69 @@ Nets rerouted are at most 280:
   scan links whose load moves to a new register.
 
 This sums to 279, and one more is left for the router's repairs.
+
+Repairs (release 1.4)
+---------------------
+
+Release 1.4 is a new layout of the 1.3 function with six repairs and a change
+of the bank scheduler. The RTL is rtl/ with the two patches of 1.3, then
+``rel14/rtl.patch`` and ``rel14/revision.patch`` (layout revision 0x05, BLOCK_ID
+0x434D_4205), and the bench takes ``rel14/bench.patch`` on top of the 1.3 bench.
+make writes the copy under ``build/rel14/src``. The changes touch the ingress,
+the merge, the flush engine, the AXI subordinate, the crossing FIFOs and the
+top, so a new layout is simpler and safer than an ECO on the routed 1.3. It is
+laid out in the outline of 1.3 (670 rows), with every pin taken from the 1.3
+DEF (``rel14/pin_places.txt``), so the block replaces 1.3 at the top unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 36
+
+   * - fault in 1.3
+     - cause
+     - repair
+   * - a flush hangs while db_ready is low
+     - the drain waits for the ingress, where a doorbell waits behind the full
+       doorbell queue and holds the writes behind it
+     - four more queue entries for doorbells still in the ingress during a
+       flush (see Tracker as built)
+   * - B waits for R, and a flush hangs with axs_rready low
+     - the east request port turned its write preference over only when a
+       request was taken, so a read held for R credit kept the port
+     - the preference also turns over when the presented request is not taken
+   * - a FLUSH_BASE write during a flush moves the rest of it
+     - bursts were addressed from the live flush base
+     - a copy of the base taken while the engine is idle (see Flush)
+   * - ERR_DROP counts a TLP that hrst_n cut
+     - the ingress mode is reset by por_n only, so the first beat after the
+       reset was taken as tl_rq_sop inside a write
+     - a flag set by the west reset keeps that first beat from counting
+   * - frst_n reaches the flush state and error flops as data
+     - an asynchronously asserted reset read as data by flops that it does not
+       reset, in every unit (232 registers on 1.3)
+     - synchronous copies of the resets for all logic but the port handshakes
+       (see Resets)
+   * - pf_flush_req sampled by six fclk flops
+     - the done handshake and the status synchronizer read the pin
+     - the pin register alone samples it
+
+The bank scheduler change keeps full-beat throughput at 32.0 GB/s when west
+writes go to random lines and the east keeps reads queued (see Tracker as
+built). A deeper tracker was the other way. At 24 entries the bench still saw
+up to two low ready edges, and 32 entries met the figure for about 5,000 more
+flops (2,900 um2 in a quick synthesis of the merge unit), while the scheduler
+change adds about 25 cells and no flop.
+
+The bench cases of 1.4 each fail on the RTL of 1.3, and ``make
+rel14-bench-base`` holds this: flush_gen5, flush_gen4, ordering and
+reset_west fail there, and the workload run gives 31.96 GB/s.
+``checks/async_inputs.py`` covers the two faults that a zero-delay simulation
+can't show. It elaborates the RTL and lists every register that reads a reset
+synchronizer's asynchronous output through logic without being cleared by that
+reset, and every asynchronous pin sampled by more than one flop of a clock or
+through logic. It lists 232 registers on 1.3 and none on 1.4, and ``make
+rel14-check-async-inputs-fault`` shows it failing on a copy of 1.4 whose flush
+abort reads the asynchronous output again.
 
 Clock gating (release 2.0)
 --------------------------
