@@ -27,11 +27,13 @@ Each rule firing is one hclk edge. The environment chooses that edge's west requ
 - one tracker slice per bank, with two entries for west writes and two for east writes as at TRACKER_DEPTH 16, a tail pointer for each side and a queue of source bits in arrival order
 - the registered issue vector of the previous edge
 - a west and an east read slot, each with a snapshot over all entries
-- a doorbell queue of two, each with a snapshot of the pending west entries of queue 0
+- a doorbell queue of three, each with a snapshot of the pending west entries of queue 0, of which the third is taken only while the flush blocks writes
 - per bank an issue register and the second cycle of the partial read-modify-write, then commit and byte-valid update
 - the flush engine's drain, sweep, B response and byte-valid clears
 
-A write waits only for room on its own side of its own bank, and the slice issues only from the head of its arrival queue. A west and an east write taken on the same edge are queued west first. Each bank takes, in order of priority, the flush engine's operation, the west read, the east read and the head write. A read counts for this priority only once its snapshot is empty, and an east read also needs the credit. The flush engine issues without a ready, and the model asserts, as the RTL does, that its operation never meets the second cycle of a partial write.
+A write waits only for room on its own side of its own bank, and the slice issues only from the head of its arrival queue. A west and an east write taken on the same edge are queued west first. Each bank takes, in order of priority, the flush engine's operation, the west read, the east read and the head write, except that the head write goes before the east read while the west input holds a write to the bank or the bank's west side is full (write_first). A read counts for this priority only once its snapshot is empty, and an east read also needs the credit. The flush engine issues without a ready, and the model asserts, as the RTL does, that its operation never meets the second cycle of a partial write.
+
+The doorbell queue takes a doorbell while it holds fewer than two, or fewer than three while the flush blocks writes (doorbell_reserve). The west input register takes a new request only while the queue has room for it and for every doorbell queued or held at the input. A doorbell that waits at the input when a flush starts is therefore always taken, and the drain never waits for db_ready.
 
 A full write commits on the edge after its issue. A partial write reads both macros on that edge and writes the merged words on the next, so its bank takes no operation on the edge after the issue. An entry is freed at the edge that loads its issue register, and its slot can be allocated again on the next edge. A read or doorbell snapshot holds every valid entry that matches when it is taken, an entry that issues on that edge included. An entry leaves the snapshots one edge after it issues, from the registered issue vector, so a read or doorbell whose last entry issues on edge n can go on edge n + 2. A read slot takes a new read on the edge at which its old read issues. A doorbell slot takes a new doorbell one edge after its old one leaves.
 
@@ -43,12 +45,13 @@ Points brought to the RTL as built
 The pipeline model first followed the planned tracker. We changed it in these points, the first three of which Durban-CMB plan, section Tracker as built, names:
 
 - Writes issue from the head of each bank's arrival-order queue and carry no older-write vector. The shared pool of three entries became a slice per bank with its own half for each side.
-- Each bank takes the flush engine's operation first, then the west read, the east read and the head write. The planned model preferred the oldest eligible write or read and gave a byte-valid clear only a bank that nothing else wanted.
+- Each bank takes the flush engine's operation first, then the west read, the east read and the head write. The planned model preferred the oldest eligible write or read and gave a byte-valid clear only a bank that nothing else wanted. The head write now goes before the east read while a west write waits for the bank or the west side is full.
 - A snapshot drops an entry one edge after the entry issues, and a snapshot taken on an issue edge holds the issuing entry until then. The planned model left issuing entries out of new snapshots and dropped them on the issue edge, so a read or doorbell now goes one edge later.
 - A read slot is reused on the edge that issues its read. The planned model freed it for the next edge.
 - An east read waits for the R credit, which the environment gives or withholds on each edge.
 - The sweep reads one line per edge in line order. The planned model swept every bank on one edge.
 - The merge refuses writes from the end of the drain until pf_flush_req falls, as tracker_block does.
+- Two of the three doorbell slots serve normal traffic, and the third is taken only during a flush. The ingress takes a beat only while every doorbell queued or at the input, with the new beat, fits the queue.
 - The doorbell check is now against commit. A doorbell must not leave the merge before every write of its queue ahead of it has committed, partial writes included. The planned model checked only that those writes had issued.
 
 We found no other point where the model and the RTL differ in ordering. The differences in size and detail that remain are listed under What the models leave out.
@@ -103,17 +106,25 @@ Properties
      - No write enters the tracker between the drain and the fall of pf_flush_req, and no flush operation meets the second cycle of a partial write.
      - invariant and unexpected messages
      - by the environment and tracker_block, and asserted at issue
+   * - throughput
+     - An east read never takes a bank whose head write a west write waits for, or whose west side is full.
+     - not modelled
+     - asserted at issue
    * - deadlock
      - A state where requests wait and nothing can move is an error.
      - stuck-state detection, with a rest rule only in the quiet state
      - an edge with an idle environment, a ready doorbell output and the R credit that changes nothing, outside the quiet state and the waits for the back end or pf_flush_req
+   * - deadlock
+     - A flush finishes whatever the doorbell output does.
+     - not modelled
+     - the same edge with no doorbell ready during a flush, and an invariant that the queued doorbells and the one at the input fit the queue
 
 Data values follow a write counter (lane value (n + lane) mod 3 + 1, never the reset value 0), so two writes carry equal data only when they are three writes apart. The lost-write, commit-order and pending-write checks use the arrival order and do not depend on the values.
 
 Results
 -------
 
-``make model`` runs the message model and two configurations of the pipeline model on 4 threads, with the C compiled at -O2 -mcx16 and idle fields undefined. The second pipeline run is the same source with three lines, lines 0 and 2 in bank 0 and line 2 outside every queue, at three requests. We measured the figures below with ``make model`` on the build machine while other jobs kept its load average at about 12.
+``make model`` runs the message model and three configurations of the pipeline model on 4 threads, with the C compiled at -O2 -mcx16 and idle fields undefined. The second pipeline run is the same source with three lines, lines 0 and 2 in bank 0 and line 2 outside every queue, at three requests. The third runs two flushes, so that doorbells left in the queue by the first flush meet the second. We measured the figures below with ``make model`` on the build machine at a load average of 6 to 14 from other jobs. The compile times are for one model compiled alone.
 
 .. list-table::
    :header-rows: 1
@@ -131,42 +142,50 @@ Results
      - 678 bits
      - 10,046,311
      - 37,951,666
-     - 43 s
-     - 53 s
+     - 35 s
+     - 30 s
      - no error
    * - pipeline
      - 2 lines in 2 banks, 4 requests, 1 flush
-     - 479 bits
-     - 2,223,418
-     - 6,224,077
-     - 71 s
-     - 15 s
+     - 499 bits
+     - 2,218,340
+     - 6,217,133
+     - 63 s
+     - 6 s
      - no error
    * - pipeline, shared bank
      - 3 lines, 2 of them in bank 0, 3 requests, 1 flush
-     - 506 bits
-     - 483,319
-     - 1,081,138
-     - 18 s
-     - 14 s
+     - 526 bits
+     - 482,854
+     - 1,080,560
+     - 16 s
+     - 7 s
+     - no error
+   * - pipeline, two flushes
+     - 2 lines in 2 banks, 4 requests, 2 flushes
+     - 499 bits
+     - 4,429,794
+     - 11,916,272
+     - 119 s
+     - 7 s
      - no error
    * - pipeline, run once
      - 3 lines, 2 of them in bank 0, 4 requests, 1 flush
-     - 506 bits
-     - 10,166,314
-     - 27,930,722
-     - 423 s
-     - 8 s
+     - 526 bits
+     - 10,130,326
+     - 27,877,738
+     - 387 s
+     - 7 s
      - no error
 
-The whole of ``make model``, with the fifteen fault runs below and the C compiled four at a time, took 3 min 49 s. The three-line run at four requests took 423 s, more than the five minutes that ``make model`` allows for both models, so it was run once and is cut to three requests there. Message models with three west requests, two east requests or two-deep channels were stopped unfinished after 200 to 900 s with more than 40 million states.
+The whole of ``make model``, with the eighteen fault runs below and the C compiled four at a time, took 6 min 8 s. The three-line run at four requests took 387 s, more than the five minutes that ``make model`` allows for each run, so it was run once and is cut to three requests there. Message models with three west requests, two east requests or two-deep channels were stopped unfinished after 200 to 900 s with more than 40 million states.
 
 No run of the as-built pipeline model found a counterexample, so no new bench case comes from it.
 
 Planted faults
 --------------
 
-``make model`` also runs each model with a planted fault, and each such run must stop with exit code 1 on the error given below. The fault is chosen by the constant FAULT in ``model/pipeline.m`` (0 for none) and, for the message model, by WAIT_FOR_RELEASE. ``make model-faults`` runs them alone. Fault runs print no trace, which saves most of a minute of compile time.
+``make model`` also runs each model with a planted fault, and each such run must stop with exit code 1 on the error given below. The fault is chosen by the constant FAULT in ``model/pipeline.m`` (0 for none) and, for the message model, by WAIT_FOR_RELEASE. ``make model-faults`` runs them alone. Fault runs print no trace, which saves most of a minute of compile time. The number of states before the error changes from run to run with the order of the 4 threads.
 
 .. list-table::
    :header-rows: 1
@@ -178,65 +197,81 @@ Planted faults
    * - messages
      - a new flush does not wait for the last release
      - resume without a fence
-     - 53,722
+     - 37,733
    * - pipeline 1
      - an east write taken on the same edge as a west write to its bank is queued first
      - invariant, writes of a bank issue in arrival order
-     - 2,093
+     - 2,821
    * - pipeline 2
      - an east read leaves out a west write to its line taken on the same edge
      - invariant, a read waits exactly for older writes of its line
-     - 4,099
+     - 2,822
    * - pipeline 3
      - entries leave the snapshots on the edge they issue, and new snapshots leave issuing entries out, as first planned
      - doorbell sent before a write of its queue committed
-     - 180,820
+     - 188,105
    * - pipeline 4
      - a slot takes a new write on the edge that issues its old one
      - invariant, an entry leaves every snapshot before it is allocated again
-     - 106,702
+     - 116,124
    * - pipeline 5
      - the tracker closes to writes when the drain starts, and the drain waits only for the tracker
      - flush sweeps past a write held at the input
-     - 603,430
+     - 617,375
    * - pipeline 6
      - the drain counts the entries that issue on its edge as gone
      - flush operation meets the second cycle of a partial write
-     - 193,497
+     - 158,627
    * - pipeline 7
      - a doorbell snapshot also takes east writes
      - invariant, a later write never holds back a doorbell
-     - 13,737
+     - 23,929
    * - pipeline 8
      - the bank takes an operation in the second cycle of a partial write
      - invariant, a partial write holds its bank for two cycles
-     - 25,229
+     - 23,537
    * - pipeline 9
      - a read that waits for its snapshot holds off the writes of its bank
      - requests wait and nothing moves
-     - 99,256
+     - 39,207
    * - pipeline 10
      - a doorbell snapshot takes only the oldest write of each side
      - invariant, a doorbell waits for every earlier write of its queue
-     - 147,685
+     - 149,655
    * - pipeline 11
      - an east read goes before its snapshot empties
      - read passes a write ordered before it
-     - 184,111
+     - 185,465
    * - pipeline 12
      - the flush engine takes any bank that is not busy and does not wait for the tracker to empty
      - flushed line misses a write
-     - 488,937
+     - 464,503
    * - pipeline 13
      - a partial write marks every byte of its line valid
      - flushed byte-valid bits wrong
-     - 151,541
+     - 157,394
    * - pipeline 14
      - an east full write is lost at the SRAM
      - invariant, no write lost or duplicated
-     - 10,096
+     - 14,889
+   * - pipeline 15
+     - the east read goes before the head write whatever the west side waits for, as in the previous release
+     - east read passes a write that the west side waits for
+     - 134,419
+   * - pipeline 16
+     - a flush takes no doorbell beyond the normal two
+     - flush waits for the doorbell output
+     - 408,534
+   * - pipeline 17
+     - the ingress takes beats whatever the doorbell queue holds
+     - invariant, queued doorbells and the one at the input fit the queue
+     - 2,212,491
 
 Fault 3 shows what the one-edge delay of the snapshots buys. Under the planned rule a doorbell taken on the edge that issues a partial write leaves while that write is still in its merge cycle.
+
+Fault 16 is a doorbell that waits at the west input while two doorbells are queued, db_ready is withheld and a flush starts. The drain cannot end until the doorbell leaves the input. Fault 17 needs a flush that leaves three doorbells queued and a fourth that reaches the input after it. With two flushes and without the invariant, the same fault stops on "flush waits for the doorbell output" after 4,392,516 states. This run is not part of ``make model``.
+
+The priority of the head write over the east read matters neither for ordering nor for progress. With fault 15 and without the check at issue, the model finds no error in 2,223,704 states, and only that check, which restates the rule, sees the old priority. The stall that the rule saves is one edge for the next west write to the bank, and the model has no measure of it.
 
 Two checks are reached first by another check under every fault that we planted, so we saw each of them fail once with that other check taken out. With fault 1 and without the slice invariant, the model stops on "same-line writes commit out of arrival order". With fault 11 and without the pending-write check at the SRAM read, it stops on "read returns data other than the writes ordered before it". These two runs are not part of ``make model``. We also saw the deadlock check of the message model fail once, with the drained report disabled.
 
@@ -244,14 +279,16 @@ What the models leave out
 -------------------------
 
 - The message model has three requests in all, so no write ever waits for a tracker entry and the doorbell queue never fills. The pipeline model covers both stalls.
-- The pipeline model has two banks, not four, with four entries a slice (eight in all, against sixteen at TRACKER_DEPTH 16), two lanes of two bits instead of 32 bytes, and a doorbell queue of two instead of four.
+- The pipeline model has two banks, not four, with four entries a slice (eight in all, against sixteen at TRACKER_DEPTH 16), two lanes of two bits instead of 32 bytes, and a doorbell queue of two slots and one kept for the flush instead of four and four.
 - The pipeline model runs four requests with one line in each bank, or three requests with two lines sharing bank 0. Neither run has more than one queue, and only the second has a line outside every queue.
 - The pipeline model keeps each slice's queue of source bits as a list, oldest first, where the RTL keeps a ring with its own head and tail. The pointers of that ring are therefore not checked.
 - The ingress is an input register in the pipeline model. Its non-posted queue, multi-line requests and completion ordering are not modelled. A read is one line.
+- At most one doorbell can wait in the modelled ingress, so the flush keeps one doorbell slot, where the RTL keeps four for its west request, head and skid registers. The model takes a beat while the queued doorbells and the one at the input leave room for it. The RTL takes beats while that count is at most six, which leaves room for the two beats that its registered ready can still let in. That limit and the timing of tl_rq_ready are not checked by the model.
+- The west requester stops at pf_flush_req, so no beat reaches the input during a flush, and no write waits behind a doorbell. The drain waits for a doorbell held at the input instead.
 - The read data register, the completion formatter and the crossing FIFOs are left out, because they keep order and carry no protocol state. The doorbell output has one ready per edge.
 - East error reads and writes and the B credit of an east write are not modelled.
 - The drain of the pipeline model ends on the first edge with an empty tracker and idle inputs, where the RTL waits for twelve such cycles in a row. The sweep never stalls on the flush FIFO, and there is one group and one B response for both lines.
-- The message model runs two flushes, so an error followed by a second flush and a release followed by a new request are both covered. The pipeline model runs one. Neither model drops pf_flush_req before pf_flush_done.
+- The message model runs two flushes, so an error followed by a second flush and a release followed by a new request are both covered. The pipeline model runs one flush, or two in its third configuration. Neither model drops pf_flush_req before pf_flush_done.
 - Resets other than por_n are not modelled, and the memory starts at zero without the zeroing sweep.
 - East requests are single beats, so the B response after the last beat of a burst reduces to one beat.
 

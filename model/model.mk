@@ -27,9 +27,12 @@ MODEL_FAULT_pipeline_fault11 := read passes a write ordered before it
 MODEL_FAULT_pipeline_fault12 := flushed line misses a write
 MODEL_FAULT_pipeline_fault13 := flushed byte-valid bits wrong
 MODEL_FAULT_pipeline_fault14 := no write lost or duplicated
+MODEL_FAULT_pipeline_fault15 := east read passes a write that the west side waits for
+MODEL_FAULT_pipeline_fault16 := flush waits for the doorbell output
+MODEL_FAULT_pipeline_fault17 := queued doorbells and the one at the input fit the queue
 
-PIPELINE_FAULTS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14
-MODEL_PASSES := messages pipeline pipeline_shared_bank
+PIPELINE_FAULTS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17
+MODEL_PASSES := messages pipeline pipeline_shared_bank pipeline_two_flushes
 MODEL_FAULTS := messages_fault $(foreach n,$(PIPELINE_FAULTS),pipeline_fault$(n))
 
 # BUILD
@@ -55,6 +58,11 @@ $(MODEL_BUILD)/pipeline_shared_bank.m: $(MODEL_DIR)/pipeline.m | $(MODEL_BUILD)
 	grep -q '^  LINES: 3;' $@
 	grep -q '^  REQUESTS: 3;' $@
 
+# Two flushes, so that doorbells kept by the first flush meet the second
+$(MODEL_BUILD)/pipeline_two_flushes.m: $(MODEL_DIR)/pipeline.m | $(MODEL_BUILD)
+	sed 's/^  FLUSHES: 1;/  FLUSHES: 2;/' $< > $@
+	grep -q '^  FLUSHES: 2;' $@
+
 $(MODEL_BUILD)/pipeline_fault%.m: $(MODEL_DIR)/pipeline.m | $(MODEL_BUILD)
 	sed 's/^  FAULT: 0;/  FAULT: $*;/' $< > $@
 	! cmp -s $< $@
@@ -62,6 +70,7 @@ $(MODEL_BUILD)/pipeline_fault%.m: $(MODEL_DIR)/pipeline.m | $(MODEL_BUILD)
 $(eval $(call model_binary,messages,$(MODEL_DIR)/messages.m,$(MODEL_DEADLOCK_messages)))
 $(eval $(call model_binary,pipeline,$(MODEL_DIR)/pipeline.m,$(MODEL_DEADLOCK_pipeline)))
 $(eval $(call model_binary,pipeline_shared_bank,$(MODEL_BUILD)/pipeline_shared_bank.m,$(MODEL_DEADLOCK_pipeline)))
+$(eval $(call model_binary,pipeline_two_flushes,$(MODEL_BUILD)/pipeline_two_flushes.m,$(MODEL_DEADLOCK_pipeline)))
 $(eval $(call model_binary,messages_fault,$(MODEL_BUILD)/messages_fault.m,$(MODEL_DEADLOCK_messages),--counterexample-trace off))
 $(foreach n,$(PIPELINE_FAULTS),$(eval $(call model_binary,pipeline_fault$(n),$(MODEL_BUILD)/pipeline_fault$(n).m,$(MODEL_DEADLOCK_pipeline),--counterexample-trace off)))
 

@@ -5,7 +5,8 @@ const
   LANES: 2;
   SIDE: 2;              -- entries of each side in a bank slice, as at TRACKER_DEPTH 16
   ENTRIES: BANKS * 2 * SIDE;
-  DOORBELLS: 2;
+  DOORBELLS: 3;         -- two for normal traffic and one kept for the flush
+  NORMAL_DOORBELLS: 2;
   REQUESTS: 4;
   FLUSHES: 1;
   FAULT: 0;             -- planted fault of a fault run, 0 for none
@@ -275,6 +276,24 @@ begin
   return !Busy(b) & !FlushWants(b);
 end;
 
+function SideFull(b: Bank; s: Side): boolean;
+begin
+  return tracker[Id(b, s, slice[b].tail[s])].valid;
+end;
+
+-- Does a west write wait for the bank, or is its west side full, while a write is pending?
+function WestPresses(b: Bank): boolean;
+begin
+  return slice[b].count > 0
+       & (SideFull(b, West) | west_input.request = Write & BankOf(west_input.line) = b);
+end;
+
+-- fault 15 keeps the east read ahead of the head write, as in the previous release
+function WriteFirst(b: Bank): boolean;
+begin
+  return WestPresses(b) & FAULT != 15;
+end;
+
 -- fault 11 lets an east read go before its snapshot empties
 function ReadWants(s: Side; b: Bank; credit: boolean): boolean;
 begin
@@ -297,13 +316,14 @@ begin
   if s = West then
     return ReadWants(West, b, credit) & BankOpen(b);
   else
-    return ReadWants(East, b, credit) & BankOpen(b) & !ReadHolds(West, b, credit);
+    return ReadWants(East, b, credit) & BankOpen(b) & !ReadHolds(West, b, credit) & !WriteFirst(b);
   end;
 end;
 
 function WriteGoes(b: Bank; credit: boolean): boolean;
 begin
-  return slice[b].count > 0 & BankOpen(b) & !ReadHolds(West, b, credit) & !ReadHolds(East, b, credit);
+  return slice[b].count > 0 & BankOpen(b) & !ReadHolds(West, b, credit)
+       & (!ReadHolds(East, b, credit) | WriteFirst(b));
 end;
 
 function ReadLeaves(s: Side; credit: boolean): boolean;
@@ -315,7 +335,7 @@ function Room(b: Bank; s: Side; credit: boolean): boolean;
 var tail: Slot;
 begin
   tail := slice[b].tail[s];
-  if !tracker[Id(b, s, tail)].valid then return true; end;
+  if !SideFull(b, s) then return true; end;
   -- fault 4 reuses a slot on the edge that issues it
   return FAULT = 4 & WriteGoes(b, credit) & slice[b].arrival[0] = s & tail = 0;
 end;
@@ -325,12 +345,30 @@ begin
   return flush_phase != Off & (flush_phase != Draining | FAULT = 5);
 end;
 
+-- Fault 16 keeps the flush to the normal doorbells.
+function DoorbellLimit(): 0..DOORBELLS;
+begin
+  return (flush_phase != Off & FAULT != 16 ? DOORBELLS : NORMAL_DOORBELLS);
+end;
+
+function WaitingDoorbells(): 0..DOORBELLS+1;
+begin
+  return doorbell_count + (west_input.request = Doorbell ? 1 : 0);
+end;
+
+-- The ingress takes a beat only while the queue has room for it and for every
+-- doorbell queued or held at the input. Fault 17 takes beats regardless.
+function IngressRoom(): boolean;
+begin
+  return WaitingDoorbells() < DOORBELLS | FAULT = 17;
+end;
+
 function WestTaken(credit: boolean): boolean;
 begin
   switch west_input.request
     case Write: return Room(BankOf(west_input.line), West, credit) & !TrackerBlocked();
     case Read: return !read_slot[West].valid | ReadLeaves(West, credit);
-    case Doorbell: return doorbell_count < DOORBELLS;
+    case Doorbell: return doorbell_count < DoorbellLimit();
   else
     return false;
   end;
@@ -484,7 +522,8 @@ end;
 
 ruleset west: WestChoice; east: EastChoice; ready: boolean; credit: boolean do
 rule "clock"
-  (west = 0 | (requests < REQUESTS & !flush_request & (west_input.request = Empty | WestTaken(credit))))
+  (west = 0 | (requests < REQUESTS & !flush_request & IngressRoom()
+               & (west_input.request = Empty | WestTaken(credit))))
   & (east = 0 | (requests + (west = 0 ? 1 : 2) <= REQUESTS
                  & !(flush_request & east <= 3 * LINES)
                  & (east_input.request = Empty | EastTaken(credit))))
@@ -497,6 +536,7 @@ var
   flush_go: array [Bank] of boolean;
   read_go: array [Bank] of array [Side] of boolean;
   write_go: array [Bank] of boolean;
+  pressed: array [Bank] of boolean;
   send: boolean;
   drained: boolean;
   valid_before: EntrySet;
@@ -521,6 +561,7 @@ begin
       "flush operation meets the second cycle of a partial write";
     for s: Side do read_go[b][s] := ReadGoes(s, b, credit); end;
     write_go[b] := WriteGoes(b, credit);
+    pressed[b] := WestPresses(b);
   end;
   send := ready & doorbell_count > 0;
   if send then send := Vacant(doorbell[0].snapshot); end;
@@ -612,6 +653,7 @@ begin
       end;
     elsif read_go[b][West] | read_go[b][East] then
       side := (read_go[b][West] ? West : East);
+      assert side = West | !pressed[b] "east read passes a write that the west side waits for";
       alias read: read_slot[side] do
         issue[b].valid := true;
         issue[b].operation := BankRead;
@@ -770,9 +812,15 @@ begin
   moved := moved | flush_phase != phase_before;
 
   -- PROGRESS
-  if west = 0 & east = 0 & (ready | doorbell_count = 0) & credit & !moved & !Quiet()
+  -- A flush must finish whatever the doorbell output does, so only outside a flush
+  -- may an edge without a doorbell ready leave everything waiting.
+  if west = 0 & east = 0 & credit & !moved & !Quiet()
      & flush_phase != Answering & flush_phase != Done then
-    error "requests wait and nothing moves";
+    if ready | doorbell_count = 0 then
+      error "requests wait and nothing moves";
+    elsif flush_phase != Off then
+      error "flush waits for the doorbell output";
+    end;
   end;
 end;
 end;
@@ -893,6 +941,9 @@ invariant "a doorbell waits for every earlier write of its queue"
      & tracker[e].order < doorbell[d].watermark)
     -> doorbell[d].snapshot[e]
   endforall endforall;
+
+invariant "queued doorbells and the one at the input fit the queue"
+  WaitingDoorbells() <= DOORBELLS;
 
 invariant "an entry leaves every snapshot before it is allocated again"
   forall e: Entry do issued_before[e] -> !tracker[e].valid endforall;
