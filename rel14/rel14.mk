@@ -127,3 +127,10 @@ $(REL14)-check-async-inputs-fault: $(REL14_SOURCE)/patched
 ci-$(REL14): $(REL14_SOURCE)/patched
 	signoff run signoff/$(TOP)_$(REL14).toml --only lock,design,bench -j 6 --out $(CI_SIGNOFF)/$(REL14)
 	$(MAKE) $(REL14)-revision-check $(REL14)-bench-base
+
+# SURVIVING MUTANTS
+# Proofs and bench runs behind the verdict on each mutant that the sign-off's
+# draw leaves alive on the 1.4 RTL (about 25 minutes, not in CI)
+.PHONY: $(REL14)-check-mutant-proofs
+$(REL14)-check-mutant-proofs: $(REL14_SOURCE)/patched
+	OUT=$(REL14_CHECKS_DIR)/mutants sh tests/cases/mutants/run_rel14.sh $(REL14_SOURCE)
