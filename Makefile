@@ -83,16 +83,18 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 
-# Release 1.2 is the metal fix eco1 on the base layout of release 1.1, and
-# release 1.3 the ECO eco2 on the layout of 1.2. The three layouts are built,
-# then signed off, each with its own checks. A sign-off of this block holds
-# up to about 14 GB, and three side by side ran out of memory on 47 GB, so
-# two run side by side and the third after them.
+# Release 1.2 is the metal fix eco1 on the base layout of release 1.1,
+# release 1.3 the ECO eco2 on the layout of 1.2, and release 1.4 a new layout
+# of the repaired RTL in the outline of 1.3. The four layouts are built, then
+# signed off, each with its own checks. A sign-off of this block holds up to
+# about 14 GB, and three side by side ran out of memory on 47 GB, so two run
+# side by side at a time.
 .PHONY: signoff-base
 signoff:
 	$(MAKE) $(PNR_DIR)/final.gds $(PNR_DIR)/final.png views $(ECO) $(ECO)-views $(ECO2) $(ECO2)-views
+	$(MAKE) $(REL14)-gds $(REL14)-views
 	$(MAKE) -j 2 signoff-base $(ECO)-signoff SIGNOFF_JOBS=7
-	$(MAKE) $(ECO2)-signoff SIGNOFF_JOBS=14
+	$(MAKE) -j 2 $(ECO2)-signoff $(REL14)-signoff SIGNOFF_JOBS=7
 
 signoff-base: $(PNR_DIR)/final.gds $(PNR_DIR)/final.png views
 	signoff run signoff/$(TOP).toml -D synthesis=$(SYNTH_DIR) -D layout=$(PNR_DIR) -j $(SIGNOFF_JOBS) \
