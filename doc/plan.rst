@@ -1524,3 +1524,64 @@ held, and traffic passing after an east reset).
        h_rst_por is never asserted unless the hclk west and east reset
        synchronizers are too, so each term equals its other operand. With the
        west synchronizer fed from hrst_n alone the proof fails at step 0.
+
+The draw on the 1.4 RTL (function run rel14-fn-1) caught all but four, and its
+mutant check passed. Two of the four are caught by cases added to the 1.4 bench
+after that run, and the verdicts on the other two rest on
+tests/cases/mutants/run_rel14.sh (``make rel14-check-mutant-proofs``), which runs
+on the 1.4 copy of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 27 16 46
+
+   * - mutant
+     - change in the 1.4 RTL
+     - verdict
+     - proof or run
+   * - 28 (all)
+     - cmb_merge.sv:301, the west write term of write_first stuck at 0 in bank
+       3, so a waiting write of bank 3 yields to an east read until the bank's
+       west side is full
+     - caught
+     - Durban-CMB interface, section AXI4 subordinate: a bank serves a waiting
+       west write before an east read. The workload run sends 256
+       back-to-back full beats to one bank with four east reads of that bank
+       queued, for every bank, and asks for one beat per hclk cycle and no read
+       returned before the last beat. On rel14_m28_write_first.patch it fails
+       (256 beats in 260.0 ns, all four reads served during the stream), while
+       full_beat_gbps stays 32.000.
+   * - 25 (all)
+     - cmb_merge.sv:608, doorbell_take stuck at 1 in the load of
+       doorbell_queue, so the entry at the write position takes the west queue
+       number in every cycle
+     - caught
+     - Only a full queue of eight, reached during a flush, puts the write
+       position on a waiting doorbell. The flush runs hold db_ready low over two
+       flushes, so that the second fills the queue, and ask for every doorbell
+       once, in order, with its queue (Durban-CMB interface, Doorbell stream). On
+       rel14_m25_doorbell_queue.patch flush_gen5 and flush_gen4 fail, with
+       doorbell 10 sent for queue 2.
+   * - 14 (all)
+     - cmb_reset_sync.sv:35, u_reset_h_por.rst_out stuck inactive
+     - not equivalent cycle for cycle, no change at the ports that the
+       interface constrains
+     - The net feeds the 24 terms rst_por | rst_west and rst_por | rst_east and
+       the ingress term rst_por || rst_port (rel14_m14_por_terms.patch). Proof
+       reset_order still holds for the ingress term. In 1.4 the side resets are
+       registered copies, so proof reset_copies shows that they are high from
+       the second hclk edge of every power-on reset. Its cover reaches the first
+       edge, where the terms differ, and copies without the power-on reset fail
+       at step 1. From that second edge the changed registers reset as in the
+       design, the hclk FIFO write sides are held, and the zeroing rewrites the
+       macros. That last step is read from the RTL and not proved. All bench
+       runs pass on the patch.
+   * - 29 (all)
+     - cmb_async_fifo.sv:80, the write-side request flop of
+       u_flush.u_fifo_address clocked on the falling edge of hclk
+     - not equivalent cycle for cycle, no change at the ports that the
+       interface constrains
+     - As mutant 28 of 1.x, on the 1.4 FIFO (rel14_m29_request_edge.patch).
+       fifo_miter, task address, fails at step 22. Proof address_fifo holds for
+       the FIFO and for the mutant, and a FIFO without the handshake
+       (rel14_fifo_without_handshake.patch) fails at step 14.
