@@ -15,8 +15,10 @@ metal fix 1 on final-6, which changes the error counters' clear and BLOCK_ID
 (Durban-CMB interface, section Registers) in M1 to M5 only. eco2-1 is the
 ECO on eco1-1 that returns the whole 10-bit tag in every completion. It adds
 30 registers and their logic at free sites, moves no cell of eco1-1 and
-leaves the outline, pins and clock tree as they were. Release 1.3 (commit
-25090c1, tag v1.3) is the ECO layout, and its views are in the views folder.
+leaves the outline, pins and clock tree as they were. route-rel14-1 is the
+new layout of release 1.4 in the same outline and pin places, and its views
+are in the views folder (see Release 1.4). Release 1.3 (commit 25090c1, tag
+v1.3) is the ECO layout, and its views are in views/1.3.
 Its release run, release-1.3b, rebuilt all three layouts from a clean clone
 and ended SIGNOFF PASS for all three configurations with the release bars. Release 1.2
 (commit 3321ecf, tag v1.2) is the fix layout. Its release run, release-1.2,
@@ -674,11 +676,33 @@ setup and hold slack within 1 ps and every endpoint within 2 ps.
 ``make check-model-arcs`` holds every port arc of the models to the port
 budgets (west 40% of the hclk period, east 625 ps on fclk).
 
-Release 2.0 (in progress)
--------------------------
+Release 1.4
+-----------
 
-Release 2.0 is a new layout of the 1.3 function with clock gates inferred in
-synthesis. It is not released, and its views are not yet in the views folder.
+Release 1.4 is a new layout of the 1.3 function with the repairs listed in
+Durban-CMB interface, section Releases before 1.4. It replaces 1.3 at the top
+without change: the outline, every pin's layer and place, the macro row, the
+power grid's straps and the C4 points are those of 1.3, and the sign-off's
+[frozen] table of durban_cmb-rel14 holds ports, pins, pin order and outline to
+the routed layout of 1.3 (signoff-rel14-1). The LEF in the views folder has
+the size and the 1,811 pins of 1.3. For chip integration these things change,
+and nothing else:
+
+- BLOCK_ID reads 0x434D_4205.
+- The timing models and constraints, which ``make rel14-views`` writes from
+  the 1.4 layout. Their port budgets are those of 1.3, and ``make check-views``
+  holds their slack to the sign-off's.
+- A flush ends within 2,500 ns whatever db_ready and axs_rready do, and the
+  controller may hold db_ready low through a flush.
+- A bank serves a waiting west write before an east read, so an east read of a
+  bank that the west streams into waits until the stream leaves it.
+
+Clock gating trial (2.0)
+------------------------
+
+The clock-gated layout of the 1.3 function was not released, and its work
+stopped. It holds the RTL of 1.3 without the repairs of 1.4. Its views are
+not in the views folder.
 For chip integration these things change, and nothing else:
 
 - The outline. The die is 289.062 x 182.250 um and the core 284.742 x

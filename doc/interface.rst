@@ -1115,8 +1115,8 @@ and is measured inside the block.
      - 6 hclk + 4 fclk (11.0 ns, 17.0 ns)
 
 The as-built column is taken from the write-to-commit check and the latency runs
-of the testbench on the frozen RTL of commit 2687233, with the bench of commit
-db890f6.
+of the testbench on the RTL and bench of release 1.4 (make
+rel14-check-commit-latency and the bench check of signoff-rel14-1).
 
 The top-level testbench prints each figure as ``FIGURE name value``. A latency
 figure is printed only where it was measured without contention.

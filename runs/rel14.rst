@@ -1,0 +1,104 @@
+Runs of release 1.4
+===================
+
+frame-rel14-1
+-------------
+
+Commit 9128b0c, a trial of the 1.4 frame before the repaired RTL existed. The
+netlist of 1.3 (``build/eco2/synth``) went through the 1.x flow with
+LAYOUT_CORE_HEIGHT at 180.8 um (670 rows) and LAYOUT_PIN_PLACES taken from the
+routed DEF of 1.3. A first floorplan with the pin order alone had moved 959 of
+the 1,809 signal pins, because the pin placer picks other slots for another
+netlist. With the pin places every pin came back to its 1.3 layer and box.
+
+=====  ==============  ==============
+mode   setup at SS     hold at FF
+=====  ==============  ==============
+gen5   +27.9 ps        +10.1 ps
+gen4   +34.5 ps        +10.1 ps
+shift  +569.5 ps       +8.7 ps
+=====  ==============  ==============
+
+A sign-off of frozen, slack and electrical on it passed all three: ports, pins,
+pin order and outline equal to 1.3, setup +43.4 ps and hold +5.4 ps. The
+layout took 17 minutes to route on 4 and 8 threads.
+
+synth-rel14-1
+-------------
+
+Commit 6eaf3dc (``rel14/rtl.patch`` and ``rel14/revision.patch`` on the 1.3
+RTL). Synthesis gave 80,327 cells with 25,090 registers (83,318 and 24,856 for
+1.3), and estimated the 1,000 ps clock met with 4 ps to spare. The registers
+that the repairs add are the four flush-time doorbell entries, the flush base
+copy, the three synchronous reset copies, the split head and skid valids and a
+few flags. The sign-off counts 80,319 cells. After the stray file was taken
+out of the RTL patch (commit 4c529cc), synthesis of the RTL made from the
+committed patches gave the same netlist byte for byte (SHA-256 7f8f604e).
+
+route-rel14-1
+-------------
+
+The same commit, ``make rel14-gds``, 12 minutes to GDS.
+
+=====  ==============  ==============
+mode   setup at SS     hold at FF
+=====  ==============  ==============
+gen5   +20.2 ps        +7.8 ps
+gen4   +35.8 ps        +7.8 ps
+shift  +565.8 ps       +6.1 ps
+=====  ==============  ==============
+
+- Detailed routing ended with no violation, and global routing with no
+  overflow. Placed utilization is 56.3%.
+- 16 chains of 1,565 or 1,566 flops, one of them mixed through the lockup
+  latch.
+- Clock tree check with routing parasitics: hclk insertion up to 285.1 ps and
+  skew 45.4 ps, fclk 209.1 and 28.6 ps, port registers at most 10.9 ps from
+  their mean, mux clock pins at most 18.6 ps at TT. A first run of this check
+  failed on a SPEF that a second run of the same check was writing in the same
+  folder, because two make calls had started it. Run alone, it passed.
+- Scan shift through all 16 chains, cells (SLVT 2.01% of 96,145), clock mux,
+  commit latency (4 and 5 cycles), four-state and doorbell order (2,385 write
+  beats checked) passed.
+- The routed netlist is EQUIVALENT to the 1.4 RTL, with scan_en held at 0.
+
+The picture of this layout, reduced to 640 pixels, is
+``doc/images/layout.png``.
+
+fn-rel14-1
+----------
+
+The function checks of durban_cmb-rel14 (lock, design, bench, coverage,
+mutants) on commit 6ce40f6 passed. The mutant check caught 26 of 30 and all of
+the control draw, and left 14, 25, 28 and 29. Two cases were then added to the
+bench (commit a927780): 25 and 28 fail there, and the verdicts on 14 and 29
+rest on proofs (Durban-CMB plan, section Mutants). ``make
+rel14-check-mutant-proofs`` ran the proofs and both bench kills as expected
+but for the fifo_miter task, which found no file for the read-hold mutant
+that its job lists. With an unchanged copy in that place, now made by the
+script, the task failed at step 22 as expected. The whole script was not run
+again.
+
+signoff-rel14-1
+---------------
+
+``signoff run signoff/durban_cmb_rel14.toml`` without the release bars, on
+route-rel14-1, 8 jobs, 90 minutes. SIGNOFF FAIL with 31 checks passed. The one
+failure is the record check, since runs/signoff.csv had no row for
+durban_cmb-rel14 yet.
+
+==========================  ===============
+figure                      signoff-rel14-1
+==========================  ===============
+setup, gen5 / gen4 / shift  +33.9 / +41.9 / +567.0 ps at SS
+hold                        +6.0 ps (shift, FF), +7.4 ps (gen5, FF)
+power of the workload       95.37 mW (clock 10.72, registers 23.83)
+IR drop                     2.72% (17.2 mV)
+cell area                   16,707 um2 in 96,145 cells
+full_beat_gbps              32.0
+read_latency_cycles         7
+frozen                      4 of 4 against the routed DEF of 1.3
+faults                      6 of 6 caught
+==========================  ===============
+
+The bench of this run is that of commit 6ce40f6, without the two mutant cases.

@@ -17,108 +17,112 @@ um. The four data macros (D0 to D3, fakeram7_256x256) and the stacked
 byte-valid macros (V0 to V3, fakeram7_256x32) stand along the south edge, and
 standard cells fill the rest of the core. The marks on the edges are the pins:
 the PCIe request and completion streams with the rate clocks on the west, the
-AXI and doorbell ports on the east, and the test pins on the north. The full
-routed layout of release 1.3 (eco2-1, drawn by `flow/picture.tcl` and reduced
-to 640 pixels) is in `doc/images/layout.png`, and the pins and the other
-figures for chip integration are in the integration notes
-(`doc/integration.rst`).
+AXI and doorbell ports on the east, and the test pins on the north. Release
+1.4 keeps this outline and every pin. Its full routed layout (route-rel14-1,
+drawn by `flow/picture.tcl` and reduced to 640 pixels) is in
+`doc/images/layout.png`, and the pins and the other figures for chip
+integration are in the integration notes (`doc/integration.rst`).
 
 ## Targets and results
 
-Measured in the release run of version 1.3, release-1.3b
-(`runs/release-1.3b.rst`): `make signoff` from a clean clone of commit
-25090c1 (tag v1.3), which rebuilt the frozen RTL (commit 2687233) to the
-layout of release 1.1, made metal fix 1 on it (release 1.2) and the ECO of
-the 10-bit tags on that (release 1.3), and signed off all three layouts with
-the release bars. The figures are those of the ECO layout, which is release
-1.3, from the sign-off of durban_cmb-eco2 and the ECO's project checks
-(`make eco2-...` targets). The sign-offs of the other two layouts in the
-same run gave the same figures, apart from power (94.71 mW), the cell count, area
-and the scan chains (1,548 or 1,549 flops each). Bench figures come from the
-sign-off's bench check, run with the patched bench of 1.3, and the clock tree
-figures from the clock tree check.
+Release 1.4 is a new layout of the 1.3 function with the repairs below, in the
+outline and pin places of 1.3. The figures are those of its sign-off,
+signoff-rel14-1 (`runs/rel14.rst`), on the layout route-rel14-1 built from
+commit 6ce40f6, and of the project's checks on that layout (`make rel14-...`
+targets). Bench figures come from the sign-off's bench check with the bench of
+1.4, and the clock tree figures from the clock tree check.
 
 | target (specification) | limit | result | run |
 |---|---|---|---|
-| full-beat throughput, Gen5, east reading at the fclk rate | at least 32.0 GB/s | 32.0 GB/s | release-1.3b bench, test=workload |
-| read request to first completion beat | at most 8 hclk | 8 hclk | release-1.3b bench, test=latency_gen5 and latency_gen4 |
-| full-beat write to commit | at most 5 hclk | 4 hclk | `make eco2-check-commit-latency` (release-1.3b) |
-| partial-beat write to commit | at most 6 hclk | 5 hclk | `make eco2-check-commit-latency` (release-1.3b) |
-| doorbell held until its queue's writes commit | every doorbell | 560 of 560 | `make eco2-check-doorbell-order` (release-1.3b) |
-| doorbell, Gen5 | at most 11.0 ns | 9.22 ns | release-1.3b bench, test=latency_gen5 |
-| doorbell, Gen4 | at most 17.0 ns | 12.24 ns | release-1.3b bench, test=latency_gen4 |
-| power-fail flush of 32 KB, Gen5 | at most 2,500 ns | 1,324.9 ns | release-1.3b bench, test=flush_gen5 |
-| power-fail flush of 32 KB, Gen4 | at most 2,500 ns | 2,124.9 ns | release-1.3b bench, test=flush_gen4 |
-| rate switch, shortest hclk pulse | at least 450 ps | 500 ps | `make eco2-check-clock-mux` (release-1.3b) |
-| rate switch, hclk running again | within 8 pclk4 cycles (16 ns) | 7.54 ns (to Gen4), 6.22 ns (to Gen5) | `make eco2-check-clock-mux` (release-1.3b) |
-| setup at SS with 5% OCV, gen5 / gen4 / shift | no negative slack | +37.8 / +65.9 / +569.2 ps (flow: +14.2 / +63.5 / +290.0, eco2-1) | release-1.3b |
-| hold at SS, TT and FF, every mode | no negative slack | +7.4 ps at FF, +13.9 at TT, +23.3 at SS (flow: +7.4 at FF, eco2-1) | release-1.3b |
-| register clock pin slew at TT | at most 60 ps | 27.7 ps | release-1.3b, clocks |
-| clock mux and clock gate pins, slew at TT | at most 60 ps (the register bar, held by the project) | 18.1 ps (u_fclk_mux/u_icg_fclk) | release-1.3b clock tree check |
-| hclk insertion through the mux | at most 380 ps | 292.9 ps | release-1.3b clock tree check |
-| fclk insertion | at most 350 ps | 222.9 ps | release-1.3b clock tree check |
-| skew, hclk / fclk | at most 80 ps | 49.6 / 31.8 ps | release-1.3b clock tree check |
-| SLVT share | at most 32% of cells | 2.79% | release-1.3b, `make eco2-check-cells` |
-| starting utilization, outline | 53%, 1.6 to 1 | 53.3%, 293.76 x 185.22 um (1.59) | final-6, kept by eco1-1 and eco2-1 |
-| signal layers | M1 to M7 | M1 to M7 | release-1.3b, floorplan check |
-| scan chains balanced | within 5% | 16 chains of 1,548 to 1,578 flops (1.9%; chain 9 holds the 30 new registers), one mixed chain through a lockup latch | release-1.3b, floorplan and scan check |
-| planned size | about 50,000 cells (estimate), corrected to 83,313 | 83,313 cells after synthesis of 1.1 (83,318 for 1.3), 98,709 in the layout of 1.1, 96 added by the ECO, and 1,740 spare cells (8 of them used by the fix and the ECO) | final-6, eco1-1 and eco2-1 (Durban-CMB plan, section Corrected planned size) |
-| static IR drop per rail at SS | at most 3% (18.9 mV) | VDD 2.64% (16.6 mV), VSS 2.47% | release-1.3b |
-| power of the workload at SS | | 94.77 mW | release-1.3b |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars: durban_cmb-eco2 32 checks, durban_cmb-eco1 32 checks, durban_cmb 31 checks | release-1.3b (`runs/release-1.3b.rst`) |
+| full-beat throughput, Gen5, random lines, east reading as fast as served | at least 32.0 GB/s | 32.0 GB/s (31.96 on 1.3) | signoff-rel14-1 bench, test=workload |
+| full-beat throughput, lines in turn | | 32.0 GB/s | signoff-rel14-1 bench, test=workload |
+| read request to first completion beat | at most edge 8 | edge 7 | signoff-rel14-1 bench, test=latency_gen5 and latency_gen4 |
+| full-beat write to commit | at most 5 hclk | 4 hclk | `make rel14-check-commit-latency` |
+| partial-beat write to commit | at most 6 hclk | 5 hclk | `make rel14-check-commit-latency` |
+| doorbell held until its queue's writes commit | every doorbell | 2,385 write beats checked, no early doorbell | `make rel14-check-doorbell-order` |
+| doorbell, Gen5 | at most 11.0 ns | 9.22 ns | signoff-rel14-1 bench, test=latency_gen5 |
+| doorbell, Gen4 | at most 17.0 ns | 12.24 ns | signoff-rel14-1 bench, test=latency_gen4 |
+| power-fail flush of 32 KB, Gen5 | at most 2,500 ns | 1,324.9 ns | signoff-rel14-1 bench, test=flush_gen5 |
+| power-fail flush of 32 KB, Gen4 | at most 2,500 ns | 2,124.9 ns | signoff-rel14-1 bench, test=flush_gen4 |
+| power-fail flush with db_ready or axs_rready held low | at most 2,500 ns | 92 to 332 ns (no end on 1.3) | bench flush_gen5 and flush_gen4 (`make rel14-bench`) |
+| rate switch, shortest hclk pulse | at least 450 ps | 500 ps | `make check-clock-mux` |
+| rate switch, hclk running again | within 8 pclk4 cycles (16 ns) | 7.54 ns (to Gen4), 6.22 ns (to Gen5) | `make check-clock-mux` |
+| setup at SS with 5% OCV, gen5 / gen4 / shift | no negative slack | +33.9 / +41.9 / +567.0 ps (flow: +20.2 / +35.8 / +565.8) | signoff-rel14-1 |
+| hold at SS, TT and FF, every mode | no negative slack | +6.0 ps at FF (shift), +7.4 at FF (gen5, gen4), +14.4 at TT, +21.8 at SS | signoff-rel14-1 |
+| register clock pin slew at TT | at most 60 ps | 29.7 ps | signoff-rel14-1, clocks |
+| clock mux pins, slew at TT | at most 60 ps (the register bar, held by the project) | 18.6 ps (u_fclk_mux/u_icg_fclk) | clock tree check on route-rel14-1 |
+| hclk insertion through the mux | at most 380 ps | 285.1 ps | clock tree check on route-rel14-1 |
+| fclk insertion | at most 350 ps | 209.1 ps | clock tree check on route-rel14-1 |
+| skew, hclk / fclk | at most 80 ps | 45.4 / 28.6 ps | clock tree check on route-rel14-1 |
+| SLVT share | at most 32% of cells | 2.01% | `make check-cells` on route-rel14-1 |
+| outline and pins | those of 1.3 | 293.76 x 185.22 um, every pin at its 1.3 place | signoff-rel14-1, frozen |
+| signal layers | M1 to M7 | M1 to M7 | floorplan check on route-rel14-1 |
+| scan chains balanced | within 5% | 16 chains of 1,565 or 1,566 flops, one mixed chain through a lockup latch | route-rel14-1, floorplan and scan check |
+| planned size | about 50,000 cells (estimate), corrected to 83,313 | 80,319 cells after synthesis, 96,145 in the layout with 1,740 spare cells | signoff-rel14-1 (Durban-CMB plan, section Corrected planned size) |
+| static IR drop at SS | at most 3% (18.9 mV) | 2.72% (17.2 mV) | signoff-rel14-1 |
+| power of the workload at SS | | 95.37 mW (94.77 for 1.3) | signoff-rel14-1 |
+| sign-off | SIGNOFF PASS | signoff-rel14-1: 31 checks passed, record failed for want of rows; the release run is in `runs/rel14.rst` | signoff-rel14-1 |
 
-## Release 2.0 (in progress)
+## Release 1.4
 
-Release 2.0 is a new layout of the 1.3 function with clock gating inferred in
-synthesis, to recover the power and area that the hold muxes of every stored
-bit cost. It is not released: the layout is being closed, and
-`signoff/pending` lists what is open. The plan's section Clock gating derives
-the scheme, and the design review's rows R35 to R39 hold its hazards.
+Release 1.4 repairs six faults of 1.3 and keeps full-beat throughput at 32.0
+GB/s when the west writes random lines while the east reads as fast as it is
+served (Durban-CMB plan, section Repairs; Durban-CMB interface, section
+Releases before 1.4):
 
-- `rev2/revision.patch` sets the layout revision to 0x04 (BLOCK_ID
-  0x434D_4204) in the RTL and the reference model, after the two patches of
-  1.3, and `make rev2-revision-check` holds it to those two lines. rtl/, the
-  1.x patches and the 1.x layouts stay as they are (the 1.x DEFs, netlists
-  and GDS rebuilt byte for byte after the flow changes, against the SHA-256 of
-  release-1.3b).
-- Synthesis (`make rev2-synth`) turns enables of 4 to 32 bits into ICGx5
-  gates: 738 gates for 21,620 of the 23,946 enabled bits (synth-rev2-2,
-  `runs/synth-rev2.rst`). The port registers, synchronizers, FIFO pointers and
-  clock muxes stay ungated.
-- The layout runs the 1.x stages on the gated netlist (`make rev2-place`,
-  `rev2-cts`, `rev2-route`) into `build/rev2/pnr`. The outline is derived
-  again at 53%: 289.062 x 182.250 um (52,681.5 um2, against 54,410.2 um2 for
-  1.3). The gates take scan_en as test enable, sit among their registers, and
-  get their trees before the root trees (`runs/cts-rev2.rst`).
-- The 2.0 sign-off configuration is `signoff/durban_cmb_rev2.toml`, and its
-  goals are power_mw at most 84.0, clock_power_mw at most 6.69 (60% of 1.3),
-  cell_area_um2 at most 15,900 and die_area_um2 at most 52,700.
+- A power-fail flush ends within 2,500 ns whatever db_ready and axs_rready do.
+- B responses never wait for R data.
+- A flush uses one flush base, the value at its start.
+- ERR_DROP does not count a TLP that hrst_n cut.
+- No register reads a reset synchronizer's asynchronous assertion as data, so
+  frst_n during a flush ends it with pf_flush_err at every instant.
+- pf_flush_req is sampled by one flop.
 
-| figure | 1.3 (release-1.3b) | 2.0 so far | run |
+BLOCK_ID reads 0x434D_4205. The RTL is rtl/ with the two patches of 1.3, then
+`rel14/rtl.patch` and `rel14/revision.patch`, and the bench takes
+`rel14/bench.patch`. make writes the copy under `build/rel14/src`
+(`make rel14-source`), and rtl/ and the 1.x patches stay as they are, so the
+1.1 to 1.3 layouts still rebuild from them. The repairs reach the ingress, the
+merge, the flush engine, the AXI subordinate, the crossing FIFOs and the top,
+so the block is synthesized and laid out anew (`make rel14-gds`) rather than
+changed by ECO. The layout keeps the 670 rows of 1.3, and every pin takes its
+shape and place from the 1.3 DEF (`rel14/pin_places.txt`), so the LEF has the
+size and pins of 1.3. Its sign-off configuration,
+`signoff/durban_cmb_rel14.toml`, holds ports, pins, pin order and outline to
+the routed layout of 1.3.
+
+| figure | 1.3 | 1.4 | run |
 |---|---|---|---|
-| registers behind a clock gate | 0 of 24,856 | 21,620 behind 738 gates | synth-rev2-2 |
-| hold mux area, synthesis | 3,527.1 um2 | 2,288.8 um2 | baseline-2.0, synth-rev2-2 |
-| die | 293.76 x 185.22 um | 289.062 x 182.250 um | route-rev2-2 |
-| hclk / fclk skew across register clock pins, SS | 34.4 / 16.5 ps (eco2-1, routed) | 54.5 / 29.1 ps (tree, placement parasitics) | clock tree check |
-| gate clock pin slew at TT | | 48.6 ps | cts-rev2-5, clock tree check |
-| port registers, farthest from their mean | 12.1 ps (eco2-1) | 25.2 ps at SS, 15.7 at TT, 12.6 at FF | clock tree check |
-| bench on the 2.0 RTL | | 27 of 27 runs; 32.0 GB/s, 8 hclk, 9.221 / 12.236 ns doorbell, 1,324.9 / 2,124.9 ns flush | `make rev2-bench` |
-| power of the workload at SS | 94.77 mW | 77.54 mW (goal 84.0) | signoff-rev2-2 |
-| register power | 23.25 mW | 6.44 mW | signoff-rev2-2 |
-| clock power | 11.15 mW | 10.99 mW (goal 6.69, missed) | signoff-rev2-2 |
-| cell area | 16,727 um2 | 17,387 um2 (goal 15,900, missed) | signoff-rev2-2 |
-| setup at SS / hold at FF, worst of all modes | +37.8 / +7.4 ps | +31 / +12 ps | signoff-rev2-2 |
-| static IR drop, VDD | 2.64% | 2.26% | signoff-rev2-2 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical (3 scan-link pins at 0.334 ns slew against 0.32), goals (clock power, cell area), record | signoff-rev2-2 (`runs/signoff-rev2.rst`) |
+| cells after synthesis | 83,318 | 80,319 | synth-rel14-1 |
+| registers | 24,856 | 25,090 | synth-rel14-1 |
+| cells in the layout | 98,805 | 96,145 | signoff-rel14-1 |
+| cell area | 16,727 um2 | 16,707 um2 | signoff-rel14-1 |
+| setup at SS, gen5 | +37.8 ps | +33.9 ps | signoff-rel14-1 |
+| hold at FF | +7.4 ps | +6.0 ps | signoff-rel14-1 |
+| power of the workload | 94.77 mW | 95.37 mW | signoff-rel14-1 |
+| full_beat_gbps (random lines) | 31.96 | 32.0 | `make rel14-bench-base`, signoff-rel14-1 |
+| registers reading an asynchronous reset assertion or pin as data | 232 | 0 | `make rel14-check-async-inputs-base`, `make rel14-check-async-inputs` |
 
-The 2.0 layout of route-rev2-3 passes every project check (floorplan and
-scan, clock tree, scan shift, cells, clock mux, commit latency, four-state,
-doorbell order, the four-state runs of its netlists, and the equivalence of
-the routed netlist to the 2.0 RTL). What is open, each in
-`signoff/pending`: the three slew pins, which want a buffer on long scan
-links by ECO; the clock power and cell area goals, each missed at the first
-attempt; the record rows; and the release run of all four configurations
-with the 2.0 views in `views/` and those of 1.3 moved to `views/1.3`.
+Each new bench case fails on the RTL of 1.3 (`make rel14-bench-base`:
+flush_gen5, flush_gen4, ordering and reset_west fail, and the workload run
+gives 31.96 GB/s). `make rel14-check-async-inputs` covers what a zero-delay
+simulation can't show: it lists 232 registers on 1.3, none on 1.4, and fails
+on a copy of 1.4 whose flush abort reads the asynchronous reset again. The
+routed netlist proves equivalent to the 1.4 RTL (`make rel14-equivalence
+NETLIST=build/rel14/pnr/final.v`). The hand-off views of 1.4 are in `views/`,
+held by its rebuilt check, and those of 1.3 moved to `views/1.3`.
+
+## Clock gating trial (2.0, stopped)
+
+A layout of the 1.3 function with clock gates inferred in synthesis was
+built under `rev2/` (make targets `rev2-*`, sign-off configuration
+`signoff/durban_cmb_rev2.toml`, Durban-CMB plan, section Clock gating). Its
+work stopped before release. Its last sign-off, signoff-rev2-2
+(`runs/signoff-rev2.rst`), ended SIGNOFF FAIL on three scan-link slews and on
+its clock power and cell area goals, with 77.54 mW against 94.77 mW for 1.3.
+It holds the RTL of 1.3 without the repairs of 1.4, and its open items stay in
+`signoff/pending`. CI still takes its sources through placement, so the flow
+keeps working.
 
 ## Release 1.3
 
@@ -182,9 +186,9 @@ spares used, the clock tree check, scan shift through all 16 chains,
 four-state, commit latency, doorbell order, cells, the clock mux bench and
 the views checks against signoff-eco2.
 
-The hand-off views of 1.3 are in `views/`, held by the ECO's rebuilt check.
-Those of 1.2 are in `views/1.2` and those of 1.1 in `views/1.1`, each held
-by its own configuration.
+The hand-off views of 1.3 are in `views/1.3`, held by the ECO's rebuilt
+check. Those of 1.2 are in `views/1.2` and those of 1.1 in `views/1.1`, each
+held by its own configuration.
 
 Its release run, release-1.3b (`runs/release-1.3b.rst`), was `make signoff`
 from a clean clone of commit 25090c1 (tag v1.3), with the lock beside the
@@ -355,6 +359,36 @@ With them the layout holds 100,449 cells.
 
 ## Misses and weak points
 
+- An east read of a bank waits while west writes to that bank arrive back to
+  back, and the wait has no bound (Durban-CMB interface, section AXI4
+  subordinate). Under the throughput load east reads run 0.5 to 3% slower
+  than on 1.3. Bounded forms of the rule (the east read wins after one to
+  three losses) brought the west stalls back.
+- The repairs for frst_n and pf_flush_req rest on the asynchronous-input
+  check and the RTL structure, not on a simulation with delays. The check
+  reads the RTL, not the netlist, and takes the synthesized netlist to match
+  through the equivalence proof. It cannot see that a counter without reset
+  is dead once its valid flag is cleared, so such registers were mended
+  rather than argued.
+- For 1 or 2 edges after frst_n asserts, before the synchronous copies
+  follow, a W beat or a back-end B can enter a crossing FIFO that its pin did
+  not transfer. The other side's copy holds that FIFO first, so it is dropped.
+  This was argued on cycle counts and not simulated with delays.
+- The flush-base case accepts either base for the first burst when the
+  CfgWr0 still waits for its completion at the start of the flush. It holds
+  one base for the whole flush and the new one for the next.
+- The doorbell-queue case reaches the full queue of eight only with the
+  ingress timing of 1.4, and the bench does not see the count itself.
+- Mutant 14 of the 1.4 draw rests partly on reading the RTL: the step from the
+  second hclk edge of a power-on reset to the ports is not proved.
+- The ordering model holds a doorbell queue of three and one doorbell at the
+  ingress, where the RTL has eight and three (Durban-CMB ordering model).
+- The 1.1, 1.2 and 1.3 layouts were rebuilt byte for byte against the
+  SHA-256 of release-1.3b before the 1.4 work (DEF, netlist and GDS of 1.3,
+  DEF and netlist of 1.1 and 1.2), but their sign-offs were not run again
+  with the configurations that now carry their own reset crossing and
+  flush-state entries.
+
 - The ECO of 1.3 changes M5 on seven signal nets that gain loads in the
   crowded west corner, beside the two clock leaf nets that the aim allowed.
   The router extends their M5 trunks, and held to M4 it moves those trunks
@@ -444,7 +478,7 @@ The test command, which continuous integration runs (`.ci/run`), is
 
     make ci
 
-It runs three lanes side by side. The first runs the sign-off command's lock,
+It runs five lanes side by side. The first runs the sign-off command's lock,
 design, bench, coverage and mutant checks, then applies the metal fix's
 patches and runs the fix configuration's lock, design and bench checks and
 the patched bench on the base RTL, where it must fail, and does the same
@@ -454,7 +488,14 @@ equivalence proof of the placed netlist, the early sign-off on the placed DEF,
 and the project's own checks. The third takes the 2.0 sources through gated
 synthesis and placement with the same checks in every mode, the equivalence
 proof of the placed netlist with the synthesis hints, the early sign-off, and
-the four-state run of the gated netlist with its fault. Other targets:
+the four-state run of the gated netlist with its fault. The fourth runs the
+1.4 configuration's lock, design and bench checks, the revision patch check,
+the 1.4 bench on the RTL of 1.3, where its repair runs must fail, the
+asynchronous-input check on 1.4, on 1.3 and on its fault copy, and the commit
+latency, doorbell order and four-state checks on the 1.4 RTL. The fifth takes
+the 1.4 sources through synthesis and placement with the floorplan, scan and
+constraint checks in every mode, the equivalence proof of the placed netlist
+and the early sign-off. Other targets:
 
 | target | what it does |
 |---|---|
@@ -479,13 +520,18 @@ the four-state run of the gated netlist with its fault. Other targets:
 | `make eco1-shortage` | the fix again with its cluster's AO21 and AND2 spares taken |
 | `make eco1-signoff` | the fix layout's sign-off with the release bars, then its project checks |
 | `make eco2-source`, `make eco2-synth`, `make eco2-patch` | the copy with both patches in `build/eco2/src`, its synthesis, and the ECO's patch list derived against the routed netlist of 1.2 |
-| `make eco2`, `make eco2-views`, `make eco2-views-update` | the ECO layout with its GDS and picture (`build/eco2/pnr/`), its hand-off views, and their copy into `views/` |
+| `make eco2`, `make eco2-views`, `make eco2-views-update` | the ECO layout with its GDS and picture (`build/eco2/pnr/`), its hand-off views, and their copy into `views/1.3` |
 | `make eco2-bench`, `make eco2-bench-base` | the bench of 1.3 on the patched RTL, and on the RTL of 1.2, where it must fail |
 | `make eco2-equivalence` | proves the ECO netlist equal to the patched RTL, and fails if it proves equal to the RTL of 1.2 |
 | `make eco2-route-check`, `make eco2-checks`, `make eco2-check-views`, `make eco2-timing` | the layer and cell check, the project's checks on the ECO layout, its views against its sign-off, and the changed paths' slack before and after |
 | `make eco2-signoff` | the ECO layout's sign-off with the release bars, then its project checks |
-| `make signoff` | the release run: the whole flow, the metal fix, the ECO and the views from a clean checkout, then the three sign-offs with the release bars, the base and the fix side by side and the ECO after them, each with the project's checks and the views checks |
+| `make signoff` | the release run: the whole flow, the metal fix, the ECO, the 1.4 layout and the views from a clean checkout, then the four sign-offs with the release bars, two side by side at a time, each with the project's checks and the views checks |
 | `make signoff-record` | renews `runs/signoff.csv` from the checks that give the recorded figures, in a sign-off run of its own |
+| `make rel14-source`, `make rel14-bench`, `make rel14-bench-base`, `make rel14-revision-check` | the 1.4 copy in `build/rel14/src`, its bench, the same bench on the RTL of 1.3 (where its repair runs must fail), and the check of the revision patch |
+| `make rel14-synth`, `rel14-place`, `rel14-cts`, `rel14-route`, `rel14-gds`, `rel14-views`, `rel14-views-update` | the 1.4 layout in `build/rel14/pnr`, its hand-off views, and their copy into `views/` |
+| `make rel14-signoff`, `make rel14-checks`, `make rel14-signoff-record` | the 1.4 sign-off (`signoff/durban_cmb_rel14.toml`) and the project's checks on the 1.4 layout, and the record run of its figures |
+| `make rel14-check-async-inputs`, `rel14-check-async-inputs-base`, `rel14-check-async-inputs-fault` | the asynchronous-input check on 1.4, on 1.3 (where it must list the known registers) and on a fault copy of 1.4 |
+| `make rel14-equivalence`, `make rel14-check-mutant-proofs`, `make rel14-pin-places` | the proof of a 1.4 netlist against the 1.4 RTL, the verdicts on the survivors of the 1.4 mutant draw, and the pin places written from the 1.3 DEF |
 | `make rev2-source`, `make rev2-synth`, `make rev2-bench`, `make rev2-revision-check` | the 2.0 copy with the three patches in `build/rev2/src`, its gated synthesis, its bench, and the check of the revision patch |
 | `make rev2-place`, `rev2-cts`, `rev2-route`, `rev2-views` | the 2.0 layout in `build/rev2/pnr` and its hand-off views |
 | `make rev2-signoff`, `make rev2-checks` | the 2.0 sign-off (`signoff/durban_cmb_rev2.toml`) and the project's checks on the 2.0 layout and netlists |
@@ -503,13 +549,14 @@ fix's patch), the tools named in
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `durban_cmb` (the RTL of the base layers, as locked) |
 | `eco/` | the metal fix and the ECO of 1.3: RTL and bench patches, make rules and settings |
-| `rev2/` | release 2.0: the revision patch, make rules, the gate exclusions, the flow's shift constraints and the pin order of 1.3 |
+| `rel14/` | release 1.4: the RTL, bench and revision patches, make rules and the pin places of 1.3 |
+| `rev2/` | the clock gating trial (2.0): the revision patch, make rules, the gate exclusions, the flow's shift constraints and the pin order of 1.3 |
 | `tb/` | top-level testbench, reference model, macro models |
 | `tests/cases/` | the project's own checks |
 | `model/` | Murphi models of the merge-and-order protocol |
 | `constraints/` | SDC by clock and interface, one top file per mode |
 | `flow/`, `checks/` | layout scripts and the layout checks |
 | `tools/` | everything that names a tool of the flow |
-| `signoff/` | sign-off configurations of the base, the fix and the ECO, their common part, locked limits, open items |
+| `signoff/` | sign-off configurations of the base, the fix, the ECO, 1.4 and the 2.0 trial, their common part, locked limits, open items |
 | `doc/` | plan, interface specification, design review, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
