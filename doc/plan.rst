@@ -1167,8 +1167,8 @@ flops (2,900 um2 in a quick synthesis of the merge unit), while the scheduler
 change adds about 25 cells and no flop.
 
 The bench cases of 1.4 each fail on the RTL of 1.3, and ``make
-rel14-bench-base`` holds this: flush_gen5, flush_gen4, ordering and
-reset_west fail there, and the workload run gives 31.96 GB/s.
+rel14-bench-base`` holds this: workload, flush_gen5, flush_gen4, ordering
+and reset_west fail there, and the workload run gives 31.96 GB/s.
 ``checks/async_inputs.py`` covers the two faults that a zero-delay simulation
 can't show. It elaborates the RTL and lists every register that reads a reset
 synchronizer's asynchronous output through logic without being cleared by that

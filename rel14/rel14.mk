@@ -45,10 +45,10 @@ $(REL14)-bench: $(REL14_SOURCE)/patched
 
 # BENCH ON THE 1.3 RTL
 # The 1.4 bench on the RTL of release 1.3: every run that holds a repair case
-# must fail, and the workload run must give a full-beat throughput under the
-# bound of 32.0 GB/s, which the sign-off judges and the bench only prints.
+# must fail, and the workload run must also give a full-beat throughput under
+# the bound of 32.0 GB/s, which the sign-off judges and the bench only prints.
 REL14_BENCH_BASE_DIR := $(REL14_DIR)/bench_base
-REL14_BENCH_BASE_TESTS ?= flush_gen5 flush_gen4 ordering reset_west
+REL14_BENCH_BASE_TESTS ?= workload flush_gen5 flush_gen4 ordering reset_west
 
 .PHONY: $(REL14)-bench-base
 $(REL14)-bench-base: $(REL14_SOURCE)/patched $(ECO2_SOURCE)/patched
@@ -57,7 +57,7 @@ $(REL14)-bench-base: $(REL14_SOURCE)/patched $(ECO2_SOURCE)/patched
 	cp -r $(REL14_SOURCE)/tb design.json $(REL14_BENCH_BASE_DIR)/src/
 	cp -r $(ECO2_SOURCE)/rtl $(REL14_BENCH_BASE_DIR)/src/
 	sed -i "s/32'h434D_4205/32'h434D_4203/" $(REL14_BENCH_BASE_DIR)/src/tb/cmb_ref_model.sv
-	ONLY="workload $(REL14_BENCH_BASE_TESTS)" RANDOM_STARTS=" " BUILD_DIR=$(abspath $(REL14_BENCH_BASE_DIR)) \
+	ONLY="$(REL14_BENCH_BASE_TESTS)" RANDOM_STARTS=" " BUILD_DIR=$(abspath $(REL14_BENCH_BASE_DIR)) \
 	  sh $(REL14_BENCH_BASE_DIR)/src/tb/run.sh > $(REL14_BENCH_BASE_DIR)/runs.log 2>&1 || true
 	cat $(REL14_BENCH_BASE_DIR)/runs.log
 	status=0; \

@@ -104,8 +104,8 @@ the routed layout of 1.3.
 | registers reading an asynchronous reset assertion or pin as data | 232 | 0 | `make rel14-check-async-inputs-base`, `make rel14-check-async-inputs` |
 
 Each new bench case fails on the RTL of 1.3 (`make rel14-bench-base`:
-flush_gen5, flush_gen4, ordering and reset_west fail, and the workload run
-gives 31.96 GB/s). `make rel14-check-async-inputs` covers what a zero-delay
+workload, flush_gen5, flush_gen4, ordering and reset_west fail, and the
+workload run gives 31.96 GB/s). `make rel14-check-async-inputs` covers what a zero-delay
 simulation can't show: it lists 232 registers on 1.3, none on 1.4, and fails
 on a copy of 1.4 whose flush abort reads the asynchronous reset again. The
 routed netlist proves equivalent to the 1.4 RTL (`make rel14-equivalence
