@@ -172,7 +172,10 @@ CI_STEPS := ci-function,ci-$(ECO),ci-$(ECO2),ci-$(REV2) place,place-check,equiva
   $(REL14)-place,$(REL14)-place-check,$(REL14)-equivalence-placed,ci-$(REL14)-early
 
 .PHONY: ci ci-function ci-early ci-$(ECO) ci-$(ECO2)
+# The patched source copies are written first, one after the other, because
+# steps of several lanes read the same copy and each would write it again.
 ci:
+	$(MAKE) $(ECO)-source $(ECO2)-source $(REV2)-source $(REL14)-source || true
 	bash checks/ci_steps.sh $(CI_STEPS)
 
 ci-function:
