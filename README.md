@@ -539,7 +539,8 @@ and the early sign-off. Other targets:
 
 The flow needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`),
 OpenROAD, KLayout, Verilator, Python 3 with NumPy, the Z3 solver (for the
-fix's patch), the tools named in
+fix's patch), Yosys with read_slang (for the asynchronous-input check),
+SymbiYosys (for the mutant proofs, not in CI), the tools named in
 [tools/README.rst](tools/README.rst), and the installed sign-off command
 `signoff`, which judges the design and is not part of this repository.
 
