@@ -56,3 +56,23 @@ durban_cmb-eco2,setup_slack_ns,0.037796
 durban_cmb-eco2,synth_cells,83318
 durban_cmb-eco2,timed_endpoints,205456
 durban_cmb-eco2,wire_length_um,1.07729e+06
+durban_cmb-rel14,bench_doorbell_gen4_ns,12.236
+durban_cmb-rel14,bench_doorbell_gen5_ns,9.221
+durban_cmb-rel14,bench_flush_gen4_ns,2124.9
+durban_cmb-rel14,bench_flush_gen5_ns,1324.9
+durban_cmb-rel14,bench_full_beat_gbps,32
+durban_cmb-rel14,bench_full_beat_in_turn_gbps,32
+durban_cmb-rel14,bench_read_latency_cycles,7
+durban_cmb-rel14,cell_area_um2,16707.1
+durban_cmb-rel14,core_area_um2,52359.7
+durban_cmb-rel14,die_area_um2,54410.2
+durban_cmb-rel14,excepted_endpoints,27344
+durban_cmb-rel14,exceptions,21
+durban_cmb-rel14,hold_slack_ns,0.006006
+durban_cmb-rel14,max_delays_ns,2.25
+durban_cmb-rel14,period_ns,1
+durban_cmb-rel14,power_mw,95.1003
+durban_cmb-rel14,setup_slack_ns,0.033887
+durban_cmb-rel14,synth_cells,80319
+durban_cmb-rel14,timed_endpoints,207328
+durban_cmb-rel14,wire_length_um,1.03858e+06
