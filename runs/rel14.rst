@@ -102,3 +102,36 @@ faults                      6 of 6 caught
 ==========================  ===============
 
 The bench of this run is that of commit 6ce40f6, without the two mutant cases.
+
+rel14-record-1
+--------------
+
+``signoff run signoff/durban_cmb_rel14.toml --only bench,size,placement,slack,power,exceptions,constrained,routing --record``
+on route-rel14-1 with the bench of commit a927780, 6 jobs, 62 minutes. The
+eight checks passed and 20 figures went into runs/signoff.csv (power 95.1 mW
+with the longer workload of this bench, setup +33.9 ps, hold +6.0 ps).
+
+Hand-off views of route-rel14-1
+-------------------------------
+
+``make check-views`` against signoff-rel14-1 fails by 0.067 ps over its own
+bar. The view constraints give every endpoint the sign-off's slack within
+1.067 ps, and the worst setup of gen4 at SS 42.931 ps against the sign-off's
+41.864 ps, where the check allows 1 ps:
+
+=====  =====  ================  ================  ==========
+mode   corner setup, sign-off   setup, hand-off   difference
+=====  =====  ================  ================  ==========
+gen5   SS     33.887 ps         33.377 ps         -0.510
+gen4   SS     41.864 ps         42.931 ps         +1.067
+shift  FF     hold 6.006 ps     hold 6.198 ps     +0.192
+=====  =====  ================  ================  ==========
+
+The endpoints that differ most are fed by the fclk input ports (axm_wready,
+axs_wvalid) and differ by the same 1.067 ps, so the two port budgets stand on
+different reference registers. The view constraints are written in one session
+with both corners loaded, and the reference register is the one nearest the
+mean clock arrival over both, while the sign-off picks it at each corner.
+Changing flow/views.tcl would also change the views of 1.1 to 1.3, so it was
+left as it is and the miss is listed. The model arc check passed.
+

@@ -359,6 +359,13 @@ With them the layout holds 100,449 cells.
 
 ## Misses and weak points
 
+- The hand-off constraints of 1.4 miss the project's view check by 0.067 ps:
+  gen4 at SS gives a worst setup of 42.931 ps against the sign-off's 41.864
+  ps, over the check's 1 ps bar. The fclk input ports' budgets stand on a
+  reference register chosen with both corners loaded, where the sign-off
+  chooses at each corner (`runs/rel14.rst`). The flow script that writes them
+  also writes the views of 1.1 to 1.3, so it was not changed.
+
 - An east read of a bank waits while west writes to that bank arrive back to
   back, and the wait has no bound (Durban-CMB interface, section AXI4
   subordinate). Under the throughput load east reads run 0.5 to 3% slower
