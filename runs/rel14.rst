@@ -135,3 +135,13 @@ mean clock arrival over both, while the sign-off picks it at each corner.
 Changing flow/views.tcl would also change the views of 1.1 to 1.3, so it was
 left as it is and the miss is listed. The model arc check passed.
 
+signoff-rel14-2
+---------------
+
+``signoff run signoff/durban_cmb_rel14.toml --release`` on route-rel14-1 with
+the bench of commit a927780, 8 jobs, beside rel14-record-1. SIGNOFF FAIL with
+31 checks passed under the release bars, frozen 4 of 4 and faults 6 of 6
+among them. The record check failed because the run started before the rows
+of rel14-record-1 were in runs/signoff.csv. Those rows are now committed, and
+the release run was not repeated in this session.
+

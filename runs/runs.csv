@@ -46,3 +46,5 @@ frame-rel14-1,2026-12-23,9128b0c,route,0.028,0.000,0.009,0,0,,,netlist of 1.3 in
 synth-rel14-1,2026-12-23,6eaf3dc,synthesis,0.004,0.000,,,,80327,25822.2,repaired 1.4 RTL: 25090 registers against 24856 for 1.3; layout estimate +4 ps; the netlist made again from the committed patches at 4c529cc is the same byte for byte
 route-rel14-1,2026-12-23,6ce40f6,route,0.020,0.000,0.006,0,0,96145,16707,1.4 layout in the 1.3 outline and pin places: setup +20.2/+35.8/+565.8 ps and hold +7.8/+7.8/+6.1 ps in the flow; every project check passed; routed netlist equivalent to the 1.4 RTL
 signoff-rel14-1,2026-12-23,6ce40f6,sign-off,0.034,0.000,0.006,0,0,96145,16707,signoff run durban_cmb_rel14 on route-rel14-1 without the release bars (90 min): SIGNOFF FAIL with 31 passed and only the record check failed for want of rows; power 95.37 mW; IR 2.72%; frozen 4 of 4 against 1.3
+rel14-record-1,2026-12-23,a927780,sign-off,0.034,0.000,0.006,0,0,96145,16707,record run of durban_cmb_rel14 (8 checks) that wrote 20 figures into runs/signoff.csv; power 95.1 mW with the longer workload
+signoff-rel14-2,2026-12-23,a927780,sign-off,0.034,0.000,0.006,0,0,96145,16707,signoff run durban_cmb_rel14 --release on route-rel14-1: SIGNOFF FAIL with 31 passed; only the record check failed because the run started before the record rows were written

@@ -61,7 +61,7 @@ targets). Bench figures come from the sign-off's bench check with the bench of
 | planned size | about 50,000 cells (estimate), corrected to 83,313 | 80,319 cells after synthesis, 96,145 in the layout with 1,740 spare cells | signoff-rel14-1 (Durban-CMB plan, section Corrected planned size) |
 | static IR drop at SS | at most 3% (18.9 mV) | 2.72% (17.2 mV) | signoff-rel14-1 |
 | power of the workload at SS | | 95.37 mW (94.77 for 1.3) | signoff-rel14-1 |
-| sign-off | SIGNOFF PASS | signoff-rel14-1: 31 checks passed, record failed for want of rows; the release run is in `runs/rel14.rst` | signoff-rel14-1 |
+| sign-off | SIGNOFF PASS | not reached: signoff-rel14-2 with the release bars passed 31 checks and failed the record check alone, having started before the record rows were written; the rows are now committed and the release run was not repeated | signoff-rel14-2 (`runs/rel14.rst`) |
 
 ## Release 1.4
 
