@@ -7,6 +7,10 @@ here=$root/tests/cases/mutants
 source=$(cd "$1" && pwd)
 shift
 out=${OUT:-$root/build/rel14/checks/mutants}
+# The proofs and benches run in other folders, so the output folder is made
+# absolute first.
+mkdir -p "$out"
+out=$(cd "$out" && pwd)
 parts=${*:-proofs benches}
 failed=0
 
