@@ -77,7 +77,7 @@ rel14-check-mutant-proofs`` ran the proofs and both bench kills as expected
 but for the fifo_miter task, which found no file for the read-hold mutant
 that its job lists. With an unchanged copy in that place, now made by the
 script, the task failed at step 22 as expected. The whole script was not run
-again.
+again then; rel14-mutant-proofs-3 below ran it whole.
 
 signoff-rel14-1
 ---------------
@@ -145,3 +145,75 @@ among them. The record check failed because the run started before the rows
 of rel14-record-1 were in runs/signoff.csv. Those rows are now committed, and
 the release run was not repeated in this session.
 
+
+signoff-rel14-3
+---------------
+
+``make rel14-signoff`` (``signoff run signoff/durban_cmb_rel14.toml --release``,
+8 jobs) on route-rel14-1 at commit 1e7530c, on 2026-12-23 from 13:05 to 14:15,
+beside signoff-4. SIGNOFF FAIL: 31 checks passed and the record check passed
+22 of its 23 items. The failing item was signoff/pending itself: the row
+``durban_cmb-rel14:record`` named a check that no longer failed, and the
+release bars refuse such a row. The row was removed (commit 356355c) and the
+run repeated as signoff-rel14-4. The make stopped there, so the project's
+checks of this run were not reached.
+
+signoff-rel14-4
+---------------
+
+``make rel14-signoff`` at commit 356355c on route-rel14-1, from 14:15 to
+15:28 (the sign-off itself 58 minutes with 8 jobs), beside signoff-4 and then
+signoff-eco1-2. The layout, netlist and views were those of route-rel14-1:
+synthesis netlist SHA-256 7f8f604e, routed DEF a9954588, routed netlist
+ce2fed38, GDS f3a22323 (first 8 hex digits), and the committed views in
+``views/`` equal to the ones built (rebuilt 8 of 8).
+
+::
+
+  SIGNOFF PASS durban_cmb-rel14: 32 passed; not applicable: antenna, levels
+
+The report says release true and lists no check that was not run. lock 2 of
+2, rebuilt 8 of 8, frozen 4 of 4 against the routed DEF of 1.3, faults 6 of
+6, record 22 of 22 against the rows of rel14-record-1, slack 72 of 72.
+
+==========================  ===============
+figure                      signoff-rel14-4
+==========================  ===============
+setup, gen5 / gen4 / shift  +33.9 / +41.9 / +567.0 ps at SS
+hold                        +6.0 ps (shift, FF), +7.4 ps (gen5 and gen4, FF),
+                            +14.4 ps at TT, +21.8 ps at SS
+power of the workload       95.10 mW (clock 10.73, registers 23.83, macros
+                            55.07)
+IR drop                     2.72% (17.2 mV)
+register clock pin slew     29.7 ps at TT
+cell area                   16,707 um2 in 96,145 cells
+bench                       full beat 32.0 GB/s at random lines and in turn,
+                            read latency edge 7, doorbell 9.221 / 12.236 ns,
+                            flush 1,324.9 / 2,124.9 ns (Gen5 / Gen4)
+mutants                     90% of the draw, 100% of its control mutants
+==========================  ===============
+
+The project's checks that the same make ran after the sign-off: route check
+(floorplan and scan, 16 chains of 1,565 or 1,566 flops, and the clock tree),
+commit latency, four-state, doorbell order, scan shift, cells and the clock
+mux bench passed. The view check failed as listed above (VIEWS SLACK FAIL,
+the same 1.067 ps at gen4 SS), which stopped the make before the model arc
+check and the equivalence of the routed netlist. Both were then run on their
+own: ``python3 checks/model_arcs.py`` on build/rel14/pnr/views (the command
+of ``make check-model-arcs``) gave MODEL ARCS PASS, and ``make
+rel14-equivalence NETLIST=build/rel14/pnr/final.v`` gave EQUIVALENT (exit 0)
+with scan_en held at 0.
+
+rel14-mutant-proofs-2 and -3
+----------------------------
+
+``make rel14-check-mutant-proofs`` at commit 356355c. The first run failed on
+every proof and bench: the script took the relative output folder that make
+passes and then changed folder, so no log could be opened ("Directory
+nonexistent") and each verdict read "no status". With the folder made
+absolute (commit f821143), the second run took 12 minutes and printed
+MUTANTS PASS: the reset_copies, reset_order and address_fifo proofs passed
+their design and reach tasks and failed their fault tasks, the FIFO miter
+failed as expected, and the mutated copies failed the bench runs named:
+mutant 25 in flush_gen5 and flush_gen4 (doorbells held over two flushes) and
+mutant 28 in workload (256 full beats to bank 3 took 260.0 ns).

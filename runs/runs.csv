@@ -48,3 +48,8 @@ route-rel14-1,2026-12-23,6ce40f6,route,0.020,0.000,0.006,0,0,96145,16707,1.4 lay
 signoff-rel14-1,2026-12-23,6ce40f6,sign-off,0.034,0.000,0.006,0,0,96145,16707,signoff run durban_cmb_rel14 on route-rel14-1 without the release bars (90 min): SIGNOFF FAIL with 31 passed and only the record check failed for want of rows; power 95.37 mW; IR 2.72%; frozen 4 of 4 against 1.3
 rel14-record-1,2026-12-23,a927780,sign-off,0.034,0.000,0.006,0,0,96145,16707,record run of durban_cmb_rel14 (8 checks) that wrote 20 figures into runs/signoff.csv; power 95.1 mW with the longer workload
 signoff-rel14-2,2026-12-23,a927780,sign-off,0.034,0.000,0.006,0,0,96145,16707,signoff run durban_cmb_rel14 --release on route-rel14-1: SIGNOFF FAIL with 31 passed; only the record check failed because the run started before the record rows were written
+signoff-rel14-3,2026-12-23,1e7530c,sign-off,0.034,0.000,0.006,0,0,96145,16707,make rel14-signoff with the release bars on route-rel14-1: SIGNOFF FAIL with 31 passed; the record check failed only on its pending row durban_cmb-rel14:record which had nothing left under it
+signoff-rel14-4,2026-12-23,356355c,sign-off,0.034,0.000,0.006,0,0,96145,16707,make rel14-signoff with the release bars on route-rel14-1 (58 min): SIGNOFF PASS with 32 checks; record 22 of 22; frozen 4 of 4; faults 6 of 6; power 95.10 mW; IR 2.72%; then every project check but the listed view-check miss (gen4 SS 1.067 ps over 1 ps); routed netlist EQUIVALENT
+rel14-mutant-proofs-3,2026-12-23,f821143,check,,,,,,,,make rel14-check-mutant-proofs (12 min): MUTANTS PASS; proofs of reset_copies reset_order address_fifo and the FIFO miter as expected; mutants 25 and 28 fail the bench runs named (rel14-mutant-proofs-2 at 356355c failed every item on a relative output folder)
+signoff-4,2026-12-23,1e7530c,sign-off,0.038,0.000,0.007,0,0,100449,16709,make signoff-base with the release bars on the 1.1 layout rebuilt byte for byte against release-1.3b: SIGNOFF PASS with 31 checks; record 21 of 21; rebuilt 8 of 8; faults 5 of 5; then every project check passed
+signoff-eco1-2,2026-12-23,356355c,sign-off,0.038,0.000,0.007,0,0,100449,16709,make eco1-signoff with the release bars on the 1.2 layout rebuilt byte for byte against release-1.3b: SIGNOFF PASS with 32 checks; frozen 14 of 14; record 21 of 21; faults 6 of 6; then every project check passed (EQUIVALENT to the patched RTL; INCONCLUSIVE against the base RTL as before)

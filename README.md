@@ -26,42 +26,42 @@ integration are in the integration notes (`doc/integration.rst`).
 ## Targets and results
 
 Release 1.4 is a new layout of the 1.3 function with the repairs below, in the
-outline and pin places of 1.3. The figures are those of its sign-off,
-signoff-rel14-1 (`runs/rel14.rst`), on the layout route-rel14-1 built from
-commit 6ce40f6, and of the project's checks on that layout (`make rel14-...`
-targets). Bench figures come from the sign-off's bench check with the bench of
+outline and pin places of 1.3. The figures are those of its release
+sign-off, signoff-rel14-4 (`runs/rel14.rst`), on the layout route-rel14-1
+built from commit 6ce40f6, and of the project's checks on that layout (`make
+rel14-...` targets). Bench figures come from the sign-off's bench check with the bench of
 1.4, and the clock tree figures from the clock tree check.
 
 | target (specification) | limit | result | run |
 |---|---|---|---|
-| full-beat throughput, Gen5, random lines, east reading as fast as served | at least 32.0 GB/s | 32.0 GB/s (31.96 on 1.3) | signoff-rel14-1 bench, test=workload |
-| full-beat throughput, lines in turn | | 32.0 GB/s | signoff-rel14-1 bench, test=workload |
-| read request to first completion beat | at most edge 8 | edge 7 | signoff-rel14-1 bench, test=latency_gen5 and latency_gen4 |
+| full-beat throughput, Gen5, random lines, east reading as fast as served | at least 32.0 GB/s | 32.0 GB/s (31.96 on 1.3) | signoff-rel14-4 bench, test=workload |
+| full-beat throughput, lines in turn | | 32.0 GB/s | signoff-rel14-4 bench, test=workload |
+| read request to first completion beat | at most edge 8 | edge 7 | signoff-rel14-4 bench, test=latency_gen5 and latency_gen4 |
 | full-beat write to commit | at most 5 hclk | 4 hclk | `make rel14-check-commit-latency` |
 | partial-beat write to commit | at most 6 hclk | 5 hclk | `make rel14-check-commit-latency` |
 | doorbell held until its queue's writes commit | every doorbell | 2,385 write beats checked, no early doorbell | `make rel14-check-doorbell-order` |
-| doorbell, Gen5 | at most 11.0 ns | 9.22 ns | signoff-rel14-1 bench, test=latency_gen5 |
-| doorbell, Gen4 | at most 17.0 ns | 12.24 ns | signoff-rel14-1 bench, test=latency_gen4 |
-| power-fail flush of 32 KB, Gen5 | at most 2,500 ns | 1,324.9 ns | signoff-rel14-1 bench, test=flush_gen5 |
-| power-fail flush of 32 KB, Gen4 | at most 2,500 ns | 2,124.9 ns | signoff-rel14-1 bench, test=flush_gen4 |
+| doorbell, Gen5 | at most 11.0 ns | 9.22 ns | signoff-rel14-4 bench, test=latency_gen5 |
+| doorbell, Gen4 | at most 17.0 ns | 12.24 ns | signoff-rel14-4 bench, test=latency_gen4 |
+| power-fail flush of 32 KB, Gen5 | at most 2,500 ns | 1,324.9 ns | signoff-rel14-4 bench, test=flush_gen5 |
+| power-fail flush of 32 KB, Gen4 | at most 2,500 ns | 2,124.9 ns | signoff-rel14-4 bench, test=flush_gen4 |
 | power-fail flush with db_ready or axs_rready held low | at most 2,500 ns | 92 to 332 ns (no end on 1.3) | bench flush_gen5 and flush_gen4 (`make rel14-bench`) |
 | rate switch, shortest hclk pulse | at least 450 ps | 500 ps | `make check-clock-mux` |
 | rate switch, hclk running again | within 8 pclk4 cycles (16 ns) | 7.54 ns (to Gen4), 6.22 ns (to Gen5) | `make check-clock-mux` |
-| setup at SS with 5% OCV, gen5 / gen4 / shift | no negative slack | +33.9 / +41.9 / +567.0 ps (flow: +20.2 / +35.8 / +565.8) | signoff-rel14-1 |
-| hold at SS, TT and FF, every mode | no negative slack | +6.0 ps at FF (shift), +7.4 at FF (gen5, gen4), +14.4 at TT, +21.8 at SS | signoff-rel14-1 |
-| register clock pin slew at TT | at most 60 ps | 29.7 ps | signoff-rel14-1, clocks |
+| setup at SS with 5% OCV, gen5 / gen4 / shift | no negative slack | +33.9 / +41.9 / +567.0 ps (flow: +20.2 / +35.8 / +565.8) | signoff-rel14-4 |
+| hold at SS, TT and FF, every mode | no negative slack | +6.0 ps at FF (shift), +7.4 at FF (gen5, gen4), +14.4 at TT, +21.8 at SS | signoff-rel14-4 |
+| register clock pin slew at TT | at most 60 ps | 29.7 ps | signoff-rel14-4, clocks |
 | clock mux pins, slew at TT | at most 60 ps (the register bar, held by the project) | 18.6 ps (u_fclk_mux/u_icg_fclk) | clock tree check on route-rel14-1 |
 | hclk insertion through the mux | at most 380 ps | 285.1 ps | clock tree check on route-rel14-1 |
 | fclk insertion | at most 350 ps | 209.1 ps | clock tree check on route-rel14-1 |
 | skew, hclk / fclk | at most 80 ps | 45.4 / 28.6 ps | clock tree check on route-rel14-1 |
 | SLVT share | at most 32% of cells | 2.01% | `make check-cells` on route-rel14-1 |
-| outline and pins | those of 1.3 | 293.76 x 185.22 um, every pin at its 1.3 place | signoff-rel14-1, frozen |
+| outline and pins | those of 1.3 | 293.76 x 185.22 um, every pin at its 1.3 place | signoff-rel14-4, frozen |
 | signal layers | M1 to M7 | M1 to M7 | floorplan check on route-rel14-1 |
 | scan chains balanced | within 5% | 16 chains of 1,565 or 1,566 flops, one mixed chain through a lockup latch | route-rel14-1, floorplan and scan check |
-| planned size | about 50,000 cells (estimate), corrected to 83,313 | 80,319 cells after synthesis, 96,145 in the layout with 1,740 spare cells | signoff-rel14-1 (Durban-CMB plan, section Corrected planned size) |
-| static IR drop at SS | at most 3% (18.9 mV) | 2.72% (17.2 mV) | signoff-rel14-1 |
-| power of the workload at SS | | 95.37 mW (94.77 for 1.3) | signoff-rel14-1 |
-| sign-off | SIGNOFF PASS | not reached: signoff-rel14-2 with the release bars passed 31 checks and failed the record check alone, having started before the record rows were written; the rows are now committed and the release run was not repeated | signoff-rel14-2 (`runs/rel14.rst`) |
+| planned size | about 50,000 cells (estimate), corrected to 83,313 | 80,319 cells after synthesis, 96,145 in the layout with 1,740 spare cells | signoff-rel14-4 (Durban-CMB plan, section Corrected planned size) |
+| static IR drop at SS | at most 3% (18.9 mV) | 2.72% (17.2 mV) | signoff-rel14-4 |
+| power of the workload at SS | | 95.10 mW (94.77 for 1.3) | signoff-rel14-4 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 32 checks passed, nothing pending | signoff-rel14-4 (`runs/rel14.rst`) |
 
 ## Release 1.4
 
@@ -95,12 +95,12 @@ the routed layout of 1.3.
 |---|---|---|---|
 | cells after synthesis | 83,318 | 80,319 | synth-rel14-1 |
 | registers | 24,856 | 25,090 | synth-rel14-1 |
-| cells in the layout | 98,805 | 96,145 | signoff-rel14-1 |
-| cell area | 16,727 um2 | 16,707 um2 | signoff-rel14-1 |
-| setup at SS, gen5 | +37.8 ps | +33.9 ps | signoff-rel14-1 |
-| hold at FF | +7.4 ps | +6.0 ps | signoff-rel14-1 |
-| power of the workload | 94.77 mW | 95.37 mW | signoff-rel14-1 |
-| full_beat_gbps (random lines) | 31.96 | 32.0 | `make rel14-bench-base`, signoff-rel14-1 |
+| cells in the layout | 98,805 | 96,145 | signoff-rel14-4 |
+| cell area | 16,727 um2 | 16,707 um2 | signoff-rel14-4 |
+| setup at SS, gen5 | +37.8 ps | +33.9 ps | signoff-rel14-4 |
+| hold at FF | +7.4 ps | +6.0 ps | signoff-rel14-4 |
+| power of the workload | 94.77 mW | 95.10 mW | signoff-rel14-4 |
+| full_beat_gbps (random lines) | 31.96 | 32.0 | `make rel14-bench-base`, signoff-rel14-4 |
 | registers reading an asynchronous reset assertion or pin as data | 232 | 0 | `make rel14-check-async-inputs-base`, `make rel14-check-async-inputs` |
 
 Each new bench case fails on the RTL of 1.3 (`make rel14-bench-base`:
