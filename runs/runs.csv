@@ -40,7 +40,7 @@ cts-rev2-trial,2026-12-22,915d3cf,clock tree,-0.118,-21.550,-0.136,,,,,trial tre
 route-rev2-1,2026-12-22,7f7685d,route,0.022,0.000,0.008,0,0,,,first routed 2.0 layout (synth-rev2-2): clock tree check passed on routing parasitics; pins on their 1.3 sides but in another order along every edge; not signed off
 route-rev2-2,2026-12-22,c492957,route,0.035,0.000,0.005,0,0,97791,,2.0 layout with the pin order of 1.3: setup +35.1/+66.8/+574.7 ps in gen5/gen4/shift at SS and hold +7.2/+7.2/+5.4 ps at FF in the flow; fclk port registers 32.7 ps from their mean (bar 62.5)
 route-rev2-3,2026-12-22,12f27d6,route,0.021,0.000,0.011,0,0,100954,17387,2.0 layout with 10 ps hold margin in shift: setup +21.1/+30.2/+573.3 ps and hold +12.9/+12.9/+10.9 ps in the flow; every project check passed; about 3200 more hold buffers than route-rev2-2
-signoff-rev2-1,2026-12-22,c492957,sign-off,0.035,0.000,0.000,0,0,97791,,signoff run durban_cmb_rev2 on route-rev2-2 stopped by hand in the routing check; hold in shift at FF missed by 0.014 ps on a FIFO pointer into its synchronizer; 22 checks passed before it stopped, electrical among them
+signoff-rev2-1,2026-12-22,c492957,sign-off,0.035,0.000,0.000,0,0,97791,,signoff run durban_cmb_rev2 on route-rev2-2 stopped by hand in the routing check; hold in shift at FF missed by 0.014 ps on a FIFO pointer into its synchronizer; 22 checks passed before it stopped (electrical among them)
 signoff-rev2-2,2026-12-22,12f27d6,sign-off,0.031,0.000,0.012,0,0,100946,17387,signoff run durban_cmb_rev2 on route-rev2-3 (65 min): SIGNOFF FAIL with 28 passed; electrical 3 pins at 0.334 ns slew on scan links; goals clock_power 10.99 mW (6.69) and cell_area 17387 (15900) missed; no record rows; power 77.54 mW; frozen ports and pin order pass
 frame-rel14-1,2026-12-23,9128b0c,route,0.028,0.000,0.009,0,0,,,netlist of 1.3 in the 1.4 frame (670 rows and the 1.3 pin places): every pin at its 1.3 place; sign-off frozen slack and electrical passed with setup +43.4 ps and hold +5.4 ps
 synth-rel14-1,2026-12-23,6eaf3dc,synthesis,0.004,0.000,,,,80327,25822.2,repaired 1.4 RTL: 25090 registers against 24856 for 1.3; layout estimate +4 ps; the netlist made again from the committed patches at 4c529cc is the same byte for byte
