@@ -684,9 +684,9 @@ Durban-CMB interface, section Releases before 1.4. It replaces 1.3 at the top
 without change: the outline, every pin's layer and place, the macro row, the
 power grid's straps and the C4 points are those of 1.3, and the sign-off's
 [frozen] table of durban_cmb-rel14 holds ports, pins, pin order and outline to
-the routed layout of 1.3 (signoff-rel14-1). The LEF in the views folder has
-the size and the 1,811 pins of 1.3. For chip integration these things change,
-and nothing else:
+the routed layout of 1.3 (signoff-rel14-1, and signoff-rel14-4 with the release
+bars). The LEF in the views folder has the size and the 1,811 pins of 1.3. For
+chip integration these things change, and nothing else:
 
 - BLOCK_ID reads 0x434D_4205.
 - The timing models and constraints, which ``make rel14-views`` writes from

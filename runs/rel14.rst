@@ -217,3 +217,46 @@ their design and reach tasks and failed their fault tasks, the FIFO miter
 failed as expected, and the mutated copies failed the bench runs named:
 mutant 25 in flush_gen5 and flush_gen4 (doorbells held over two flushes) and
 mutant 28 in workload (256 full beats to bank 3 took 260.0 ns).
+
+Sign-offs of 1.1 to 1.3 again: signoff-4, signoff-eco1-2, signoff-eco2-2
+-------------------------------------------------------------------------
+
+The configurations of 1.1 to 1.3 had taken their own reset crossing and
+flush-state coverage entries out of the common file during the 1.4 work, and
+had not been signed off since. On 2026-12-23 the three layouts were built
+again by make from the committed files and compared with the SHA-256 in
+``runs/release-1.3b.rst``: the DEF, netlist and GDS of each (base 6114465c,
+3b3607a8, 8591b6a0; fix 553d8769, e93a9938, ec1fb7b4; ECO 7f7577a5,
+990a4b76, 412bc476) are the same byte for byte. Each was then signed off with
+the release bars and its project checks, by ``make signoff-base``, ``make
+eco1-signoff`` and ``make eco2-signoff`` with 7 jobs each, two at a time beside
+the 1.4 runs above (least available memory about 2 GB, at 14:53, with the
+sign-offs of 1.1 and 1.4 and a clock tree check side by side; no process was
+killed).
+
+::
+
+  SIGNOFF PASS durban_cmb: 31 passed; not applicable: frozen, antenna, levels
+  SIGNOFF PASS durban_cmb-eco1: 32 passed; not applicable: antenna, levels
+  SIGNOFF PASS durban_cmb-eco2: 32 passed; not applicable: antenna, levels
+
+Each report says release true and lists no check that was not run; lock,
+rebuilt 8 of 8 and record 21 of 21 passed in all three, frozen 14 of 14 (fix)
+and 13 of 13 (ECO), faults 5, 6 and 6 of their number. The figures equal
+those of release-1.3b: setup +37.8 ps and hold +7.4 ps in all three, IR drop
+2.64%, power 94.71, 94.71 and 94.77 mW, 100,449, 100,449 and 100,545 cells.
+
+Project checks after each sign-off: for the base, route check, commit
+latency, four-state, doorbell order, scan shift, cells, clock mux bench, VIEWS
+SLACK PASS and MODEL ARCS PASS; for the fix, the same with its own route
+check, EQUIVALENT to the patched RTL, INCONCLUSIVE against the base RTL (as
+the check expects) and ECO BENCH PASS (the patched bench fails on the base
+RTL).
+For the ECO: ECO LAYOUT PASS (the layer and cell check), floorplan and scan,
+clock tree, commit latency, four-state, doorbell order, scan shift, cells,
+clock mux bench, VIEWS SLACK PASS and MODEL ARCS PASS against signoff-eco2-2,
+EQUIVALENT to the patched RTL, INCONCLUSIVE against the RTL of 1.2 (as the
+check expects) and ECO BENCH PASS (errors_config fails on the RTL of 1.2).
+The three makes exited 0. Not run again in this session: make model, make
+check-mutant-proofs (the 1.x proofs), make eco1-timing, make eco1-shortage
+and make eco2-timing.

@@ -53,3 +53,4 @@ signoff-rel14-4,2026-12-23,356355c,sign-off,0.034,0.000,0.006,0,0,96145,16707,ma
 rel14-mutant-proofs-3,2026-12-23,f821143,check,,,,,,,,make rel14-check-mutant-proofs (12 min): MUTANTS PASS; proofs of reset_copies reset_order address_fifo and the FIFO miter as expected; mutants 25 and 28 fail the bench runs named (rel14-mutant-proofs-2 at 356355c failed every item on a relative output folder)
 signoff-4,2026-12-23,1e7530c,sign-off,0.038,0.000,0.007,0,0,100449,16709,make signoff-base with the release bars on the 1.1 layout rebuilt byte for byte against release-1.3b: SIGNOFF PASS with 31 checks; record 21 of 21; rebuilt 8 of 8; faults 5 of 5; then every project check passed
 signoff-eco1-2,2026-12-23,356355c,sign-off,0.038,0.000,0.007,0,0,100449,16709,make eco1-signoff with the release bars on the 1.2 layout rebuilt byte for byte against release-1.3b: SIGNOFF PASS with 32 checks; frozen 14 of 14; record 21 of 21; faults 6 of 6; then every project check passed (EQUIVALENT to the patched RTL; INCONCLUSIVE against the base RTL as before)
+signoff-eco2-2,2026-12-23,356355c,sign-off,0.038,0.000,0.007,0,0,100545,16727,make eco2-signoff with the release bars on the 1.3 layout rebuilt byte for byte against release-1.3b: SIGNOFF PASS with 32 checks; frozen 13 of 13; record 21 of 21; faults 6 of 6; then every project check passed (ECO LAYOUT PASS; EQUIVALENT to the patched RTL)

@@ -112,6 +112,13 @@ routed netlist proves equivalent to the 1.4 RTL (`make rel14-equivalence
 NETLIST=build/rel14/pnr/final.v`). The hand-off views of 1.4 are in `views/`,
 held by its rebuilt check, and those of 1.3 moved to `views/1.3`.
 
+Its sign-off with the release bars, signoff-rel14-4 (`runs/rel14.rst`), ended
+in **SIGNOFF PASS** with 32 checks: frozen 4 of 4 against the routed layout of
+1.3, faults 6 of 6 and record 22 of 22 among them, and signoff/pending holds
+no row of 1.4. The layouts of 1.1 to 1.3 were signed off again in the same
+session, each in **SIGNOFF PASS** (signoff-4, signoff-eco1-2,
+signoff-eco2-2).
+
 ## Clock gating trial (2.0, stopped)
 
 A layout of the 1.3 function with clock gates inferred in synthesis was
@@ -390,11 +397,12 @@ With them the layout holds 100,449 cells.
   second hclk edge of a power-on reset to the ports is not proved.
 - The ordering model holds a doorbell queue of three and one doorbell at the
   ingress, where the RTL has eight and three (Durban-CMB ordering model).
-- The 1.1, 1.2 and 1.3 layouts were rebuilt byte for byte against the
-  SHA-256 of release-1.3b before the 1.4 work (DEF, netlist and GDS of 1.3,
-  DEF and netlist of 1.1 and 1.2), but their sign-offs were not run again
-  with the configurations that now carry their own reset crossing and
-  flush-state entries.
+- The sign-offs of 1.1 to 1.3 were run again with the configurations that
+  now carry their own reset crossing and flush-state entries (signoff-4,
+  signoff-eco1-2 and signoff-eco2-2, `runs/rel14.rst`), on layouts rebuilt
+  byte for byte against release-1.3b, but not as one `make signoff` from a
+  clean clone: they ran two at a time beside the 1.4 runs in the working
+  build folder.
 
 - The ECO of 1.3 changes M5 on seven signal nets that gain loads in the
   crowded west corner, beside the two clock leaf nets that the aim allowed.
