@@ -825,8 +825,9 @@ set changes nothing and leaves its group clean, so a flush sends no burst for it
 - axs_awready and axs_wready stay low during a flush, as given below. Reads are
   accepted during a flush.
 - With axs_rready high, reads are served at up to 0.83 beat per fclk cycle in
-  Gen5 (two beats every three hclk cycles) and 0.5 beat per fclk cycle in Gen4,
-  for every burst length.
+  Gen5 (two beats every three hclk cycles) for bursts of two or more beats, and
+  at 0.5 for single-beat bursts, since one AR is accepted every two fclk
+  cycles. In Gen4 every burst length is served at 0.5 beat per fclk cycle.
 - A bank serves a waiting west write before an east read. An east read of a
   bank therefore waits while west writes to that bank arrive back to back, and
   it is served once they stop or move to other banks. The wait has no bound.
