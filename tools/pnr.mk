@@ -113,14 +113,20 @@ route_check: $(PNR_DIR)/final.odb
 # The parasitics come from OpenROAD's extraction in openroad, from the DEF, as
 # sign-off extracts them. laypnr's own extraction gave 207.6 pF of wire on
 # final-2 against 194.4 pF (nets 12.7% apart at the median), and the hand-off
-# SPEF must be the one that sign-off times. The other views are written in
-# laypnr: the constraints of each mode with both corners loaded, one timing
-# model for each rate mode and corner, and the abstract, netlist and GDS.
+# SPEF must be the one that sign-off times. The constraints of each mode at
+# each corner are written in openroad too, from the DEF, each in a session
+# that loads that corner alone: in laypnr the arrival helper of the SDC works
+# from reported arrivals and took another reference register than the
+# sign-off (gen4 at SS, 1.067 ps apart). The other views are written in
+# laypnr: a timing model for each rate mode at the slow and the fast corner,
+# each in a session of its own, and the abstract, netlist and GDS.
 VIEWS_DIR = $(PNR_DIR)/views
 VIEW_MODES := gen5 gen4 shift
+VIEW_CORNERS := slow typical fast
 MODEL_MODES := gen5 gen4
 EXTRACT_TOOL := openroad -no_init -threads $(THREADS) -exit
-VIEW_CONSTRAINTS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+VIEW_SDC_TOOL := openroad -no_init -threads $(THREADS) -exit
+VIEW_CONSTRAINTS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).sdc))
 VIEW_MODELS := $(foreach mode,$(MODEL_MODES),$(foreach corner,slow fast,$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
 
 .PHONY: views
@@ -133,10 +139,14 @@ $(VIEWS_DIR)/$(TOP)_slow.spef: $(PNR_DIR)/final.odb $(call content,$(PNR_SETTING
 	mkdir -p $(VIEWS_DIR)
 	LAYOUT_RESULTS=$(PNR_DIR) $(EXTRACT_TOOL) -log $(PNR_DIR)/views_extract.log flow/extract.tcl > /dev/null
 
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/$(TOP)_slow.spef $(call content,$(PNR_INPUTS) flow/views.tcl $(wildcard constraints/*.sdc))
-	LAYOUT_VIEW=constraints LAYOUT_MODE=$* $(PNR_ENV) $(PNR_TOOL) -log $(PNR_DIR)/views_$*.log flow/views.tcl > /dev/null
+# The constraints of MODE at CORNER, from $(TOP)_MODE_CORNER.sdc
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/$(TOP)_slow.spef $(call content,$(PNR_SETTINGS) flow/views.tcl $(wildcard constraints/*.sdc))
+	LAYOUT_VIEW=constraints LAYOUT_MODE=$(word 1,$(subst _, ,$*)) LAYOUT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  LAYOUT_RESULTS=$(PNR_DIR) LAYOUT_CONSTRAINTS=$(LAYOUT_CONSTRAINTS_DIR) \
+	  $(VIEW_SDC_TOOL) -log $(PNR_DIR)/views_$*_sdc.log flow/views.tcl > /dev/null
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEW_CONSTRAINTS) $(call content,$(PNR_INPUTS) flow/views.tcl)
+# Each model reads the constraints of its mode and corner.
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_%.sdc $(call content,$(PNR_INPUTS) flow/views.tcl)
 	LAYOUT_VIEW=model LAYOUT_MODE=$(word 1,$(subst _, ,$*)) LAYOUT_CORNER=$(word 2,$(subst _, ,$*)) $(PNR_ENV) \
 	  $(PNR_TOOL) -log $(PNR_DIR)/views_$*.log flow/views.tcl > /dev/null
 
@@ -144,7 +154,9 @@ $(VIEWS_DIR)/$(TOP).lef: $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds $(call conten
 	mkdir -p $(VIEWS_DIR)
 	LAYOUT_VIEW=abstract $(PNR_ENV) $(PNR_TOOL) -log $(PNR_DIR)/views_abstract.log flow/views.tcl > /dev/null
 
-# The committed copies of release 1.1 that sign-off holds equal to these
+# The committed copies of release 1.1 (views/1.1), written at the commit that
+# the README names for the 1.x layouts; views/ takes those of 1.4 (make
+# rel14-views-update)
 .PHONY: views-update
 views-update: views
 	mkdir -p views/1.1
