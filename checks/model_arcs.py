@@ -144,7 +144,7 @@ def check(mode, corner, views, limits, rows):
                 pin.attributes.setdefault("direction", group.attributes.get("direction"))
                 pins[pin.names[0]] = pin
     arrivals, slews = read_context(os.path.join(views, "model", "%s_%s_context.tsv" % (mode, corner)))
-    clocks, loads, sources = read_constraints(os.path.join(views, "durban_cmb_%s.sdc" % mode))
+    clocks, loads, sources = read_constraints(os.path.join(views, "durban_cmb_%s_%s.sdc" % (mode, corner)))
     clock_entries = limits["timing"]["clock"]
     port_entries = limits["timing"]["port"]
     worst, unbudgeted, crossing, problems = {}, [], {}, []

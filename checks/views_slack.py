@@ -177,13 +177,10 @@ def main():
     parser.add_argument("--modes", default="gen5 gen4 shift")
     parser.add_argument("--corners", default="SS TT FF")
     parser.add_argument("--tolerance-ps", type=float, default=1.0, help="for the worst setup and hold of each mode and corner")
-    # The hand-off constraints give each clock one reference pin for all
-    # corners, the register nearest the mean arrival at all of them, where
-    # sign-off takes the nearest at each corner alone. A path from or to a
-    # port then moves by the difference between those registers' early or
-    # late arrival, about 1 ps at most on final-2, so each endpoint and each
-    # kind of check is held to a wider bound.
-    parser.add_argument("--endpoint-tolerance-ps", type=float, default=2.0, help="for every endpoint and each kind of check")
+    # Each mode and corner has its own hand-off constraints, whose reference
+    # registers are picked at that corner alone, as the sign-off picks them,
+    # so every endpoint and each kind of check is held to the same bound.
+    parser.add_argument("--endpoint-tolerance-ps", type=float, default=1.0, help="for every endpoint and each kind of check")
     args = parser.parse_args()
 
     lines = ["| mode | corner | setup, sign-off (ps) | setup, hand-off (ps) | difference | hold, sign-off (ps) | hold, hand-off (ps) | difference | endpoints | largest endpoint difference (ps) |",

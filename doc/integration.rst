@@ -602,13 +602,11 @@ Scan
 Timing models
 -------------
 
-``make eco2-views`` writes the hand-off views of the ECO layout, and ``views/``
-holds the committed copies of the abstract, the constraints and the models of
-release 1.3. ``make eco1-views`` and ``make views`` write those of the fix
-layout and the base layout, whose copies of releases 1.2 and 1.1 are in
-``views/1.2`` and ``views/1.1``. The abstract of 1.3 differs from 1.2 in the
-obstructions of the new cells, and its models time tl_rq_hdr[23] and
-tl_rq_hdr[19], which 1.2 does not read. The constraints are the same.
+``make rel14-views`` writes the hand-off views of the 1.4 layout, and
+``views/`` holds the committed copies of its abstract, constraints and
+models. ``views/1.1``, ``views/1.2`` and ``views/1.3`` hold those of the
+earlier releases, written at commit 379871b with one constraints file for
+each mode. The abstract of 1.4 has the size and pins of 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -618,8 +616,9 @@ tl_rq_hdr[19], which 1.2 does not read. The constraints are the same.
      - contents
    * - durban_cmb.lef
      - abstract with the pins and the obstructions on M1 to M7
-   * - durban_cmb_gen5.sdc, _gen4.sdc, _shift.sdc
-     - one stand-alone constraints file per mode, in ps, written by the timer
+   * - durban_cmb_MODE_CORNER.sdc (gen5, gen4, shift at slow, typical, fast)
+     - one stand-alone constraints file for each mode and corner, in ps,
+       written by the timer with that corner alone loaded
    * - durban_cmb_gen5_slow.lib, _fast.lib, gen4 alike
      - one Liberty model per rate mode at SS and FF
    * - durban_cmb.v, durban_cmb_slow.spef, _fast.spef, durban_cmb.gds
@@ -632,18 +631,28 @@ hold arcs from every input to the clock port that times it (pclk5 in gen5 and
 pclk4 in gen4 for the west and test ports, because hclk is made inside the
 block, and fclk for the east ports), late and early clock-to-output arcs for
 every output, the insertion delay of each clock port, the minimum period and
-pulse width, and the pin capacitances and limits. Shift mode has no model. It
-is timed from durban_cmb_shift.sdc with the netlist and SPEF.
+pulse width, and the pin capacitances and limits. Each model is written from
+the constraints of its mode and corner. Shift mode has no model. It is timed
+from durban_cmb_shift_CORNER.sdc with the netlist and SPEF.
 
 The port budgets count from the mean clock arrival at the block's registers,
-and the arcs count from the clock pin. The reference registers of the
-hand-off constraints of final-6 are u_fifo_ew/storage[2][286] (hclk) and
-u_flush/u_fifo_flush/storage[1][266] (fclk). Their latencies were not read
-on final-6. On final-5 they saw hclk at 240 to 279 ps and fclk at 267 to
-310 ps at SS, and 160 to 184 ps and 188 to 215 ps at FF, and the fclk mean
-arrival has since moved about 90 ps earlier (see Clocks). The model has no clock
+and the arcs count from the clock pin. Each constraints file gives each clock
+one reference register, the one nearest the mean arrival at its corner, as
+the sign-off picks it. In the views of route-rel14-1 they are, in gen5 and
+gen4:
+
+============  ==========================================  ==================================
+corner        hclk                                        fclk
+============  ==========================================  ==================================
+slow (SS)     u_merge/gen_slice[3].u_slice/data[0][115]   u_fifo_ew/storage[6][220]
+typical (TT)  u_merge/doorbell_wait[6][14]                u_fifo_ew/storage[4][50]
+fast (FF)     u_merge/u_bank1/data_q[192]                 u_flush/axm_awaddr[5]
+============  ==========================================  ==================================
+
+Shift mode takes the same hclk registers. The model has no clock
 reconvergence credit between a port register and that reference, so port
-paths timed from it come out a few ps worse than in the block's sign-off.
+paths timed from it can come out a few ps worse than in the block's
+sign-off.
 
 The models do not carry these:
 

@@ -2,7 +2,6 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set view $::env(LAYOUT_VIEW)
 set views_dir $results_dir/views
-set spef_file $views_dir/${design_name}_slow.spef
 set generator "make views (flow/views.tcl)"
 file mkdir $views_dir
 
@@ -30,23 +29,56 @@ proc stamp_view {file open close} {
   check_view $file
 }
 
+# CORNER LIBRARIES
+# The typical corner is read only here, for the typical constraints. The SRAM
+# views have one corner, so every corner reads the same macro Liberty.
+proc read_view_libraries {corner} {
+  switch -- $corner {
+    slow { read_libraries }
+    fast { read_fast_libraries }
+    typical {
+      set libs {}
+      foreach vt {RVT LVT SLVT} {
+        foreach group {AO INVBUF OA SIMPLE} {
+          lappend libs [lindex [lsort [glob $::platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib.gz]] 0]
+        }
+        lappend libs $::platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
+      }
+      lappend libs $::platform_dir/lib/NLDM/$::data_macro.lib $::platform_dir/lib/NLDM/$::valid_macro.lib
+      foreach lib $libs {
+        read_liberty $lib
+      }
+    }
+    default { error "no corner $corner: slow, typical or fast" }
+  }
+}
+
 # HAND-OFF CONSTRAINTS
-# The mode's constraints are read with the layout and its parasitics at both
-# corners, so that each port's reference pin is the register nearest the
-# mean clock arrival at both, and written back as the timer holds them.
+# One file for each mode and corner, each written in a session that loads
+# that corner alone. The port budgets count from a reference register, the
+# one nearest the mean clock arrival, and the nearest differs from corner to
+# corner, as the sign-off picks it at each corner. This session runs in
+# OpenROAD on the routed DEF, as the sign-off's timing does, because the
+# arrival helper there takes OpenSTA's own arrivals; in the place-and-route
+# tool it works from reported arrivals and picked another fclk register in
+# gen4 at SS, 1.067 ps later than the sign-off's. The extraction has one
+# process corner, so the typical session reads the slow SPEF.
 if {$view eq "constraints"} {
   set mode $::env(LAYOUT_MODE)
-  read_corner_libraries
-  read_db $results_dir/final.odb
-  read_spef $spef_file
+  set corner $::env(LAYOUT_CORNER)
+  read_view_libraries $corner
+  read_physical
+  read_def $results_dir/final.def
+  read_spef $views_dir/${design_name}_[expr {$corner eq "fast" ? "fast" : "slow"}].spef
   set ::clock_tree_built 1
   read_sdc $constraints_dir/$mode.sdc
 
-  set sdc_file $views_dir/${design_name}_$mode.sdc
+  set sdc_file $views_dir/${design_name}_${mode}_$corner.sdc
   write_sdc -no_timestamp -digits 6 $sdc_file
 
-  # The driving cell is written with the slow library's name, which a fast
-  # session doesn't hold. Without it each corner takes its own BUFx4.
+  # The driving cell is written with the name of the library that the session
+  # read, which names a kit file. Without it the reader takes BUFx4 from the
+  # libraries it loaded.
   set input [open $sdc_file]
   set text [read $input]
   close $input
@@ -71,23 +103,19 @@ if {$view eq "constraints"} {
 
 # TIMING MODELS
 # One session for each mode and corner, because with both corners loaded the
-# fast model takes the slow clock-to-output. The models read the hand-off
-# constraints without set_driving_cell, so that no port's driving cell, the
+# fast model takes the slow clock-to-output. Each model reads the hand-off
+# constraints of its mode and corner without set_driving_cell, so that no port's driving cell, the
 # clock ports' above all, enters the arcs.
 if {$view eq "model"} {
   set mode $::env(LAYOUT_MODE)
   set corner $::env(LAYOUT_CORNER)
-  if {$corner eq "fast"} {
-    read_fast_libraries
-  } else {
-    read_libraries
-  }
+  read_view_libraries $corner
   read_db $results_dir/final.odb
-  read_spef $spef_file
+  read_spef $views_dir/${design_name}_[expr {$corner eq "fast" ? "fast" : "slow"}].spef
 
   set model_sdc $views_dir/model/${mode}_$corner.sdc
   file mkdir [file dirname $model_sdc]
-  set input [open $views_dir/${design_name}_$mode.sdc]
+  set input [open $views_dir/${design_name}_${mode}_$corner.sdc]
   set output [open $model_sdc w]
   set dropped 0
   foreach line [split [read -nonewline $input] \n] {
@@ -100,7 +128,7 @@ if {$view eq "model"} {
   close $input
   close $output
   if {$dropped == 0} {
-    error "no set_driving_cell in the hand-off constraints of $mode"
+    error "no set_driving_cell in the hand-off constraints of $mode at $corner"
   }
   puts "Model constraints: $dropped set_driving_cell lines left out"
   read_sdc $model_sdc

@@ -26,7 +26,7 @@ read_verilog $views_dir/$design_name.v
 link_design $design_name
 # The extraction has one corner, so the typical session reads the slow SPEF.
 read_spef $views_dir/${design_name}_[expr {$corner eq "fast" ? "fast" : "slow"}].spef
-read_sdc $views_dir/${design_name}_$mode.sdc
+read_sdc $views_dir/${design_name}_${mode}_$corner.sdc
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
