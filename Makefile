@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
-.DEFAULT_GOAL := synth
+.DEFAULT_GOAL := rel14-synth
 
 # DESIGN
 TOP := durban_cmb
@@ -67,46 +67,47 @@ bench:
 	sh tb/run.sh
 
 # SIGN-OFF
-.PHONY: early signoff
-early: $(PNR_DIR)/3_place.odb
-	signoff run signoff/$(TOP).toml --early $(PNR_DIR)/3_place.def
-
-# The whole flow to GDS and the hand-off views, then the sign-off command
-# with the release bars, and the project's own checks. The views are built
-# first, because the sign-off holds the committed copies equal to them.
+# The design is release 1.4 (rel14/). make signoff builds its layout and
+# hand-off views, runs the sign-off command on them with the release bars,
+# then the project's own checks on the 1.4 layout and netlists. The views are
+# built first, because the sign-off holds the committed copies equal to them.
 # The sign-off's record check holds the run's main figures within 2% of
-# runs/signoff.csv. After a change that moves them, the file is written anew
+# runs/signoff.csv. After a change that moves them, the rows are written anew
 # by a sign-off run of its own with --record and without --release (the
 # command refuses both together), over the checks that give the figures
 # (make signoff-record), and committed before the release run.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --release
+RECORD_CHECKS := bench,size,placement,slack,power,exceptions,constrained,routing
+
+.PHONY: signoff signoff-record
+signoff:
+	$(MAKE) $(REL14)-gds
+	$(MAKE) $(REL14)-views
+	$(MAKE) $(REL14)-signoff
+
+signoff-record:
+	$(MAKE) $(REL14)-signoff-record
+
+# RELEASES 1.1 TO 1.3
+# The base layout of 1.1 (the flow on rtl/ into build/pnr), metal fix 1 of
+# 1.2 (eco/eco.mk) and the ECO of 1.3 (eco/eco2.mk) are outside make signoff
+# and CI. Their rules run at commit 379871b, where make signoff built and
+# signed off all three beside 1.4: later commits write the hand-off
+# constraints one file for each mode and corner, and the committed views of
+# 1.1 to 1.3 hold one for each mode.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 
-# Release 1.2 is the metal fix eco1 on the base layout of release 1.1,
-# release 1.3 the ECO eco2 on the layout of 1.2, and release 1.4 a new layout
-# of the repaired RTL in the outline of 1.3. The four layouts are built, then
-# signed off, each with its own checks. A sign-off of this block holds up to
-# about 14 GB, and three side by side ran out of memory on 47 GB, so two run
-# side by side at a time.
-.PHONY: signoff-base
-signoff:
-	$(MAKE) $(PNR_DIR)/final.gds $(PNR_DIR)/final.png views $(ECO) $(ECO)-views $(ECO2) $(ECO2)-views
-	$(MAKE) $(REL14)-gds $(REL14)-views
-	$(MAKE) -j 2 signoff-base $(ECO)-signoff SIGNOFF_JOBS=7
-	$(MAKE) -j 2 $(ECO2)-signoff $(REL14)-signoff SIGNOFF_JOBS=7
+.PHONY: early signoff-base signoff-base-record
+early: $(PNR_DIR)/3_place.odb
+	signoff run signoff/$(TOP).toml --early $(PNR_DIR)/3_place.def
 
 signoff-base: $(PNR_DIR)/final.gds $(PNR_DIR)/final.png views
 	signoff run signoff/$(TOP).toml -D synthesis=$(SYNTH_DIR) -D layout=$(PNR_DIR) -j $(SIGNOFF_JOBS) \
 	  $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 	$(MAKE) route_check checks check-clock-mux check-views VIEWS_SIGNOFF=$(SIGNOFF_OUT)
 
-# RECORD
-# The checks that give the recorded figures, on the built layout
-RECORD_CHECKS := bench,size,placement,slack,power,exceptions,constrained,routing
-
-.PHONY: signoff-record
-signoff-record: $(PNR_DIR)/final.gds views
+signoff-base-record: $(PNR_DIR)/final.gds views
 	signoff run signoff/$(TOP).toml --only $(RECORD_CHECKS) --record -D synthesis=$(SYNTH_DIR) -D layout=$(PNR_DIR) \
 	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/record
 
@@ -132,10 +133,10 @@ check-clock-mux:
 	SIMULATE="$(SIMULATE)" sh tests/cases/clock_mux/run.sh
 
 # HAND-OFF VIEW CHECKS
-# Each mode's hand-off constraints are read with the hand-off netlist and
-# SPEF in a fresh timer, one session for each corner, and must give the worst
-# setup and hold slack of the sign-off run in VIEWS_SIGNOFF within 1 ps. That
-# run must be of the same layout. The timing models' port arcs are held to
+# The hand-off constraints of each mode and corner are read with the hand-off
+# netlist and SPEF in a fresh timer, one session for each, and must give the
+# worst setup and hold slack of the sign-off run in VIEWS_SIGNOFF within 1 ps.
+# That run must be of the same layout. The timing models' port arcs are held to
 # the port budgets of the limits.
 VIEWS_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
 VIEWS_CHECK_DIR := $(PNR_DIR)/views_check
@@ -161,34 +162,39 @@ check-model-arcs: $(VIEW_MODELS)
 	python3 checks/model_arcs.py --views $(VIEWS_DIR) --limits signoff/$(TOP).limits.toml --modes "$(MODEL_MODES)"
 
 # CONTINUOUS INTEGRATION
-# Five lanes run side by side: the sign-off's function checks of every
-# configuration, the 1.1 layout steps followed by the own checks, the 2.0
-# layout steps, the 1.4 function and RTL checks, and the 1.4 layout steps.
+# Four lanes run side by side: the 1.4 function checks (the sign-off's lock,
+# design, bench, coverage and mutant checks, the revision patch, the bench on
+# the RTL of 1.3 and the clock mux bench), the 1.4 RTL checks, the 1.4 layout
+# steps through placement, and the layout steps of the stopped 2.0 trial.
 # Each step runs even when an earlier one failed; the last line counts them.
 CI_SIGNOFF := $(BUILD)/signoff/ci
-CI_STEPS := ci-function,ci-$(ECO),ci-$(ECO2),ci-$(REV2) place,place-check,equivalence,ci-early,check-commit-latency,check-doorbell-order,check-four-state,check-clock-mux,check-cells \
-  $(REV2)-place,$(REV2)-place-check,$(REV2)-equivalence-placed,ci-$(REV2)-early,$(REV2)-check-four-state-synth,$(REV2)-check-four-state-netlist-fault \
-  ci-$(REL14),$(REL14)-check-async-inputs,check-async-inputs-cases,$(REL14)-check-async-inputs-base,$(REL14)-check-async-inputs-fault,$(REL14)-check-commit-latency,$(REL14)-check-doorbell-order,$(REL14)-check-four-state \
-  $(REL14)-place,$(REL14)-place-check,$(REL14)-equivalence-placed,ci-$(REL14)-early
+CI_STEPS := ci-function,$(REL14)-revision-check,$(REL14)-bench-base,check-clock-mux \
+  $(REL14)-check-async-inputs,check-async-inputs-cases,$(REL14)-check-async-inputs-base,$(REL14)-check-async-inputs-fault,$(REL14)-check-commit-latency,$(REL14)-check-doorbell-order,$(REL14)-check-four-state \
+  $(REL14)-place,$(REL14)-place-check,$(REL14)-equivalence-placed,ci-$(REL14)-early,$(REL14)-check-cells-placed \
+  ci-$(REV2),$(REV2)-place,$(REV2)-place-check,$(REV2)-equivalence-placed,ci-$(REV2)-early,$(REV2)-check-four-state-synth,$(REV2)-check-four-state-netlist-fault
 
-.PHONY: ci ci-function ci-early ci-$(ECO) ci-$(ECO2)
+.PHONY: ci ci-function
 # The patched source copies are written first, one after the other, because
 # steps of several lanes read the same copy and each would write it again.
+# The copy of 1.3 is the RTL that the repair checks must fail on.
 ci:
-	$(MAKE) $(ECO)-source $(ECO2)-source $(REV2)-source $(REL14)-source || true
+	$(MAKE) $(ECO2)-source $(REV2)-source $(REL14)-source || true
 	bash checks/ci_steps.sh $(CI_STEPS)
 
-ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_SIGNOFF)/function
+ci-function: $(REL14_SOURCE)/patched
+	signoff run signoff/$(TOP)_$(REL14).toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_SIGNOFF)/function
 
-# The metal fix's bench on the patched RTL, and on the base RTL, where it
-# must fail
+# The function checks of 1.1 to 1.3, outside CI (see RELEASES 1.1 TO 1.3):
+# the base configuration's, and the bench of each patch on its patched RTL
+# and on the RTL before it, where it must fail
+.PHONY: ci-base-function ci-early ci-$(ECO) ci-$(ECO2)
+ci-base-function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_SIGNOFF)/base-function
+
 ci-$(ECO): $(ECO_SOURCE)/patched
 	signoff run signoff/$(TOP)_$(ECO).toml --only lock,design,bench -j 6 --out $(CI_SIGNOFF)/$(ECO)
 	$(MAKE) $(ECO)-bench-base
 
-# The bench of the tag change on its patched RTL, and on the RTL of release
-# 1.2, where it must fail
 ci-$(ECO2): $(ECO2_SOURCE)/patched
 	signoff run signoff/$(TOP)_$(ECO2).toml --only lock,design,bench -j 6 --out $(CI_SIGNOFF)/$(ECO2)
 	$(MAKE) $(ECO2)-bench-base

@@ -53,6 +53,14 @@ endif
 $(REL14)-pin-places: $(ECO2_PNR_DIR)/final.def
 	python3 flow/pin_order.py $< --places --output rel14/pin_places.txt
 
+# OUTLINE OF 1.3
+# The die, rows, tracks, pins and macros of the routed layout of release 1.3,
+# which the sign-off's frozen check holds the 1.4 layout to. Written from the
+# 1.3 DEF and committed, so that the 1.4 sign-off needs no 1.3 layout.
+.PHONY: $(REL14)-outline-reference
+$(REL14)-outline-reference: $(ECO2_PNR_DIR)/final.def
+	python3 flow/outline_def.py $< --components 'fakeram7_*' --output rel14/outline_1.3.def --generator "make rel14-outline-reference (flow/outline_def.py)"
+
 # EQUIVALENCE
 # A netlist of the 1.4 synthesis against the 1.4 RTL. NETLIST names another
 # netlist of the same run, such as the routed one.
@@ -95,3 +103,10 @@ $(REL14)-signoff-record: $(REL14)-source $(REL14)-gds $(REL14)-views
 .PHONY: $(REL14)-views-update
 $(REL14)-views-update: $(REL14)-views
 	cp $(REL14_PNR_DIR)/views/$(TOP).lef $(REL14_PNR_DIR)/views/$(TOP)_*.sdc $(REL14_PNR_DIR)/views/$(TOP)_*.lib views/
+
+# CELL CHECK OF THE PLACEMENT
+# The cell count, SLVT share and utilization of the placed 1.4 layout, as CI
+# runs it
+.PHONY: $(REL14)-check-cells-placed
+$(REL14)-check-cells-placed: $(REL14)-place
+	$(REL14_MAKE) check-cells CELLS_DEF=$(REL14_PNR_DIR)/3_place.def

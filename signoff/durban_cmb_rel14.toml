@@ -14,9 +14,11 @@ gds = "$layout/final.gds"
 
 # OUTLINE AND PINS OF 1.3
 # The repaired RTL is laid out anew in the outline of release 1.3, with every
-# pin at its 1.3 place, so the block replaces 1.3 at the top unchanged.
+# pin at its 1.3 place, so the block replaces 1.3 at the top unchanged. The
+# start is the die, rows, tracks, pins and macros of the routed layout of 1.3,
+# written from its DEF by make rel14-outline-reference and committed.
 [frozen]
-start = "build/eco2/pnr/final.def"
+start = "rel14/outline_1.3.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # HAND-OFF VIEWS
