@@ -693,14 +693,15 @@ Durban-CMB interface, section Releases before 1.4. It replaces 1.3 at the top
 without change: the outline, every pin's layer and place, the macro row, the
 power grid's straps and the C4 points are those of 1.3, and the sign-off's
 [frozen] table of durban_cmb-rel14 holds ports, pins, pin order and outline to
-the routed layout of 1.3 (signoff-rel14-1, and signoff-rel14-4 with the release
-bars). The LEF in the views folder has the size and the 1,811 pins of 1.3. For
+the die, rows, pins and macros of the routed layout of 1.3 (kept in
+rel14/outline_1.3.def; release-1.4). The LEF in the views folder has the size and the 1,811 pins of 1.3. For
 chip integration these things change, and nothing else:
 
 - BLOCK_ID reads 0x434D_4205.
 - The timing models and constraints, which ``make rel14-views`` writes from
   the 1.4 layout. Their port budgets are those of 1.3, and ``make check-views``
-  holds their slack to the sign-off's.
+  holds their slack to the sign-off's. The constraints come as one file for
+  each mode and corner (see Timing models), where 1.3 had one for each mode.
 - A flush ends within 2,500 ns whatever db_ready and axs_rready do, and the
   controller may hold db_ready low through a flush.
 - A bank serves a waiting west write before an east read, so an east read of a

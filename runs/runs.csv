@@ -54,3 +54,8 @@ rel14-mutant-proofs-3,2026-12-23,f821143,check,,,,,,,,make rel14-check-mutant-pr
 signoff-4,2026-12-23,1e7530c,sign-off,0.038,0.000,0.007,0,0,100449,16709,make signoff-base with the release bars on the 1.1 layout rebuilt byte for byte against release-1.3b: SIGNOFF PASS with 31 checks; record 21 of 21; rebuilt 8 of 8; faults 5 of 5; then every project check passed
 signoff-eco1-2,2026-12-23,356355c,sign-off,0.038,0.000,0.007,0,0,100449,16709,make eco1-signoff with the release bars on the 1.2 layout rebuilt byte for byte against release-1.3b: SIGNOFF PASS with 32 checks; frozen 14 of 14; record 21 of 21; faults 6 of 6; then every project check passed (EQUIVALENT to the patched RTL; INCONCLUSIVE against the base RTL as before)
 signoff-eco2-2,2026-12-23,356355c,sign-off,0.038,0.000,0.007,0,0,100545,16727,make eco2-signoff with the release bars on the 1.3 layout rebuilt byte for byte against release-1.3b: SIGNOFF PASS with 32 checks; frozen 13 of 13; record 21 of 21; faults 6 of 6; then every project check passed (ECO LAYOUT PASS; EQUIVALENT to the patched RTL)
+rebuild-1.3,2026-12-23,379871b,route,,,,,,,,make eco2 from a clean clone: base eco1 and eco2 routed DEF and netlists and the eco2 GDS equal to release-1.3b by SHA-256; the 1.3 DEF gave rel14/outline_1.3.def (1811 pins 2566 rows 8 macros); frozen of durban_cmb-rel14 4 of 4 on route-rel14-1
+views-rel14-1,2026-12-23,695f2de,views,,,,,,,,hand-off constraints one session per mode and corner in the place-and-route tool: view check still FAIL (gen4 SS 42.931 against 41.864 ps; fclk reference u_flush/axm_wdata[115] against the sign-off's u_fifo_ew/storage[6][220])
+views-rel14-2,2026-12-23,8ac0cc8,views,,,,,,,,hand-off constraints one session per mode and corner in OpenROAD from the routed DEF: view check PASS with every endpoint of every mode and corner equal to the sign-off (0.000 ps); models and LEF unchanged
+ci-rel14-1,2026-12-23,6f2ab12,CI,,,,,,,,clean clone with empty HOME: bash .ci/run 23 passed 0 failed in 752 s; the 1.4 function lane caught 27 of 30 mutants (1 proved equivalent) and 20 of 20 of the control draw
+release-1.4,2026-12-24,6f2ab12,release,0.034,0.000,0.006,0,0,96145,16707,make signoff from a clean clone with an empty HOME (3 h 9 min): 1.4 layout equal to route-rel14-1 byte for byte; SIGNOFF PASS durban_cmb-rel14 with 32 checks under --release; rebuilt 14 of 14; frozen 4 of 4 against rel14/outline_1.3.def; record 22 of 22; faults 6 of 6; every project check passed with the view check at 0.000 ps; routed netlist EQUIVALENT

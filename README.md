@@ -26,42 +26,46 @@ integration are in the integration notes (`doc/integration.rst`).
 ## Targets and results
 
 Release 1.4 is a new layout of the 1.3 function with the repairs below, in the
-outline and pin places of 1.3. The figures are those of its release
-sign-off, signoff-rel14-4 (`runs/rel14.rst`), on the layout route-rel14-1
-built from commit 6ce40f6, and of the project's checks on that layout (`make
-rel14-...` targets). Bench figures come from the sign-off's bench check with the bench of
-1.4, and the clock tree figures from the clock tree check.
+outline and pin places of 1.3, and it is the design that this repository
+builds. The figures are those of its release run, release-1.4
+(`runs/release-1.4.rst`): one `make signoff` from a clean checkout of commit
+6f2ab12, which built the layout (the same, byte for byte, as route-rel14-1)
+and its views, ran the sign-off with the release bars and then the project's
+checks (`make rel14-...` targets). Bench figures come from the sign-off's
+bench check with the bench of 1.4, and the clock tree figures from the clock
+tree check.
 
 | target (specification) | limit | result | run |
 |---|---|---|---|
-| full-beat throughput, Gen5, random lines, east reading as fast as served | at least 32.0 GB/s | 32.0 GB/s (31.96 on 1.3) | signoff-rel14-4 bench, test=workload |
-| full-beat throughput, lines in turn | | 32.0 GB/s | signoff-rel14-4 bench, test=workload |
-| read request to first completion beat | at most edge 8 | edge 7 | signoff-rel14-4 bench, test=latency_gen5 and latency_gen4 |
-| full-beat write to commit | at most 5 hclk | 4 hclk | `make rel14-check-commit-latency` |
-| partial-beat write to commit | at most 6 hclk | 5 hclk | `make rel14-check-commit-latency` |
-| doorbell held until its queue's writes commit | every doorbell | 2,385 write beats checked, no early doorbell | `make rel14-check-doorbell-order` |
-| doorbell, Gen5 | at most 11.0 ns | 9.22 ns | signoff-rel14-4 bench, test=latency_gen5 |
-| doorbell, Gen4 | at most 17.0 ns | 12.24 ns | signoff-rel14-4 bench, test=latency_gen4 |
-| power-fail flush of 32 KB, Gen5 | at most 2,500 ns | 1,324.9 ns | signoff-rel14-4 bench, test=flush_gen5 |
-| power-fail flush of 32 KB, Gen4 | at most 2,500 ns | 2,124.9 ns | signoff-rel14-4 bench, test=flush_gen4 |
+| full-beat throughput, Gen5, random lines, east reading as fast as served | at least 32.0 GB/s | 32.0 GB/s (31.96 on 1.3) | release-1.4 bench, test=workload |
+| full-beat throughput, lines in turn | | 32.0 GB/s | release-1.4 bench, test=workload |
+| read request to first completion beat | at most edge 8 | edge 7 | release-1.4 bench, test=latency_gen5 and latency_gen4 |
+| full-beat write to commit | at most 5 hclk | 4 hclk | release-1.4, `make rel14-check-commit-latency` |
+| partial-beat write to commit | at most 6 hclk | 5 hclk | release-1.4, `make rel14-check-commit-latency` |
+| doorbell held until its queue's writes commit | every doorbell | 2,385 write beats checked, no early doorbell | release-1.4, `make rel14-check-doorbell-order` |
+| doorbell, Gen5 | at most 11.0 ns | 9.22 ns | release-1.4 bench, test=latency_gen5 |
+| doorbell, Gen4 | at most 17.0 ns | 12.24 ns | release-1.4 bench, test=latency_gen4 |
+| power-fail flush of 32 KB, Gen5 | at most 2,500 ns | 1,324.9 ns | release-1.4 bench, test=flush_gen5 |
+| power-fail flush of 32 KB, Gen4 | at most 2,500 ns | 2,124.9 ns | release-1.4 bench, test=flush_gen4 |
 | power-fail flush with db_ready or axs_rready held low | at most 2,500 ns | 92 to 332 ns (no end on 1.3) | bench flush_gen5 and flush_gen4 (`make rel14-bench`) |
-| rate switch, shortest hclk pulse | at least 450 ps | 500 ps | `make check-clock-mux` |
-| rate switch, hclk running again | within 8 pclk4 cycles (16 ns) | 7.54 ns (to Gen4), 6.22 ns (to Gen5) | `make check-clock-mux` |
-| setup at SS with 5% OCV, gen5 / gen4 / shift | no negative slack | +33.9 / +41.9 / +567.0 ps (flow: +20.2 / +35.8 / +565.8) | signoff-rel14-4 |
-| hold at SS, TT and FF, every mode | no negative slack | +6.0 ps at FF (shift), +7.4 at FF (gen5, gen4), +14.4 at TT, +21.8 at SS | signoff-rel14-4 |
-| register clock pin slew at TT | at most 60 ps | 29.7 ps | signoff-rel14-4, clocks |
-| clock mux pins, slew at TT | at most 60 ps (the register bar, held by the project) | 18.6 ps (u_fclk_mux/u_icg_fclk) | clock tree check on route-rel14-1 |
-| hclk insertion through the mux | at most 380 ps | 285.1 ps | clock tree check on route-rel14-1 |
-| fclk insertion | at most 350 ps | 209.1 ps | clock tree check on route-rel14-1 |
-| skew, hclk / fclk | at most 80 ps | 45.4 / 28.6 ps | clock tree check on route-rel14-1 |
-| SLVT share | at most 32% of cells | 2.01% | `make check-cells` on route-rel14-1 |
-| outline and pins | those of 1.3 | 293.76 x 185.22 um, every pin at its 1.3 place | signoff-rel14-4, frozen |
-| signal layers | M1 to M7 | M1 to M7 | floorplan check on route-rel14-1 |
-| scan chains balanced | within 5% | 16 chains of 1,565 or 1,566 flops, one mixed chain through a lockup latch | route-rel14-1, floorplan and scan check |
-| planned size | about 50,000 cells (estimate), corrected to 83,313 | 80,319 cells after synthesis, 96,145 in the layout with 1,740 spare cells | signoff-rel14-4 (Durban-CMB plan, section Corrected planned size) |
-| static IR drop at SS | at most 3% (18.9 mV) | 2.72% (17.2 mV) | signoff-rel14-4 |
-| power of the workload at SS | | 95.10 mW (94.77 for 1.3) | signoff-rel14-4 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 32 checks passed, nothing pending | signoff-rel14-4 (`runs/rel14.rst`) |
+| rate switch, shortest hclk pulse | at least 450 ps | 500 ps | release-1.4, `make check-clock-mux` |
+| rate switch, hclk running again | within 8 pclk4 cycles (16 ns) | 7.54 ns (to Gen4), 6.22 ns (to Gen5) | release-1.4, `make check-clock-mux` |
+| setup at SS with 5% OCV, gen5 / gen4 / shift | no negative slack | +33.9 / +41.9 / +567.0 ps (flow: +20.2 / +35.8 / +565.8) | release-1.4 |
+| hold at SS, TT and FF, every mode | no negative slack | +6.0 ps at FF (shift), +7.4 at FF (gen5, gen4), +14.4 at TT, +21.8 at SS | release-1.4 |
+| register clock pin slew at TT | at most 60 ps | 29.7 ps | release-1.4, clocks |
+| clock mux pins, slew at TT | at most 60 ps (the register bar, held by the project) | 18.6 ps (u_fclk_mux/u_icg_fclk) | release-1.4, clock tree check |
+| hclk insertion through the mux | at most 380 ps | 285.1 ps | release-1.4, clock tree check |
+| fclk insertion | at most 350 ps | 209.1 ps | release-1.4, clock tree check |
+| skew, hclk / fclk | at most 80 ps | 45.4 / 28.6 ps | release-1.4, clock tree check |
+| SLVT share | at most 32% of cells | 2.01% | release-1.4, `make check-cells` |
+| outline and pins | those of 1.3 | 293.76 x 185.22 um, every pin at its 1.3 place | release-1.4, frozen |
+| signal layers | M1 to M7 | M1 to M7 | release-1.4, floorplan check |
+| scan chains balanced | within 5% | 16 chains of 1,565 or 1,566 flops, one mixed chain through a lockup latch | release-1.4, floorplan and scan check |
+| planned size | about 50,000 cells (estimate), corrected to 83,313 | 80,319 cells after synthesis, 96,145 in the layout with 1,740 spare cells | release-1.4 (Durban-CMB plan, section Corrected planned size) |
+| static IR drop at SS | at most 3% (18.9 mV) | 2.72% (17.2 mV) | release-1.4 |
+| power of the workload at SS | | 95.10 mW (94.77 for 1.3) | release-1.4 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 32 checks passed, no row of 1.4 pending | release-1.4 (`runs/release-1.4.rst`) |
+| hand-off constraints against the sign-off | worst setup and hold, and every endpoint, within 1 ps | every endpoint of every mode and corner equal (0.000 ps) | release-1.4, `make check-views` |
 
 ## Release 1.4
 
@@ -81,26 +85,29 @@ Releases before 1.4):
 BLOCK_ID reads 0x434D_4205. The RTL is rtl/ with the two patches of 1.3, then
 `rel14/rtl.patch` and `rel14/revision.patch`, and the bench takes
 `rel14/bench.patch`. make writes the copy under `build/rel14/src`
-(`make rel14-source`), and rtl/ and the 1.x patches stay as they are, so the
-1.1 to 1.3 layouts still rebuild from them. The repairs reach the ingress, the
+(`make rel14-source`). rtl/ stays as locked, and the RTL and bench patches of
+1.2 and 1.3 stay in the build because the 1.4 copy is made from them. The
+repairs reach the ingress, the
 merge, the flush engine, the AXI subordinate, the crossing FIFOs and the top,
 so the block is synthesized and laid out anew (`make rel14-gds`) rather than
 changed by ECO. The layout keeps the 670 rows of 1.3, and every pin takes its
 shape and place from the 1.3 DEF (`rel14/pin_places.txt`), so the LEF has the
 size and pins of 1.3. Its sign-off configuration,
 `signoff/durban_cmb_rel14.toml`, holds ports, pins, pin order and outline to
-the routed layout of 1.3.
+`rel14/outline_1.3.def`: the die, rows, tracks, pins and macros of the routed
+layout of 1.3, written from its DEF by `make rel14-outline-reference` and
+committed, so that the 1.4 sign-off builds no 1.x layout.
 
 | figure | 1.3 | 1.4 | run |
 |---|---|---|---|
 | cells after synthesis | 83,318 | 80,319 | synth-rel14-1 |
 | registers | 24,856 | 25,090 | synth-rel14-1 |
-| cells in the layout | 98,805 | 96,145 | signoff-rel14-4 |
-| cell area | 16,727 um2 | 16,707 um2 | signoff-rel14-4 |
-| setup at SS, gen5 | +37.8 ps | +33.9 ps | signoff-rel14-4 |
-| hold at FF | +7.4 ps | +6.0 ps | signoff-rel14-4 |
-| power of the workload | 94.77 mW | 95.10 mW | signoff-rel14-4 |
-| full_beat_gbps (random lines) | 31.96 | 32.0 | `make rel14-bench-base`, signoff-rel14-4 |
+| cells in the layout | 98,805 | 96,145 | release-1.4 |
+| cell area | 16,727 um2 | 16,707 um2 | release-1.4 |
+| setup at SS, gen5 | +37.8 ps | +33.9 ps | release-1.4 |
+| hold at FF | +7.4 ps | +6.0 ps | release-1.4 |
+| power of the workload | 94.77 mW | 95.10 mW | release-1.4 |
+| full_beat_gbps (random lines) | 31.96 | 32.0 | `make rel14-bench-base`, release-1.4 |
 | registers reading an asynchronous reset assertion or pin as data | 232 | 0 | `make rel14-check-async-inputs-base`, `make rel14-check-async-inputs` |
 
 Each new bench case fails on the RTL of 1.3 (`make rel14-bench-base`:
@@ -110,14 +117,18 @@ simulation can't show: it lists 232 registers on 1.3, none on 1.4, and fails
 on a copy of 1.4 whose flush abort reads the asynchronous reset again. The
 routed netlist proves equivalent to the 1.4 RTL (`make rel14-equivalence
 NETLIST=build/rel14/pnr/final.v`). The hand-off views of 1.4 are in `views/`,
-held by its rebuilt check, and those of 1.3 moved to `views/1.3`.
+held by its rebuilt check: the abstract, a timing model for gen5 and gen4 at
+SS and FF, and constraints for each mode at SS, TT and FF, each written with
+that corner alone loaded so that its port budgets count from the reference
+registers that the sign-off picks at that corner (integration notes, section
+Timing models). Those of 1.3 are in `views/1.3`.
 
-Its sign-off with the release bars, signoff-rel14-4 (`runs/rel14.rst`), ended
-in **SIGNOFF PASS** with 32 checks: frozen 4 of 4 against the routed layout of
-1.3, faults 6 of 6 and record 22 of 22 among them, and signoff/pending holds
-no row of 1.4. The layouts of 1.1 to 1.3 were signed off again in the same
-session, each in **SIGNOFF PASS** (signoff-4, signoff-eco1-2,
-signoff-eco2-2).
+Its release run, release-1.4 (`runs/release-1.4.rst`), was one `make signoff`
+from a clean checkout of commit 6f2ab12 with an empty HOME. It ended in
+**SIGNOFF PASS** with 32 checks: frozen 4 of 4 against the outline of 1.3,
+rebuilt, faults 6 of 6 and record 22 of 22 among them, and signoff/pending
+holds no row of 1.4. Every project check that make signoff runs after it
+passed, the view check among them.
 
 ## Clock gating trial (2.0, stopped)
 
@@ -130,6 +141,24 @@ its clock power and cell area goals, with 77.54 mW against 94.77 mW for 1.3.
 It holds the RTL of 1.3 without the repairs of 1.4, and its open items stay in
 `signoff/pending`. CI still takes its sources through placement, so the flow
 keeps working.
+
+## Releases 1.1 to 1.3, outside the build
+
+The base layout of 1.1 (the flow on rtl/, `make synth` to `make layout`
+into `build/pnr`), metal fix 1 of 1.2 and the ECO of 1.3 (`eco/eco.mk`,
+`eco/eco2.mk` and their scripts in `flow/`), their sign-off configurations
+(`signoff/durban_cmb.toml`, `durban_cmb_eco1.toml`, `durban_cmb_eco2.toml`)
+and their views in `views/1.1` to `views/1.3` stay in the tree, but make
+signoff and CI no longer run them. They run at commit 379871b, the last
+commit at which make signoff built and signed off all four layouts. There the
+three layouts were last rebuilt with `make eco2` and came out byte for byte
+as in release-1.3b (routed DEF and netlist of each, and the GDS of 1.3), and
+their last sign-offs with the release bars were signoff-4 (commit 1e7530c),
+signoff-eco1-2 and signoff-eco2-2 (commit 356355c), each SIGNOFF PASS
+(`runs/rel14.rst`). At later commits the view rules write the constraints
+one file for each mode and corner, which the committed views of 1.1 to 1.3
+(one file for each mode) do not match, so their views and sign-offs are to
+be run at 379871b. The sections below describe those releases as built.
 
 ## Release 1.3
 
@@ -214,8 +243,8 @@ weak points.
 
 An earlier release run of the same release, release-1.3
 (`runs/release-1.3.rst`, commit 342f162), ran three sign-offs side by side,
-ran out of memory and did not complete; `make signoff` has run two side by
-side and the third after them since commit 20a35a9. In release-1.3b the
+ran out of memory and did not complete; from commit 20a35a9 to 379871b, `make
+signoff` ran two sign-offs side by side and the others after them. In release-1.3b the
 least available memory was 8.1 GB.
 
 ## Release 1.2
@@ -323,7 +352,7 @@ cells, clock mux, and the views checks. The sign-off's rebuilt check held the
 committed views in `views/` equal to the ones the run built, and its record
 check held the run's figures within 2% of the record of release 1.0. The
 command refuses to record in a release run, so the record was renewed from
-final-6 by a run of its own (record-1.1, `make signoff-record`) and committed
+final-6 by a run of its own (record-1.1, `make signoff-record` then, `make signoff-base-record` now) and committed
 after the release commit (commit 3207c75). Its figures equal those of the
 release run.
 
@@ -366,12 +395,12 @@ With them the layout holds 100,449 cells.
 
 ## Misses and weak points
 
-- The hand-off constraints of 1.4 miss the project's view check by 0.067 ps:
-  gen4 at SS gives a worst setup of 42.931 ps against the sign-off's 41.864
-  ps, over the check's 1 ps bar. The fclk input ports' budgets stand on a
-  reference register chosen with both corners loaded, where the sign-off
-  chooses at each corner (`runs/rel14.rst`). The flow script that writes them
-  also writes the views of 1.1 to 1.3, so it was not changed.
+- The hand-off constraints are written by OpenROAD's timer from the routed
+  DEF, not by the place-and-route tool that writes the other views, because
+  the latter picked another fclk reference register than the sign-off (tools
+  README, section Hand-off views). A chip flow must read each corner's own
+  file: the files of one mode differ only in their reference registers, and
+  a file read at another corner than its own was not timed here.
 
 - An east read of a bank waits while west writes to that bank arrive back to
   back, and the wait has no bound (Durban-CMB interface, section AXI4
@@ -397,12 +426,12 @@ With them the layout holds 100,449 cells.
   second hclk edge of a power-on reset to the ports is not proved.
 - The ordering model holds a doorbell queue of three and one doorbell at the
   ingress, where the RTL has eight and three (Durban-CMB ordering model).
-- The sign-offs of 1.1 to 1.3 were run again with the configurations that
-  now carry their own reset crossing and flush-state entries (signoff-4,
-  signoff-eco1-2 and signoff-eco2-2, `runs/rel14.rst`), on layouts rebuilt
-  byte for byte against release-1.3b, but not as one `make signoff` from a
-  clean clone: they ran two at a time beside the 1.4 runs in the working
-  build folder.
+- The last sign-offs of 1.1 to 1.3 (signoff-4, signoff-eco1-2 and
+  signoff-eco2-2, `runs/rel14.rst`) ran on layouts rebuilt byte for byte
+  against release-1.3b, but not as one `make signoff` from a clean clone:
+  they ran two at a time beside the 1.4 runs in the working build folder.
+  Their function lanes (coverage and mutants on the 1.1 RTL, the benches of
+  the patches on the RTL before each) last ran in CI at commit 379871b.
 
 - The ECO of 1.3 changes M5 on seven signal nets that gain loads in the
   crowded west corner, beside the two clock leaf nets that the aim allowed.
@@ -493,60 +522,56 @@ The test command, which continuous integration runs (`.ci/run`), is
 
     make ci
 
-It runs five lanes side by side. The first runs the sign-off command's lock,
-design, bench, coverage and mutant checks, then applies the metal fix's
-patches and runs the fix configuration's lock, design and bench checks and
-the patched bench on the base RTL, where it must fail, and does the same
-for the ECO of 1.3 against the RTL of 1.2. The second runs synthesis and
-placement with the floorplan and scan target check, the constraint check, the
-equivalence proof of the placed netlist, the early sign-off on the placed DEF,
-and the project's own checks. The third takes the 2.0 sources through gated
-synthesis and placement with the same checks in every mode, the equivalence
-proof of the placed netlist with the synthesis hints, the early sign-off, and
-the four-state run of the gated netlist with its fault. The fourth runs the
-1.4 configuration's lock, design and bench checks, the revision patch check,
-the 1.4 bench on the RTL of 1.3, where its repair runs must fail, the
-asynchronous-input check on 1.4, on 1.3 and on its fault copy, and the commit
-latency, doorbell order and four-state checks on the 1.4 RTL. The fifth takes
-the 1.4 sources through synthesis and placement with the floorplan, scan and
-constraint checks in every mode, the equivalence proof of the placed netlist
-and the early sign-off. Other targets:
+It runs four lanes side by side, all on release 1.4 but the last. The first
+runs the sign-off command's lock, design, bench, coverage and mutant checks
+on the 1.4 copy, the revision patch check, the 1.4 bench on the RTL of 1.3,
+where its repair runs must fail, and the clock mux bench. The second runs the
+asynchronous-input check on 1.4, on its own cases, on 1.3 and on its fault
+copy, and the commit latency, doorbell order and four-state checks on the 1.4
+RTL. The third takes the 1.4 sources through synthesis and placement with
+the floorplan, scan and constraint checks in every mode, the equivalence
+proof of the placed netlist, the early sign-off and the cell check of the
+placement. The fourth takes the sources of the stopped 2.0 trial through its
+configuration's lock, design and bench checks, gated synthesis and placement
+with the same checks, the equivalence proof of the placed netlist with the
+synthesis hints, the early sign-off, and the four-state run of the gated
+netlist with its fault. Nothing of 1.1 to 1.3 runs in CI. Other targets:
+
+Release 1.4, the design:
 
 | target | what it does |
 |---|---|
-| `make synth` | synthesis at 1.0 ns into `build/synth/` |
-| `make place`, `make cts`, `make route`, `make layout` | floorplan, placement with scan chains, clock trees, routing, GDS (`build/pnr/`) |
-| `make equivalence` | proves the last netlist of the flow equal to the RTL |
-| `make bench` | the twelve runs of the top-level testbench, and three of them again from random register starts |
-| `make checks` | write-to-commit latency, doorbell order, four-state, scan shift (every chain, through the lockup latch) and cell checks |
-| `make check-clock-mux` | the clock mux bench (pulse width and restart time) |
-| `make model` | the Murphi models of the ordering protocol (needs rumur; not in CI) |
-| `make views` | hand-off views of the routed block: GDS, abstract LEF, netlist, SPEF at SS and FF, Liberty for gen5 and gen4 at SS and FF, one SDC per mode |
-| `make check-views` | the hand-off SDCs against the sign-off's slack (`VIEWS_SIGNOFF=` a sign-off run of the same layout) and the models' port arcs against the budgets |
-| `make views-update` | copies the LEF, Liberty models and SDCs into `views/` for commit |
-| `make pin-table`, `make outline-picture` | the pin list of the routed DEF and the outline picture of this page |
-| `make check-mutant-proofs` | the proofs and mutated-RTL bench runs behind the verdict on each surviving mutant |
-| `make eco1-source`, `make eco1-synth` | the patched copy of the RTL and bench in `build/eco1/src`, and its synthesis |
-| `make eco1-patch`, `make eco1` | the fix's patch list from the routed base netlist, and the fix layout with its GDS and picture (`build/eco1/pnr/`) |
-| `make eco1-views`, `make eco1-views-update` | the fix layout's hand-off views, and their copy into `views/1.2` |
-| `make eco1-bench`, `make eco1-bench-base` | the patched bench on the patched RTL, and on the base RTL, where it must fail |
-| `make eco1-equivalence` | proves the fix netlist equal to the patched RTL, and fails if it proves equal to the base RTL |
-| `make eco1-route-check`, `make eco1-checks`, `make eco1-check-views`, `make eco1-timing` | the project's checks on the fix layout, its views against its sign-off, and the changed registers' slack before and after |
-| `make eco1-shortage` | the fix again with its cluster's AO21 and AND2 spares taken |
-| `make eco1-signoff` | the fix layout's sign-off with the release bars, then its project checks |
-| `make eco2-source`, `make eco2-synth`, `make eco2-patch` | the copy with both patches in `build/eco2/src`, its synthesis, and the ECO's patch list derived against the routed netlist of 1.2 |
-| `make eco2`, `make eco2-views`, `make eco2-views-update` | the ECO layout with its GDS and picture (`build/eco2/pnr/`), its hand-off views, and their copy into `views/1.3` |
-| `make eco2-bench`, `make eco2-bench-base` | the bench of 1.3 on the patched RTL, and on the RTL of 1.2, where it must fail |
-| `make eco2-equivalence` | proves the ECO netlist equal to the patched RTL, and fails if it proves equal to the RTL of 1.2 |
-| `make eco2-route-check`, `make eco2-checks`, `make eco2-check-views`, `make eco2-timing` | the layer and cell check, the project's checks on the ECO layout, its views against its sign-off, and the changed paths' slack before and after |
-| `make eco2-signoff` | the ECO layout's sign-off with the release bars, then its project checks |
-| `make signoff` | the release run: the whole flow, the metal fix, the ECO, the 1.4 layout and the views from a clean checkout, then the four sign-offs with the release bars, two side by side at a time, each with the project's checks and the views checks |
-| `make signoff-record` | renews `runs/signoff.csv` from the checks that give the recorded figures, in a sign-off run of its own |
+| `make signoff` | the release run: the 1.4 layout and its views from a clean checkout, the 1.4 sign-off with the release bars, then the project's checks on the 1.4 layout and netlists (`make rel14-checks`) |
+| `make signoff-record` | renews the rows of 1.4 in `runs/signoff.csv` from the checks that give the recorded figures, in a sign-off run of its own (`make rel14-signoff-record`) |
 | `make rel14-source`, `make rel14-bench`, `make rel14-bench-base`, `make rel14-revision-check` | the 1.4 copy in `build/rel14/src`, its bench, the same bench on the RTL of 1.3 (where its repair runs must fail), and the check of the revision patch |
-| `make rel14-synth`, `rel14-place`, `rel14-cts`, `rel14-route`, `rel14-gds`, `rel14-views`, `rel14-views-update` | the 1.4 layout in `build/rel14/pnr`, its hand-off views, and their copy into `views/` |
-| `make rel14-signoff`, `make rel14-checks`, `make rel14-signoff-record` | the 1.4 sign-off (`signoff/durban_cmb_rel14.toml`) and the project's checks on the 1.4 layout, and the record run of its figures |
+| `make rel14-synth` (also plain `make`), `rel14-place`, `rel14-cts`, `rel14-route`, `rel14-gds` | synthesis at 1.0 ns, floorplan, placement with scan chains, clock trees, routing and GDS of 1.4 in `build/rel14/` |
+| `make rel14-views`, `make rel14-views-update` | the hand-off views of the 1.4 layout (GDS, abstract LEF, netlist, SPEF at SS and FF, Liberty for gen5 and gen4 at SS and FF, an SDC for each mode at SS, TT and FF), and the copy of the LEF, models and SDCs into `views/` |
+| `make rel14-signoff`, `make rel14-checks` | the 1.4 sign-off (`signoff/durban_cmb_rel14.toml`) followed by the project's checks: route and clock tree, commit latency, four-state, doorbell order, scan shift, cells, clock mux, the views checks and the equivalence of the routed netlist |
+| `make check-views` (with `SYNTH_DIR`, `PNR_DIR` of 1.4 and `VIEWS_SIGNOFF=` a sign-off run of the same layout) | the hand-off SDCs against the sign-off's slack, every endpoint of every mode and corner, and the models' port arcs against the budgets |
+| `make rel14-check-commit-latency`, `rel14-check-four-state`, `rel14-check-doorbell-order`, `make check-clock-mux` | write-to-commit latency, four-state, doorbell order on the 1.4 RTL, and the clock mux bench (pulse width and restart time) |
 | `make rel14-check-async-inputs`, `rel14-check-async-inputs-base`, `rel14-check-async-inputs-fault` | the asynchronous-input check on 1.4, on 1.3 (where it must list the known registers) and on a fault copy of 1.4 |
-| `make rel14-equivalence`, `make rel14-check-mutant-proofs`, `make rel14-pin-places` | the proof of a 1.4 netlist against the 1.4 RTL, the verdicts on the survivors of the 1.4 mutant draw, and the pin places written from the 1.3 DEF |
+| `make rel14-equivalence`, `make rel14-check-mutant-proofs` | the proof of a 1.4 netlist against the 1.4 RTL (`NETLIST=` another netlist of the run), and the verdicts on the survivors of the 1.4 mutant draw (not in CI) |
+| `make rel14-pin-places`, `make rel14-outline-reference` | the pin places and the outline reference of the frozen check, written from the routed 1.3 DEF (`build/eco2/pnr`, built at commit 379871b) |
+| `make pin-table`, `make outline-picture` | the pin list of a routed DEF and the outline picture of this page (`PNR_DIR=` the layout) |
+| `make model` | the Murphi models of the ordering protocol (needs rumur; not in CI) |
+
+Releases 1.1 to 1.3, outside make signoff and CI, to be run at commit
+379871b:
+
+| target | what it does |
+|---|---|
+| `make synth`, `place`, `cts`, `route`, `layout`, `views`, `views-update` | the base flow on rtl/ into `build/synth/` and `build/pnr/`, its views, and their copy into `views/1.1` |
+| `make equivalence`, `make bench`, `make checks`, `make check-mutant-proofs` | the proof of the last base netlist, the bench, the project's checks and the mutant proofs on rtl/ |
+| `make signoff-base`, `make signoff-base-record`, `make early`, `make ci-base-function` | the 1.1 sign-off with its project checks, its record run, its early sign-off, and its function checks with coverage and mutants |
+| `make eco1-source`, `eco1-synth`, `eco1-patch`, `eco1`, `eco1-views`, `eco1-views-update` | metal fix 1: the patched copy, its synthesis, the patch list, the fix layout (`build/eco1/pnr/`), its views and their copy into `views/1.2` |
+| `make eco1-bench`, `eco1-bench-base`, `eco1-equivalence`, `eco1-checks`, `eco1-check-views`, `eco1-timing`, `eco1-shortage`, `eco1-signoff`, `ci-eco1` | its benches, proofs, checks, the run with a spare shortage and its sign-off |
+| `make eco2-source`, `eco2-synth`, `eco2-patch`, `eco2`, `eco2-views`, `eco2-views-update` | the ECO of 1.3: the copy with both patches (also read by the 1.4 checks), its synthesis, the patch list, the ECO layout (`build/eco2/pnr/`), its views and their copy into `views/1.3` |
+| `make eco2-bench`, `eco2-bench-base`, `eco2-equivalence`, `eco2-route-check`, `eco2-checks`, `eco2-check-views`, `eco2-timing`, `eco2-signoff`, `ci-eco2` | its benches, proofs, layer and cell check, project checks and sign-off |
+
+The stopped 2.0 trial:
+
+| target | what it does |
+|---|---|
 | `make rev2-source`, `make rev2-synth`, `make rev2-bench`, `make rev2-revision-check` | the 2.0 copy with the three patches in `build/rev2/src`, its gated synthesis, its bench, and the check of the revision patch |
 | `make rev2-place`, `rev2-cts`, `rev2-route`, `rev2-views` | the 2.0 layout in `build/rev2/pnr` and its hand-off views |
 | `make rev2-signoff`, `make rev2-checks` | the 2.0 sign-off (`signoff/durban_cmb_rev2.toml`) and the project's checks on the 2.0 layout and netlists |
@@ -564,8 +589,8 @@ SymbiYosys (for the mutant proofs, not in CI), the tools named in
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `durban_cmb` (the RTL of the base layers, as locked) |
-| `eco/` | the metal fix and the ECO of 1.3: RTL and bench patches, make rules and settings |
-| `rel14/` | release 1.4: the RTL, bench and revision patches, make rules and the pin places of 1.3 |
+| `eco/` | the metal fix and the ECO of 1.3: RTL and bench patches (which the 1.4 copy is made from), make rules and settings (outside the build) |
+| `rel14/` | release 1.4: the RTL, bench and revision patches, make rules, and the pin places and outline reference of 1.3 |
 | `rev2/` | the clock gating trial (2.0): the revision patch, make rules, the gate exclusions, the flow's shift constraints and the pin order of 1.3 |
 | `tb/` | top-level testbench, reference model, macro models |
 | `tests/cases/` | the project's own checks |
@@ -575,4 +600,5 @@ SymbiYosys (for the mutant proofs, not in CI), the tools named in
 | `tools/` | everything that names a tool of the flow |
 | `signoff/` | sign-off configurations of the base, the fix, the ECO, 1.4 and the 2.0 trial, their common part, locked limits, open items |
 | `doc/` | plan, interface specification, design review, integration notes |
+| `views/` | the committed hand-off views of 1.4 (abstract, timing models, constraints for each mode and corner), and those of 1.1 to 1.3 in `views/1.1` to `views/1.3` |
 | `runs/` | the table of runs and a record of each run that decided something |
