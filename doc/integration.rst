@@ -673,15 +673,13 @@ The models do not carry these:
   should bound rate_gen5 and the three resets as the block does, with 1 ns of
   wire delay and no hold check, rather than time them against these arcs.
 
-The hand-off constraints refer each port delay to one register per clock, the
-one nearest the mean arrival at both corners. OCV analysis, recovery and
-removal checks and gated-clock checks must be switched on in the reader's
-timer, since an SDC does not set them.
+OCV analysis, recovery and removal checks and gated-clock checks must be
+switched on in the reader's timer, since an SDC does not set them.
 
 Two checks hold the views to the block's sign-off. ``make check-view-slack``
-reads each mode's hand-off constraints with the hand-off netlist and SPEF in a
-fresh timer session for every corner, and must match the sign-off's worst
-setup and hold slack within 1 ps and every endpoint within 2 ps.
+reads the hand-off constraints of each mode and corner with the hand-off
+netlist and SPEF in a fresh timer session, and must match the sign-off's worst
+setup and hold slack, and the slack of every endpoint, within 1 ps.
 ``make check-model-arcs`` holds every port arc of the models to the port
 budgets (west 40% of the hclk period, east 625 ps on fclk).
 
